@@ -1,0 +1,189 @@
+Addax-VWP design review
+=======================
+
+Before design work started, the plan of the block was reviewed independently
+against its requirements. Concrete cases were worked through the plan, and only
+faults that could be shown were kept. The plan was then fixed, and the Addax-VWP
+specification carries every fix below. A second review of the refined plan found six
+more cases.
+
+Each finding is covered by a testbench run (named by its plusargs, such as
+``test=reuse``), a model, or a step of the flow. None of these has been run yet, so
+every status is planned.
+
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - DR-1
+     - Waves closed only when the next triangle started. A wave that reached
+       ``TRI_CAP`` at the end of a group and was followed by a 10-cycle pause in
+       index fetch sent its header 16 cycles after its last index, and a draw
+       whose successor waited for its descriptor held its wave for hundreds of
+       cycles.
+     - serious
+     - Every close is decided in the loop cycle of the wave's last index, at a
+       triangle end (lanes or ``TRI_CAP``) and at a draw end (a draw already
+       started in the wave, or no next group present).
+     - The wave latency assertion (every run), ``test=latency``.
+     - planned
+   * - DR-2
+     - Window entries outlived their wave and their draw. With ``TRI_CAP`` at 2 the
+       2-bit wave tag wrapped after four waves and old entries hit as lanes of the
+       open wave. A reused slot with the same indices and another base vertex hit
+       the previous draw's vertices.
+     - serious
+     - A valid bit per entry, invalidation of the entries two waves back at each
+       close, and a hit that needs the same draw rather than the same slot.
+     - ``test=reuse`` (``TRI_CAP`` 2 over a repeated mesh, one slot reused with
+       the same indices and another base vertex), ``test=draws`` (slots rotating
+       over one-triangle draws).
+     - planned
+   * - DR-3
+     - Hits were resolved against the wave that was open before a close inside the
+       group. In a fan at depth 48 the centre vertex, two waves back after the
+       close, resolved as lane 29 of the previous wave, which held another vertex.
+     - serious
+     - Every index is resolved against the open wave and against the wave that a
+       close would open, with both prefix counts, and the close decision selects.
+       The select is inside the loop's timing budget.
+     - ``test=reuse`` (a fan across a close, a neighbor match across a close in
+       one group), placement timing.
+     - planned
+   * - DR-4
+     - A descriptor for a still-loaded slot, sent before the end of that slot's
+       draw, held ``idx_ready`` low while the group that would release the slot
+       waited behind it on the link, and the link hung for good.
+     - serious
+     - A slot's descriptor follows the end-of-draw group of its previous draw. A
+       descriptor that breaks this rule sets ``irq_error`` and is dropped.
+     - The Murphi message model, ``test=errors`` (descriptors sent ahead in turn,
+       ``irq_error`` expected and no hang).
+     - planned
+   * - DR-5
+     - A reset while the link was idle and ``wave_ready`` low left the window and
+       the output registers uncleared, because their clock gates were off, and
+       ``wave_valid`` stayed high through reset.
+     - serious
+     - The internal reset is ORed into every clock-gate enable.
+     - ``test=reset`` (a reset with every enable low).
+     - planned
+   * - DR-6
+     - A reset of the block alone, after the dispatcher had taken one beat of a
+       wave, left the dispatcher a beat out of step, and stale reports for reused
+       wave ids released triangles early.
+     - serious
+     - ``rst_n`` is shared with index fetch, the dispatcher and primitive assembly,
+       and they reset with the block, since the links carry no framing.
+     - ``test=reset`` (mid-traffic resets of the block and its partners, no
+       transfer in reset, an access in the first cycle after reset).
+     - planned
+   * - DR-7
+     - With a column of VSS bumps beyond the edge of a 135 um die, VSS had 8 bumps
+       against 12 for VDD, and the worst macro's supply pin was estimated at 3.3 to
+       4.6% drop at 1.25 times virus power.
+     - serious
+     - M8 and M9 straps per rail at a 50 um pitch with the rails 25 um apart, bumps
+       at same-rail crossings, an offset that gives both rails equal straps, M5
+       macro-grid straps across every macro supply stripe, and an IR budget per
+       rail.
+     - Signoff ir before and after the IR ECO.
+     - planned
+   * - DR-8
+     - A ``TRI_CAP`` of 0 or 1 closed two waves at two triangle ends of one group,
+       which needed three wave buffers and two wave table writes in a cycle.
+     - minor
+     - ``TRI_CAP`` takes 2 to 128, and any other write sets ``irq_error`` and is
+       ignored.
+     - ``test=errors`` (writes of 0, 1 and 129).
+     - planned
+   * - DR-9
+     - The floorplan was sized for depth 48 while the plan said 32, and 16 chains
+       of 512 flops would overflow at depth 48.
+     - minor
+     - The outline is stated at both depths, and the 16 chains are balanced within
+       one flop.
+     - Trial synthesis (cell and flop counts), the floorplan check (chain
+       lengths).
+     - planned
+   * - DR-10
+     - The don't-use entry named DFFHQNx4, which does not exist, so DFFHQx4, which
+       has no scan twin, stayed in use.
+     - minor
+     - DFFHQx4 goes in the don't-use list on make's command line.
+     - Trial synthesis (no DFFHQx4 in the cell report).
+     - planned
+
+
+Second plan review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - C-1
+     - Many short draws queued behind a head that waited for its descriptor used
+       up the draw run records, stopped the link, and locked out that descriptor.
+     - serious
+     - Fixed by 64 run records and the sender rule of at most 48 further draws
+       before a draw's descriptor is complete.
+     - ``test=draws``, the Murphi message model.
+     - planned
+   * - C-2
+     - A wave id was reused while the next wave's triangles still referred to it
+       through a wave select of 1.
+     - serious
+     - Fixed by the id hold rule, under which an id is freed only when the
+       following wave has retired.
+     - ``test=completion``, the Murphi retire model.
+     - planned
+   * - C-3
+     - A draw slot was redefined while older lanes with that slot were still live
+       in the same wave or an earlier one.
+     - serious
+     - Settled in the specification. A draw start redefines its slot only from its
+       start lane onward, and the dispatcher binds a wave's state when it receives
+       the header.
+     - ``test=draws``.
+     - planned
+   * - C-4
+     - Short consecutive draws never share a wave, so one-triangle draws give one
+       wave each and pass at one draw per three output beats.
+     - serious
+     - Open. The header has room for one descriptor, and state beats on the wave
+       link would break the 8-cycle limit for a double close. The fix needs a
+       change of the architecture and a new review.
+     - ``test=draws`` (measures the rate).
+     - planned
+   * - C-5
+     - A wave closed with triangles and no lanes, and was sent empty.
+     - serious
+     - Fixed. A zero-lane wave is not sent, and it is marked done at close so that
+       its triangles retire in order.
+     - ``test=completion``, ``test=errors`` (a report for a zero-lane wave), the
+       Murphi retire model.
+     - planned
+   * - C-6
+     - Two closes in one group put the second header in cycle 9, beyond the
+       8-cycle limit.
+     - serious
+     - Fixed by the skid bypass, which gives headers in cycles 5 and 8.
+     - The wave latency assertion (every run), ``test=latency``.
+     - planned

@@ -1,0 +1,722 @@
+Addax-VWP specification
+=======================
+
+Addax-VWP is the vertex wave packer in the geometry front end of the GPU. It takes
+the index stream of each draw from index fetch, four 32-bit indices a cycle, and
+packs the vertices that these indices name into waves of 32 lanes for the shader
+dispatcher. A new vertex takes the next lane of the open wave, and an index that a
+recently packed vertex already covers reuses that vertex's lane. Each closed wave
+goes to the dispatcher as a header and two lane beats. The block keeps the
+triangles of every wave in flight as triples of lanes, and when the dispatcher
+reports a wave done, it sends that wave's triangles to primitive assembly in API
+order, up to two a cycle.
+
+The block is hardened flat as one level, ``addax_vwp``, in ASAP7 at 800 MHz. The
+chip has four shader engines, and each front end holds its own copy of the block.
+This specification is the reference for the design. Everything that you can see at
+the ports and registers is given bit by bit in the Addax-VWP interface, and this
+document refers to it rather than repeating it.
+
+The size of the block is set by one parameter, ``WINDOW_DEPTH``, the number of
+recent vertices that the reuse unit compares against. It is planned at 32, and its
+final value is set within 24 to 48 after trial synthesis. A deeper window raises
+reuse, not the cycle rate.
+
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Input stage
+     - ``addax_input``
+     - Two-entry skid buffer on the index/config link, packet decode, descriptor
+       half staging, control registers and error flags.
+   * - Pending-batch buffer
+     - ``addax_pending``
+     - FIFO of 512 index groups in four macros, 64 draw run records in flops, and
+       the head, which waits until its draw's descriptor is loaded.
+   * - Descriptor store
+     - ``addax_descriptors``
+     - One macro of 64 draw states, with a loaded flag per slot, read once at each
+       draw start.
+   * - Reuse unit
+     - ``addax_reuse``
+     - The window of ``WINDOW_DEPTH`` recent vertices, four compares per entry, the
+       six compares between the indices of a group, and the hit encoding.
+   * - Allocator
+     - ``addax_allocator``
+     - Lane counter, close decision, the crossbar from four indices to 32 lanes,
+       and two wave buffers with their header fields.
+   * - Wave output
+     - ``addax_wave_out``
+     - Sends each closed wave as a header and two lane beats.
+   * - Triangle builder
+     - ``addax_triangles``
+     - Forms lane triples in index order and stages two records a word.
+   * - Return map
+     - ``addax_return_map``
+     - Circular buffer of 1,024 words in four macros.
+   * - Retire unit
+     - ``addax_retire``
+     - Wave table, done flags, in-order retirement and the triangle output.
+   * - Memory BIST
+     - ``addax_mbist``
+     - March C- on all ten macros in parallel at core clock.
+   * - Wrappers
+     - ``addax_sram_256x64``, ``addax_sram_64x256``, ``addax_sram_64x28``,
+       ``addax_clock_gate``, ``addax_clock_mux``, ``addax_reset_sync``
+     - Every macro, clock gate, the test clock mux and the reset synchronizer
+       stand behind these.
+
+Index fetch sends groups of up to four indices on the index/config link, and the
+same link carries configuration packets. The input stage writes each index group
+into the pending-batch buffer and keeps configuration packets for itself. It stages
+descriptor halves and writes whole descriptors into the descriptor store, and it
+writes the control registers.
+
+The head of the pending-batch buffer is read when its draw has already started or
+when its draw's slot is loaded. At a draw's first group the descriptor store is read
+as well, and the draw's base vertex is kept for its later groups. The group then
+enters the loop that the reuse unit and the allocator form together. The loop
+resolves each index against the window, gives each new vertex a lane, inserts the
+new vertices into the window, and decides where waves close. The allocator writes
+the lanes into a wave buffer, and the wave output sends each closed wave on the
+wave link.
+
+The triangle builder turns each complete triangle into a record of three lanes and
+writes the records into the return map. At each close the retire unit writes the
+wave's place in the return map into the wave table. When the dispatcher reports the
+wave done, the retire unit sets the wave's done flag and, in wave order, reads the
+wave's words out of the return map onto the triangle link.
+
+
+Pipeline
+--------
+
+Cycles are counted from cycle 0, the cycle in which a group is accepted on the
+index link (``idx_valid`` and ``idx_ready`` are high at the rising edge that ends
+cycle 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - The group is on the link. If the skid buffer is empty and the pending-batch
+       buffer can take the group, it is decoded and written into its bank pair at
+       the end of this cycle (the skid bypass). Otherwise it enters the skid buffer
+       and is written from there later.
+   * - 1
+     - The head read is issued to the bank pair that holds the group. The
+       descriptor store read is issued if the group starts a draw.
+   * - 2
+     - Read data arrives, the base vertex is added, and the group is registered
+       into the loop input register, from which it is replicated toward the window.
+   * - 3
+     - The loop (compare, hit and neighbor resolution, lane assignment, window
+       insert and close decision).
+   * - 4
+     - Crossbar write into the wave buffer, triangle records staged.
+   * - 5
+     - Header registered on ``wave_data``, ``wave_valid`` high.
+
+Group *k* is stored in bank pair *k* mod 2 at address (*k*/2) mod 256. Pair 0 is
+``u_pending_bank0`` and ``u_pending_bank1``, pair 1 the other two, and each pair
+holds a whole group in one 128-bit word. In a steady stream the group being written
+and the head being read lie in different pairs. When a write and the head read meet
+on one pair, the read goes first and the accepted group waits in the skid buffer
+for a cycle. After this bank-pair bubble the occupancy stays odd while both sides
+move every cycle, so writes and reads keep to different pairs, but every group
+takes the skid buffer instead of the bypass until the input pauses.
+
+The skid bypass exists for the double close, where one group closes two waves and
+the second header must follow the first wave's two lane beats. Without the bypass
+every group would spend cycle 0 in the skid buffer, the first header would come in
+cycle 6 and the second in cycle 9, beyond the limit of 8 cycles. The bypass costs a
+path from the west input pins into the pending-batch macros within one cycle, which
+the port budgets below allow for.
+
+``idx_ready`` is a register that holds "skid buffer not full", and it is low in
+reset. The loop stalls from registered state only, so no stall signal enters the
+one-cycle loop. It stalls when fewer than two wave ids are free, when fewer than two
+return-map words are free beyond those already in staging, or when no wave buffer is
+free for the open wave.
+
+
+The window and its hit rules
+----------------------------
+
+The window holds ``WINDOW_DEPTH`` entries, filled in circular order with the new
+vertices of each group in API order. Each entry holds a valid bit, the 32-bit index,
+a 3-bit draw tag, the 5-bit lane and a 2-bit wave tag. The draw tag counts draw
+starts at the head, and it travels with every group of the draw.
+
+An index hits an entry when the entry is valid and both the index and the draw tag
+are equal. Comparing the draw tag rather than the slot matters, because a slot is
+reused as soon as its previous draw has left the pending-batch buffer, and the new
+draw can repeat the old indices with another base vertex. An index that matches an
+earlier index of its own group takes that index's resolution, through six compares
+between the four indices of the group.
+
+The window only ever holds entries of the open wave W and of the wave before it,
+W-1. The wave tag tells them apart, and a hit on an entry of W-1 gives the triangle
+vertex a wave select of 1. At every close the entries of the wave that becomes two
+back are invalidated, so a 2-bit wave tag never wraps onto a live entry. A triangle
+vertex is therefore a 5-bit lane and a 1-bit wave select, where 0 means the
+triangle's own wave and 1 the wave with the previous id (id - 1 mod 64). Primitive
+assembly keeps the vertex outputs of each wave until it has received the triangles
+of the next wave by id. This is what lets a window deeper than 32 raise reuse.
+
+A close can fall between two indices of one group, and the indices after it go to
+the new wave in the same cycle. The loop therefore resolves every index twice:
+
+* Resolution A places the index in the open wave W.
+* Resolution B places it in W+1, as if a close had happened at an earlier triangle
+  end in the group. Entries of W then count as the previous wave (select 1),
+  entries of W-1 do not hit, earlier indices of the group that went to W are hits
+  on the previous wave, and earlier indices that went to W+1 are neighbors in the
+  same wave.
+
+The loop keeps both prefix counts of new vertices, and the close decision selects
+between the two resolutions for each index. The six neighbor compares and the
+select are part of the one-cycle loop.
+
+
+Wave close rules
+----------------
+
+Every close is decided in the loop cycle of the wave's last index, so that no wave
+waits for a later group. A wave closes:
+
+* after a triangle's last index, when fewer than 3 lanes are free (30 or more are
+  used) or the wave's triangle count has reached ``TRI_CAP``,
+* after a draw's last index, when a draw has started in this wave, or when no next
+  group is present in the read stage or its skid register.
+
+A draw end counts as a triangle end, and closes happen only at triangle ends, so
+every triangle lies in one wave, and every wave holds at least one triangle unless
+a partial triangle at a draw end was dropped. A wave holds at most one draw start,
+because the header has room for one descriptor, and the dispatcher therefore
+receives every draw's state exactly once.
+
+A group can close two waves only at a draw end. A group spans at most two triangle
+ends, and with ``TRI_CAP`` at 2 or more the wave opened at the first one cannot
+reach its cap or its lane limit at the second. The second close is therefore the
+draw-end close of a wave that was opened inside the group. After a double close the
+loop stalls until a wave buffer is free, and the wave table takes the second write
+a cycle after the first. The second header follows the first wave's two lane beats
+(see Latency).
+
+A draw start redefines its slot only from its start lane onward. Lanes below the
+start lane that carry the same slot belong to the slot's previous draw. The
+dispatcher binds a wave's state when it receives the header, and it keeps the
+slot's previous descriptor for those earlier lanes and for earlier waves.
+
+
+Zero-lane waves
+---------------
+
+A wave whose triangles all hit the previous wave closes with a lane count of 0.
+Such a wave is not sent. It still takes a wave id and a wave table entry, and its
+done flag is set at close, so that its triangles retire in order with the rest. A
+zero-lane wave never carries a draw start, because a draw's first index never hits
+the window. The wave after it cannot be a zero-lane wave too, since it has no
+previous-wave entries to hit. The ids in headers therefore increase by one per
+closed wave and skip the ids of zero-lane waves.
+
+
+Wave ids and retirement
+-----------------------
+
+Wave ids are 6 bits wide and are allocated in order at close. A wave retires when its done flag is set and all its return-map
+words have been read out and accepted on the triangle link. Waves retire in the
+order of their ids.
+
+A wave's id is freed only when the following wave has retired. The following wave's
+triangles can refer to the wave through a wave select of 1 until primitive assembly
+has received them, and the id must not name another wave before then. This is the
+id hold rule.
+
+
+Return map and wave table
+-------------------------
+
+A triangle record of 25 bits holds three vertices of a lane and a wave select each,
+the draw slot, and an end-of-draw bit on the draw's last triangle. A return-map word
+holds two records with a valid bit each. Each wave's triangles fill consecutive
+words from a new word, and an odd triangle count leaves the second record of the
+wave's last word invalid. The bit layout of a record is given in the Addax-VWP
+interface, section Triangle link.
+
+The return map is a circular buffer of 1,024 words. Word *a* lies in bank *a*\[1:0]
+(``u_return_bank0`` to ``u_return_bank3``) at address *a*\[9:2]. In one cycle the
+triangle builder writes at most two words, which have consecutive addresses and so
+lie in different banks, and the retire unit reads at most one. A read that meets a
+write on one bank waits a cycle.
+
+The wave table (``u_wave_table``) has one 28-bit entry per wave id:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 9:0
+     - Start word in the return map.
+   * - 16:10
+     - Word count, 1 to 64 (0 for a wave that a partial-triangle error left
+       without triangles).
+   * - 24:17
+     - Triangle count, 1 to 128.
+   * - 27:25
+     - Zero.
+
+The entry is written at close and read when the wave starts to retire. Beside the
+table the retire unit keeps a done flag and a sent-and-unreported flag for each id.
+
+
+Control registers
+-----------------
+
+Two registers are written by configuration packets on the index/config link.
+``TRI_CAP`` limits the triangles of a wave to between 2 and 128. A new value applies from the next triangle end that the loop
+evaluates. ``ERROR_CLEAR`` clears ``irq_error``. Their addresses and bits are given
+in the Addax-VWP interface, section Registers.
+
+
+Errors and irq_error
+--------------------
+
+The sender must keep the link rules in the Addax-VWP interface, section Sender
+rules. Wherever the block can detect a breach without holding the link, it sets
+``irq_error`` and drops or ignores the offending packet or report, as that section
+states for each rule. It never holds the link on an error, because a held link can
+hang the front end. Breaches that the block cannot see (descriptors out of draw
+order, or too many groups or draws ahead of a missing descriptor) can give draws the
+wrong state or stop the link for good.
+
+``irq_error`` is a sticky register. It stays set until a write of ``ERROR_CLEAR``
+or a reset, and an error in the same cycle as the clear wins.
+
+
+Reset
+-----
+
+The block has one functional clock domain, ``clk``. The shift clock ``scan_clk``
+clocks the same flops in ``shift`` mode and has no reset of its own. A reset of the
+block is therefore a reset of its only clock domain.
+
+``rst_n`` passes through the two-flop synchronizer ``addax_reset_sync`` and becomes
+a synchronous internal reset, because the ASAP7 scan flops have no asynchronous
+reset. The internal reset is ORed into the enable of every clock gate, so that it
+also reaches registers whose clock is gated off.
+
+While the internal reset is active, no port accepts a transfer and all valid state
+is cleared: the skid buffer, the pointers and occupancy, the run records, the
+loaded flags, the window valid bits, the wave buffers, the done and outstanding
+flags, the record staging and the wave id counter. ``TRI_CAP`` returns to 128,
+``irq_error`` to 0, and the BIST is idle. The contents of the ten macros survive,
+but no valid state refers to them after reset.
+
+The wave and completion links carry no framing, so a partner that kept its state
+across a reset of the block alone would lose step (a dispatcher holding one beat of
+a wave, or reports for reused wave ids). ``rst_n`` is therefore shared with index
+fetch, the shader dispatcher and primitive assembly, and they reset with the block.
+The port behaviour in reset and the first cycle in which a transfer is accepted are
+given in the Addax-VWP interface, section Reset.
+
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_en``
+     - Clock
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk``
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - ``scan_clk``
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - ``clk``
+
+The three mode inputs are static within a mode. ``test_mode`` selects ``scan_clk``
+through ``addax_clock_mux``. Clock gates use ICGx1 behind ``addax_clock_gate``, with
+the test enable on ``scan_en``, and they stand in front of the window, the wave
+buffers, the header register and the output registers. In ``shift`` the flow's 16
+scan chains, balanced within one flop, run from ``scan_in`` to ``scan_out``.
+
+
+Memory BIST
+-----------
+
+While ``bist_en`` is 1 and the internal reset is not active, ``addax_mbist`` runs
+March C- once on all ten macros in parallel at core clock, with solid 0 and 1 data:
+
+    up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0)
+
+The test covers addresses 0 to 255, and the 64-word macros take part only at
+addresses below 64. That is ten operations at each of 256 addresses, about 2,560
+cycles or 3.2 us. ``addax_mbist`` drives a 14-bit BIST bus to every wrapper, which
+then takes its macro from the BIST port. Each wrapper compares the word read in the
+previous cycle with the expected value, and ``addax_mbist`` registers the OR of the
+ten mismatch outputs. The BIST destroys the macro contents, so you must reset the
+block before functional use. The ports are described in the Addax-VWP interface,
+section Test and BIST.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 16 36
+
+   * - Instances
+     - Wrapper and macro
+     - Contents
+     - Accesses at full rate
+   * - ``u_pending_bank0`` to ``u_pending_bank3``
+     - ``addax_sram_256x64``, fakeram_256x64
+     - 512 groups of four indices, banks paired
+     - One pair written and the other read in each cycle, so every bank is
+       accessed every cycle.
+   * - ``u_descriptor_store``
+     - ``addax_sram_64x256``, fakeram7_64x256
+     - 64 draw states
+     - One write per descriptor and one read per draw start.
+   * - ``u_return_bank0`` to ``u_return_bank3``
+     - ``addax_sram_256x64``, fakeram_256x64
+     - 2,048 triangle records
+     - Up to two word writes in different banks and one read per cycle, at most
+       one access per bank.
+   * - ``u_wave_table``
+     - ``addax_sram_64x28``, fakeram7_64x28
+     - One entry per wave id
+     - One write per close and one read per retirement.
+
+Inside each wrapper the kit macro is the instance ``u_macro``. The return map and
+the wave table cannot reach every macro every cycle, so the IR analysis takes all
+ten macros at one access a cycle, which bounds every workload. The project writes
+its own simulation models of the three macros (a plain synchronous single-port RAM
+whose read during a write returns the old word), because two of them ship no model
+and the third ORs writes. Their timing views are typical only, so every SRAM path
+carries a 10% derate and every figure that rests on them is an estimate.
+
+
+Floorplan and clocking
+----------------------
+
+Outline
+~~~~~~~
+
+The core is a 1.5:1 rectangle with its long edges west and east, at 56%
+utilization, and its size is derived under Area and outline in Sizes and margins.
+The outline is recomputed from the frozen netlist.
+
+Macro rows
+~~~~~~~~~~
+
+Each macro has all its signal pins on its west edge as drawn, on M4. Mirrored (MY)
+the pins face east, and unmirrored (R0) they face west. Each 256x64 macro is
+16.7 um wide and 42 um tall as placed.
+
+* The north row is flush with the north edge. ``u_pending_bank0`` (MY) and
+  ``u_pending_bank1`` (R0) sit at the north-west corner and face each other across a
+  14 um pin channel, and ``u_pending_bank2`` (MY) and ``u_pending_bank3`` (R0) do the
+  same at the north-east corner. Each pair is 47.4 um wide, which leaves a gap of
+  34 um between the pairs at depth 32 and 39 um at depth 48. The gap takes the north
+  pins and the clock entry.
+* The south row is flush with the south edge and places ``u_return_bank0`` to
+  ``u_return_bank3`` the same way at the south-west and south-east corners. The
+  wave table and the retire unit sit in the centre gap beside the ``tri_`` pins.
+* The descriptor store (MY, pins facing east) stands on the west edge below the
+  middle, with the ``idx_`` pins above it and the input stage between.
+
+The middle band holds the input stage in the west, the reuse unit in one compact
+region at the centre, the allocator and wave buffers east of it, and the wave
+output along the east edge, where the 514 ``wave_`` pins lie. No macro pin faces a
+die edge. The pin channels are soft blockages that leave room for about five hold
+buffers on each macro input.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Pins
+   * - West
+     - ``idx_valid``, ``idx_data``, ``idx_ready``, above the descriptor store.
+   * - North
+     - ``clk``, ``scan_clk``, ``rst_n``, the completion link, the mode inputs,
+       ``scan_in``, ``scan_out``, ``bist_done``, ``bist_fail`` and ``irq_error``,
+       in the gap between the pending-batch pairs.
+   * - East
+     - ``wave_valid``, ``wave_data``, ``wave_ready``, along the middle band.
+   * - South
+     - ``tri_valid``, ``tri_data``, ``tri_ready``, in the gap between the
+       return-map pairs.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, macro
+grids whose M5 straps cross every M4 supply stripe of each macro, and M7 straps up to
+the chip's pattern on M8 and M9. On M8 (horizontal) and M9 (vertical) each rail has
+straps at a 50 um pitch, VDD and VSS interleaved 25 um apart. A bump sits where two
+straps of the same rail cross and feeds the straps under a 20 um pad.
+
+The block's offset on that pattern is chosen so that both rails have the same number
+of straps across the die, and the Addax-VWP integration notes state it. At depth 32 the
+193 um height holds eight M8 straps, four a rail, for any offset up to 18 um. The
+129 um width holds six M9 straps, three a rail, only when the first lies within 4 um
+of the west edge, because five straps would give one rail a third fewer bumps. Each
+rail then has 12 bumps over the block.
+
+IR budget
+~~~~~~~~~
+
+Static IR drop is limited to 2.4% per rail at virus power (see Sizes and margins).
+Each rail's budget is split in three equal parts of 0.8%: spreading from the bumps
+through M9 and M8, the grid from M8 down to M5, and the pin access of the worst
+macro and the worst cell row below M5. The IR maps before and after the IR ECO show
+each rail against this split.
+
+Clock
+~~~~~
+
+The clock enters at the centre of the north edge and passes through
+``addax_clock_mux`` into one tree for flops and macros. The tree is built for the
+registers, and the macros' clock pins are joined to the register tree afterwards,
+so that the macros are clocked with their flops and not on a tree of their own. The
+tree has a skew limit of 80 ps. Port budgets count from the mean clock arrival at
+the registers.
+
+
+Sizes and margins
+-----------------
+
+Rate
+~~~~
+
+The sustained rate is four indices a cycle. With every index unique, this fills one
+32-lane wave every 8 cycles, of which the wave link needs 3. The same stream forms
+4/3 triangles a cycle, and the triangle link carries 2.
+
+Pending-batch buffer and the 384-group rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four 256x64 macros hold 512 groups of 128 bits, in two pairs that give one write
+and one read a cycle with single-port macros. Descriptors travel on the same link as
+the indices, so a buffer that fills while its head waits for a descriptor would keep
+that descriptor out for good. The head waits only for the descriptor of its own
+draw, and the sender sends at most 384 groups after a draw's first group before that
+draw's descriptor is complete. While the head waits, the buffer therefore holds at
+most 385 groups, and the skid buffer two more. The remaining 125 groups are the
+margin for groups accepted while the descriptor is written into the store.
+
+Run records and the 48-draw rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer keeps its per-draw data in 64 run records of 20 bits (slot, group count,
+last count, ended, started) rather than per group. A group that starts a draw needs
+a free record, so a stream of short draws could use up the records and stop the link
+while the head waits for a descriptor. The sender therefore starts at most 48 further
+draws after a draw's first group before that draw's descriptor is complete. While
+the head waits, at most 49 records are in use, and 15 remain as margin, the same
+quarter as for the groups.
+
+Draw tag
+~~~~~~~~
+
+The window holds entries of two waves, and each wave holds at most one draw start,
+so the live entries belong to at most three draws. A 3-bit draw tag cannot wrap onto
+a live entry.
+
+Return map and TRI_CAP
+~~~~~~~~~~~~~~~~~~~~~~
+
+Four 256x64 macros give 1,024 words of two records, or 2,048 triangles. ``TRI_CAP``
+at its largest, 128, takes 64 words, which fits the 7-bit word count of the wave
+table. The return map therefore holds at least 16 waves of any shape, and waves with
+fewer triangles let more waves into flight, up to the limit of the wave ids.
+``TRI_CAP`` starts at 2, because a cap of 1 could close two waves at two triangle
+ends of one group and would need a third wave buffer and two wave table writes in a
+cycle.
+
+Waves in flight
+~~~~~~~~~~~~~~~
+
+There are 64 wave ids. Under the id hold rule the id of the last retired wave stays
+allocated until its follower retires, so once waves retire one id is always held
+outside the waves in flight, and at most 63 waves are in flight. Between reset and
+the first retirement no id is held that way, and up to 64 waves can be in flight,
+all with distinct ids. The loop asks for two free ids because a group can close two
+waves.
+
+Latency
+~~~~~~~
+
+The Addax-VWP requirements limit the time from a wave's last index at the input to
+its first output beat to 8 cycles without backpressure. The pipeline gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Header cycle
+   * - Last index accepted by the skid bypass
+     - 5
+   * - After a bank-pair bubble
+     - 6
+   * - Second wave of a double close
+     - 8
+
+These figures hold when nothing waits ahead of the wave: ``wave_ready`` stays high,
+the wave's groups meet no backlog in the skid or pending-batch buffer (which a late
+descriptor leaves until the input pauses), and the loop does not stall for wave ids,
+return-map words or a wave buffer. The wave link carries at most one wave every
+three cycles, so waves that close faster than that queue. A queued wave's header
+follows the previous wave's last lane beat in the next cycle.
+
+Port budgets
+~~~~~~~~~~~~
+
+The period is 1,250 ps and the setup uncertainty 30 ps. An external delay leaves
+the rest of the period to the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Interface
+     - External delay
+     - Left inside
+     - Path inside the block
+   * - Index/config and completion inputs (west, north)
+     - 500 ps
+     - 720 ps
+     - Pin to the skid buffer, and through the bypass to the pending-batch macros.
+   * - ``idx_ready``, ``irq_error``, ``bist_done``, ``bist_fail``
+     - 500 ps
+     - 720 ps
+     - Register to pin.
+   * - Wave link (east)
+     - 560 ps
+     - 660 ps
+     - Register to pin, and ``wave_ready`` to the enables of the 513 output
+       registers.
+   * - Triangle link (south)
+     - 625 ps
+     - 595 ps
+     - Register to pin, and ``tri_ready`` to the output registers and skid.
+
+The 5% derate on cells and nets comes off these figures, and the bypass path also
+carries the 10% SRAM derate on the macro's setup time. Every input is driven by
+BUFx2_ASAP7_75t_R and every output loads 10 fF. Hold uses an uncertainty of 8 ps
+and a minimum external delay of 0, which is why each macro input has room for hold
+buffers. ``rst_n`` is bounded to 1,250 ps into its synchronizer, and the scan ports
+have 4 ns against ``scan_clk``.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The figures below are estimates, to be replaced by those of the frozen netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Cells at depth 32
+     - Cells at depth 48
+   * - Reuse unit
+     - 11,400
+     - 16,500
+   * - Allocator and wave buffers
+     - 7,900
+     - 7,900
+   * - Input, pending and descriptors
+     - 3,150
+     - 3,150
+   * - Triangles, return map and retire
+     - 2,200
+     - 2,200
+   * - Wave output
+     - 1,700
+     - 1,700
+   * - Memory BIST
+     - 2,300
+     - 2,300
+   * - Total synthesized
+     - 28,650
+     - 33,750
+
+Placement, the clock tree and hold repair add about 25%, which gives about 36,000
+placed cells, 7,300 flops and 6,650 um² of cells at depth 32, and about 42,000
+cells, 8,000 flops and 7,800 um² at depth 48. If the block still falls short of
+50,000 cells at the largest useful depth, the planned size is corrected rather than
+padded. The 16 scan chains then hold about 460 flops each at depth 32 and 500 at
+depth 48.
+
+The macros take 7,262 um², made up of eight 256x64 macros of 702 um², the 64x256
+macro of 1,556 um² and the 64x28 macro of 88 um². At depth 32 the core needs
+(6,650 + 7,262) / 0.56 = 24,840 um², which at 1.5:1 is about 129 um by 193 um. At
+depth 48 it needs (7,800 + 7,262) / 0.56 = 26,900 um², about 134 um by 201 um.
+
+IR drop and macro power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit is 3% per rail at 1.25 times the power-virus power. Static drop scales
+with current, so the analysis at virus power is held to 3% / 1.25 = 2.4%. For the
+analysis each 256x64 macro draws 3 mW, the 64x256 macro 5 mW and the 64x28 macro
+1 mW, each at one access a cycle, which is 30 mW for the ten macros. These figures
+are estimates. The virus runs every index unique with alternating bits, all ten
+macros every cycle, and waves and triangles at full rate without backpressure, and it
+must draw more standard-cell power than the sustained workload.
+
+
+Protocol model results
+----------------------
+
+The Murphi models of the messages and of the retire pipeline are described in the
+Addax-VWP protocol results, and their results are summarised here once they have
+been run.
+
+
+Open items
+----------
+
+Short consecutive draws do not share a wave. A wave holds at most one draw start,
+because the header carries one descriptor, so a stream of one-triangle draws gives
+one wave per draw, and the wave link then passes one draw for every three output
+beats. The fix would send draw states as extra beats on the wave link, but those
+beats would break the 8-cycle limit for a double close. It is not built in this
+version, and it needs a change of the architecture with a new review.

@@ -1,0 +1,616 @@
+// Lane allocator and wave buffers
+module addax_allocator #(
+  parameter int WINDOW_DEPTH = 32
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_en,
+  input  logic                          bist_active,
+  input  logic [7:0]                    tri_cap,
+
+  input  logic                          group_valid,
+  output logic                          group_take,
+  input  logic [127:0]                  group_vertices,
+  input  logic [1:0]                    group_count,
+  input  logic [5:0]                    group_slot,
+  input  logic                          group_first,
+  input  logic                          group_end,
+  input  logic [255:0]                  group_descriptor,
+  input  logic                          group_next_valid,
+
+  input  logic                          ids_available,
+  input  logic                          return_space,
+
+  output logic [1:0]                    open_tag,
+  output logic [1:0]                    close_point,
+  output logic [WINDOW_DEPTH-1:0]       window_write,
+  output logic [3:0][3:0]               bank_take,
+  output logic [3:0][4:0]               bank_lane,
+  output logic [3:0][1:0]               bank_wave,
+  output logic                          close_any,
+  input  logic [3:0]                    current_hit,
+  input  logic [3:0]                    previous_hit,
+  input  logic [3:0][4:0]               hit_lane,
+  input  logic [3:0]                    open_new,
+  input  logic [3:0][3:0]               open_source,
+  input  logic [3:0]                    next_new,
+  input  logic [3:0][3:0]               next_placed,
+  input  logic [3:0][3:0]               next_source,
+
+  output logic                          stage_valid,
+  output logic [3:0][4:0]               stage_lane,
+  output logic [3:0]                    stage_select,
+  output logic [1:0]                    stage_phase,
+  output logic [1:0]                    stage_last,
+  output logic                          stage_end,
+  output logic [5:0]                    stage_slot,
+  output logic                          stage_close_first,
+  output logic                          stage_close_middle,
+  output logic                          stage_close_second,
+  output logic [5:0]                    stage_first_id,
+  output logic                          stage_first_empty,
+  output logic [7:0]                    stage_first_triangles,
+  output logic                          stage_second_empty,
+  output logic [7:0]                    stage_second_triangles,
+
+  output logic [1:0]                    buffer_ready,
+  output logic [1:0][5:0]               buffer_id,
+  output logic [1:0][5:0]               buffer_lane_count,
+  output logic [1:0][5:0]               buffer_open_slot,
+  output logic [1:0]                    buffer_start_valid,
+  output logic [1:0][5:0]               buffer_start_slot,
+  output logic [1:0][4:0]               buffer_start_lane,
+  output logic [1:0][255:0]             buffer_descriptor,
+  output logic [1:0][31:0][31:0]        buffer_lanes,
+  input  logic [1:0]                    buffer_free
+);
+
+  // Count the set bits of four flags as a thermometer
+  function automatic logic [4:1] at_least(input logic [3:0] bits);
+    at_least[1] = |bits;
+    at_least[2] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3]) | (bits[1] & bits[2]) | (bits[1] & bits[3]) | (bits[2] & bits[3]);
+    at_least[3] = (bits[0] & bits[1] & bits[2]) | (bits[0] & bits[1] & bits[3]) | (bits[0] & bits[2] & bits[3]) | (bits[1] & bits[2] & bits[3]);
+    at_least[4] = &bits;
+  endfunction
+
+  // Convert a thermometer count to binary
+  function automatic logic [2:0] count_value(input logic [4:1] level);
+    count_value[2] = level[4];
+    count_value[1] = level[2] & ~level[4];
+    count_value[0] = (level[1] & ~level[2]) | (level[3] & ~level[4]);
+  endfunction
+
+  // Loop state
+  logic [5:0]              lane_count;
+  logic [7:0]              triangle_count;
+  logic [1:0]              phase;
+  logic                    started;
+  logic [5:0]              open_id;
+  logic [WINDOW_DEPTH-1:0] write_pointer;
+  logic [7:0]              cap;
+  logic                    cap_near;
+  logic                    open_buffer;
+  logic [1:0]              buffer_busy;
+  logic [2:0]              recent_close;
+
+  assign open_tag = open_id[1:0];
+
+  // Place the triangle ends of the group
+  logic [1:0] group_phase;
+  logic [1:0] last;
+  logic       middle_point;
+  logic       first_triangle;
+  logic       second_triangle;
+  logic       last_point;
+  logic [1:0] triangles_open;
+  logic [3:0] before_close;
+
+  assign group_phase = group_first ? 2'd0 : phase;
+  assign close_point = 2'd2 - group_phase;
+  assign last = group_count;
+  assign middle_point = close_point < last;
+  assign first_triangle = close_point <= last;
+  assign second_triangle = (group_phase == 2'd2) & (last == 2'd3);
+  assign last_point = (close_point == last) | second_triangle | group_end;
+  assign triangles_open = {1'b0, first_triangle} + {1'b0, second_triangle};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      before_close[i] = 2'(i) <= close_point;
+    end
+  end
+
+  // Compare the lane count with the close threshold
+  // Bit k is set when k more lanes would fill the wave to 30.
+  logic [4:0] lane_near;
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      lane_near[k] = lane_count >= 6'(30 - k);
+    end
+  end
+
+  // Take a group from registered state only
+  // A group that may close the wave waits for the other buffer and for earlier closes to reach the id count.
+  logic draw_close;
+  logic close_possible;
+  logic open_free;
+  logic other_free;
+  logic loop_ready;
+
+  assign draw_close = group_end & (started | group_first | ~group_next_valid);
+  assign close_possible = draw_close | lane_near[4] | cap_near;
+  assign open_free = ~buffer_busy[open_buffer];
+  assign other_free = ~buffer_busy[~open_buffer];
+  assign loop_ready = ~reset & ~bist_active & open_free & ids_available & return_space & ~(close_possible & (~other_free | (|recent_close)));
+  assign group_take = group_valid & loop_ready;
+
+  // Count new vertices of both resolutions
+  logic [3:0] any_hit;
+  logic [3:0] low_new;
+  logic [3:0] mixed_new;
+  logic [4:1] middle_level;
+  logic [4:1] open_level;
+  logic [4:1] mixed_level;
+  logic [4:1] next_level;
+
+  assign any_hit = current_hit | previous_hit;
+  assign low_new = open_new & before_close;
+  assign mixed_new = low_new | next_new;
+  assign middle_level = at_least(low_new);
+  assign open_level = at_least(open_new);
+  assign mixed_level = at_least(mixed_new);
+  assign next_level = at_least(next_new);
+
+  // Decide the closes of the group
+  logic middle_full;
+  logic open_full;
+  logic cap_first;
+  logic cap_last;
+  logic close_middle;
+  logic close_last_open;
+  logic close_last_next;
+  logic close_double;
+
+  assign middle_full = lane_near[0] | (|(middle_level[3:1] & lane_near[3:1]));
+  assign open_full = lane_near[0] | (|(open_level & lane_near[4:1]));
+  assign cap_first = ({1'b0, triangle_count} + 9'd1) >= {1'b0, cap};
+  assign cap_last = ({1'b0, triangle_count} + 9'(triangles_open)) >= {1'b0, cap};
+  assign close_middle = middle_point & (middle_full | cap_first);
+  assign close_last_open = ~close_middle & last_point & (open_full | cap_last | draw_close);
+  assign close_last_next = close_middle & group_end & ~group_next_valid;
+  assign close_any = group_take & (close_middle | close_last_open);
+  assign close_double = group_take & close_last_next;
+
+  // Enable the window entries from the write pointer
+  logic [4:1] insert_level;
+  logic [4:0] insert_exact;
+
+  assign insert_level = close_middle ? mixed_level : open_level;
+  assign insert_exact[0] = ~insert_level[1];
+  assign insert_exact[1] = insert_level[1] & ~insert_level[2];
+  assign insert_exact[2] = insert_level[2] & ~insert_level[3];
+  assign insert_exact[3] = insert_level[3] & ~insert_level[4];
+  assign insert_exact[4] = insert_level[4];
+
+  logic [WINDOW_DEPTH-1:0] write_pointer_next;
+
+  always_comb begin
+    for (int e = 0; e < WINDOW_DEPTH; e++) begin
+      window_write[e] = 1'b0;
+      write_pointer_next[e] = 1'b0;
+      for (int k = 0; k < 5; k++) begin
+        if (k < 4) begin
+          window_write[e] = window_write[e] | (write_pointer[(e - k + WINDOW_DEPTH) % WINDOW_DEPTH] & insert_level[k + 1]);
+        end
+        write_pointer_next[e] = write_pointer_next[e] | (write_pointer[(e - k + WINDOW_DEPTH) % WINDOW_DEPTH] & insert_exact[k]);
+      end
+      window_write[e] = window_write[e] & group_take;
+    end
+  end
+
+  // Find the bank of each insert slot
+  logic [3:0]      write_bank;
+  logic [1:0]      write_bank_value;
+  logic [3:0][3:0] slot_bank;
+  logic [3:0][1:0] bank_slot;
+
+  always_comb begin
+    write_bank = '0;
+    for (int e = 0; e < WINDOW_DEPTH; e++) begin
+      write_bank[e % 4] = write_bank[e % 4] | write_pointer[e];
+    end
+  end
+
+  assign write_bank_value = {write_bank[2] | write_bank[3], write_bank[1] | write_bank[3]};
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_slot[b] = 2'(b) - write_bank_value;
+      for (int k = 0; k < 4; k++) begin
+        slot_bank[b][k] = write_bank[(b - k + 4) % 4];
+      end
+    end
+  end
+
+  // Position each new vertex among the new ones
+  logic [3:0][4:1] open_position;
+  logic [3:0][4:1] mixed_position;
+  logic [3:0][4:1] next_position;
+  logic [3:0][3:0] open_exact;
+  logic [3:0][3:0] mixed_exact;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      open_position[i] = at_least(open_new & 4'((1 << i) - 1));
+      mixed_position[i] = at_least(mixed_new & 4'((1 << i) - 1));
+      next_position[i] = at_least(next_new & 4'((1 << i) - 1));
+      open_exact[i][0] = ~open_position[i][1];
+      mixed_exact[i][0] = ~mixed_position[i][1];
+      for (int k = 1; k < 4; k++) begin
+        open_exact[i][k] = open_position[i][k] & ~open_position[i][k + 1];
+        mixed_exact[i][k] = mixed_position[i][k] & ~mixed_position[i][k + 1];
+      end
+    end
+  end
+
+  // Route new vertices to the window banks
+  logic [3:0][3:0] open_take;
+  logic [3:0][3:0] mixed_take;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        open_take[b][i] = open_new[i] & |(open_exact[i] & slot_bank[b]);
+        mixed_take[b][i] = mixed_new[i] & |(mixed_exact[i] & slot_bank[b]);
+      end
+    end
+  end
+
+  assign bank_take = close_middle ? mixed_take : open_take;
+
+  // Give each bank its lane and wave
+  // Slots past the vertices placed before a middle close belong to the next wave, from lane 0.
+  logic [2:0] middle_count;
+  logic [3:0] bank_next;
+
+  assign middle_count = count_value(middle_level);
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_next[b] = close_middle & ({1'b0, bank_slot[b]} >= middle_count);
+      if (bank_next[b]) begin
+        bank_lane[b] = 5'({1'b0, bank_slot[b]} - middle_count);
+        bank_wave[b] = open_tag + 2'd1;
+      end else begin
+        bank_lane[b] = lane_count[4:0] + 5'(bank_slot[b]);
+        bank_wave[b] = open_tag;
+      end
+    end
+  end
+
+  // Compute lanes of new vertices
+  logic [3:0][4:0] open_lane;
+  logic [3:0][4:0] next_lane;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      open_lane[i] = lane_count[4:0] + 5'(count_value(open_position[i]));
+      next_lane[i] = 5'(count_value(next_position[i]));
+    end
+  end
+
+  // Resolve each index for its wave
+  logic [3:0][4:0] open_result;
+  logic [3:0][4:0] next_result;
+  logic [3:0][4:0] source_lane;
+  logic [3:0][4:0] placed_lane;
+  logic [3:0][4:0] next_source_lane;
+  logic [3:0]      use_next;
+  logic [3:0]      final_new;
+  logic [3:0][4:0] final_lane;
+  logic [3:0]      final_select;
+  logic            first_empty;
+  logic            second_empty;
+  logic            second_buffer;
+  logic            third_buffer;
+  logic [3:0]      final_buffer;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      source_lane[i] = '0;
+      placed_lane[i] = '0;
+      next_source_lane[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        source_lane[i] = source_lane[i] | (open_lane[j] & {5{open_source[i][j]}});
+        placed_lane[i] = placed_lane[i] | (open_lane[j] & {5{next_placed[i][j]}});
+        next_source_lane[i] = next_source_lane[i] | (next_lane[j] & {5{next_source[i][j]}});
+      end
+      if (any_hit[i]) begin
+        open_result[i] = hit_lane[i];
+      end else if (|open_source[i]) begin
+        open_result[i] = source_lane[i];
+      end else begin
+        open_result[i] = open_lane[i];
+      end
+      if (current_hit[i]) begin
+        next_result[i] = hit_lane[i];
+      end else if (|next_placed[i]) begin
+        next_result[i] = placed_lane[i];
+      end else if (|next_source[i]) begin
+        next_result[i] = next_source_lane[i];
+      end else begin
+        next_result[i] = next_lane[i];
+      end
+      use_next[i] = close_middle & ~before_close[i];
+      if (use_next[i]) begin
+        final_new[i] = next_new[i];
+        final_lane[i] = next_result[i];
+        final_select[i] = current_hit[i] | (|next_placed[i]);
+        final_buffer[i] = second_buffer;
+      end else begin
+        final_new[i] = open_new[i];
+        final_lane[i] = open_result[i];
+        final_select[i] = previous_hit[i];
+        final_buffer[i] = open_buffer;
+      end
+    end
+  end
+
+  // Size the closing waves
+  logic [5:0] first_lanes;
+  logic [7:0] first_triangles;
+  logic [5:0] second_lanes;
+
+  assign first_lanes = close_middle ? lane_count + 6'(middle_count) : lane_count + 6'(count_value(open_level));
+  assign first_triangles = close_middle ? triangle_count + 8'd1 : triangle_count + 8'(triangles_open);
+  assign first_empty = first_lanes == 6'd0;
+  assign second_lanes = 6'(count_value(next_level));
+  assign second_empty = ~next_level[1];
+
+  // Assign buffers to the waves that open
+  // An empty wave is never sent, so the wave after it keeps its buffer.
+  assign second_buffer = first_empty ? open_buffer : ~open_buffer;
+  assign third_buffer = second_empty ? second_buffer : ~second_buffer;
+
+  // Precompute the cap check for the next group
+  // The cap is copied into the loop one cycle after the register, together with this flag.
+  logic near_hold;
+  logic near_open;
+  logic near_second;
+  logic near_empty;
+  logic cap_near_next;
+
+  assign near_hold = ({1'b0, triangle_count} + 9'd2) >= {1'b0, tri_cap};
+  assign near_open = ({1'b0, triangle_count} + 9'(triangles_open) + 9'd2) >= {1'b0, tri_cap};
+  assign near_second = (8'(second_triangle) + 8'd2) >= tri_cap;
+  assign near_empty = 8'd2 >= tri_cap;
+
+  always_comb begin
+    if (~group_take) begin
+      cap_near_next = near_hold;
+    end else if (close_double | close_last_open) begin
+      cap_near_next = near_empty;
+    end else if (close_middle) begin
+      cap_near_next = near_second;
+    end else begin
+      cap_near_next = near_open;
+    end
+  end
+
+  // Advance the loop state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_count <= '0;
+      triangle_count <= '0;
+      phase <= '0;
+      started <= 1'b0;
+      open_id <= '0;
+      write_pointer <= WINDOW_DEPTH'(1);
+      cap <= 8'd128;
+      cap_near <= 1'b0;
+      recent_close <= '0;
+    end else begin
+      cap <= tri_cap;
+      cap_near <= cap_near_next;
+      recent_close <= {recent_close[1:0], close_any};
+      if (group_take) begin
+        write_pointer <= write_pointer_next;
+        open_id <= open_id + 6'(close_any) + 6'(close_double);
+        started <= ~close_any & (started | group_first);
+        if (group_end) begin
+          phase <= 2'd0;
+        end else begin
+          phase <= (group_phase == 2'd2) ? 2'd0 : group_phase + 2'd1;
+        end
+        if (close_double | close_last_open) begin
+          lane_count <= '0;
+          triangle_count <= '0;
+        end else if (close_middle) begin
+          lane_count <= second_lanes;
+          triangle_count <= 8'(second_triangle);
+        end else begin
+          lane_count <= lane_count + 6'(count_value(open_level));
+          triangle_count <= triangle_count + 8'(triangles_open);
+        end
+      end
+    end
+  end
+
+  // Track buffer ownership
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_buffer <= 1'b0;
+      buffer_busy <= '0;
+    end else begin
+      for (int x = 0; x < 2; x++) begin
+        if (buffer_free[x]) begin
+          buffer_busy[x] <= 1'b0;
+        end
+      end
+      if (close_any & ~first_empty) begin
+        buffer_busy[open_buffer] <= 1'b1;
+      end
+      if (close_double & ~second_empty) begin
+        buffer_busy[second_buffer] <= 1'b1;
+      end
+      if (close_double) begin
+        open_buffer <= third_buffer;
+      end else if (close_any) begin
+        open_buffer <= second_buffer;
+      end
+    end
+  end
+
+  assign buffer_ready = buffer_busy;
+
+  // Record each closing wave in its buffer
+  // The wave after the first close continues the group's draw, so its lanes before any draw start take the group's slot.
+  always_ff @(posedge clk) begin
+    if (close_any) begin
+      buffer_id[open_buffer] <= open_id;
+      buffer_lane_count[open_buffer] <= first_lanes;
+    end
+    if (close_double) begin
+      buffer_id[second_buffer] <= open_id + 6'd1;
+      buffer_lane_count[second_buffer] <= second_lanes;
+    end
+    if (close_any) begin
+      buffer_open_slot[second_buffer] <= group_slot;
+    end
+  end
+
+  // Store the draw start of the open wave
+  // The first index of a draw never hits, so the draw takes the next free lane.
+  logic [1:0] start_write;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      start_write[x] = group_take & group_first & (open_buffer == 1'(x));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_start_valid <= '0;
+    end else begin
+      for (int x = 0; x < 2; x++) begin
+        if (start_write[x]) begin
+          buffer_start_valid[x] <= 1'b1;
+        end else if (buffer_free[x]) begin
+          buffer_start_valid[x] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar x = 0; x < 2; x++) begin : gen_header
+    logic         header_clock;
+    logic [5:0]   stored_slot;
+    logic [4:0]   stored_lane;
+    logic [255:0] stored_descriptor;
+
+    addax_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (start_write[x] | reset),
+      .test_enable (scan_en),
+      .gated_clk   (header_clock)
+    );
+
+    always_ff @(posedge header_clock) begin
+      stored_slot <= group_slot;
+      stored_lane <= lane_count[4:0];
+      stored_descriptor <= group_descriptor;
+    end
+
+    assign buffer_start_slot[x] = stored_slot;
+    assign buffer_start_lane[x] = stored_lane;
+    assign buffer_descriptor[x] = stored_descriptor;
+  end
+
+  // Register loop results for the crossbar and the triangles
+  logic [3:0]       stage_new;
+  logic [3:0]       stage_buffer;
+  logic [127:0]     stage_vertices;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+      stage_new <= '0;
+      stage_close_first <= 1'b0;
+      stage_close_middle <= 1'b0;
+      stage_close_second <= 1'b0;
+    end else begin
+      stage_valid <= group_take;
+      stage_new <= final_new & {4{group_take}};
+      stage_close_first <= close_any;
+      stage_close_middle <= close_middle & group_take;
+      stage_close_second <= close_double;
+    end
+    stage_lane <= final_lane;
+    stage_select <= final_select;
+    stage_buffer <= final_buffer;
+    stage_vertices <= group_vertices;
+    stage_phase <= group_phase;
+    stage_last <= last;
+    stage_end <= group_end;
+    stage_slot <= group_slot;
+    stage_first_id <= open_id;
+    stage_first_empty <= first_empty;
+    stage_first_triangles <= first_triangles;
+    stage_second_empty <= second_empty;
+    stage_second_triangles <= 8'(second_triangle);
+  end
+
+  // Decode lane writes of the crossbar
+  logic [1:0][31:0]       lane_write;
+  logic [1:0][3:0][31:0]  crossbar_bank;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      for (int l = 0; l < 32; l++) begin
+        lane_write[x][l] = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+          lane_write[x][l] = lane_write[x][l] | (stage_new[i] & (stage_buffer[i] == 1'(x)) & (stage_lane[i] == 5'(l)));
+        end
+      end
+    end
+  end
+
+  // Route vertices by lane modulo four
+  // The new vertices of one wave in a group take consecutive lanes, so no two meet in a bank.
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      for (int b = 0; b < 4; b++) begin
+        crossbar_bank[x][b] = '0;
+        for (int i = 0; i < 4; i++) begin
+          if (stage_new[i] & (stage_buffer[i] == 1'(x)) & (stage_lane[i][1:0] == 2'(b))) begin
+            crossbar_bank[x][b] = crossbar_bank[x][b] | stage_vertices[32*i +: 32];
+          end
+        end
+      end
+    end
+  end
+
+  // Write each lane behind its own clock gate
+  for (genvar x = 0; x < 2; x++) begin : gen_buffer
+    for (genvar l = 0; l < 32; l++) begin : gen_lane
+      logic        lane_clock;
+      logic [31:0] stored_vertex;
+
+      addax_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (lane_write[x][l] | reset),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clock)
+      );
+
+      always_ff @(posedge lane_clock) begin
+        stored_vertex <= crossbar_bank[x][l % 4];
+      end
+
+      assign buffer_lanes[x][l] = stored_vertex;
+    end
+  end
+
+endmodule

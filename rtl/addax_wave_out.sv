@@ -1,0 +1,161 @@
+// Wave output
+module addax_wave_out (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+  input  logic                    bist_active,
+
+  input  logic [1:0]              buffer_ready,
+  input  logic [1:0][5:0]         buffer_id,
+  input  logic [1:0][5:0]         buffer_lane_count,
+  input  logic [1:0][5:0]         buffer_open_slot,
+  input  logic [1:0]              buffer_start_valid,
+  input  logic [1:0][5:0]         buffer_start_slot,
+  input  logic [1:0][4:0]         buffer_start_lane,
+  input  logic [1:0][255:0]       buffer_descriptor,
+  input  logic [1:0][31:0][31:0]  buffer_lanes,
+  output logic [1:0]              buffer_free,
+
+  output logic                    wave_sent,
+  output logic [5:0]              wave_sent_id,
+  output logic                    wave_valid,
+  output logic [511:0]            wave_data,
+  input  logic                    wave_ready
+);
+
+  typedef enum logic [1:0] {
+    BEAT_HEADER = 2'd0,
+    BEAT_LOW    = 2'd1,
+    BEAT_HIGH   = 2'd2
+  } beat_t;
+
+  beat_t beat;
+  logic  send_buffer;
+
+  // Select the buffer being sent
+  logic [5:0]   lane_count;
+  logic [5:0]   open_slot;
+  logic         start_valid;
+  logic [5:0]   start_slot;
+  logic [4:0]   start_lane;
+  logic [255:0] descriptor;
+
+  assign lane_count = buffer_lane_count[send_buffer];
+  assign open_slot = buffer_open_slot[send_buffer];
+  assign start_valid = buffer_start_valid[send_buffer];
+  assign start_slot = buffer_start_slot[send_buffer];
+  assign start_lane = buffer_start_lane[send_buffer];
+  assign descriptor = buffer_descriptor[send_buffer];
+
+  // Mark lanes below the lane count and from the draw start
+  logic [31:0] lane_used;
+  logic [31:0] lane_started;
+
+  always_comb begin
+    for (int l = 0; l < 32; l++) begin
+      lane_used[l] = 6'(l) < lane_count;
+      lane_started[l] = start_valid & (5'(l) >= start_lane);
+    end
+  end
+
+  // Build the header
+  // Lanes below the draw start belong to the draw that the wave continues.
+  logic [511:0] header;
+
+  always_comb begin
+    header = '0;
+    header[5:0] = buffer_id[send_buffer];
+    header[11:6] = lane_count;
+    for (int l = 0; l < 32; l++) begin
+      if (lane_used[l]) begin
+        header[12 + 6*l +: 6] = lane_started[l] ? start_slot : open_slot;
+      end
+    end
+    if (start_valid) begin
+      header[204] = 1'b1;
+      header[210:205] = start_slot;
+      header[215:211] = start_lane;
+      header[471:216] = descriptor;
+    end
+  end
+
+  // Build a lane beat
+  // Lanes at or beyond the lane count are sent as zero.
+  logic         high_half;
+  logic [511:0] lanes;
+
+  assign high_half = beat == BEAT_LOW;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      if (high_half) begin
+        lanes[32*s +: 32] = buffer_lanes[send_buffer][16 + s] & {32{lane_used[16 + s]}};
+      end else begin
+        lanes[32*s +: 32] = buffer_lanes[send_buffer][s] & {32{lane_used[s]}};
+      end
+    end
+  end
+
+  // Sequence the beats
+  // The buffer is freed as its last beat is loaded, since nothing reads it after that.
+  logic can_load;
+  logic load_low;
+  logic load_high;
+  logic load_header;
+  logic load_any;
+
+  assign can_load = ~bist_active & (~wave_valid | wave_ready);
+  assign load_low = can_load & wave_valid & (beat == BEAT_HEADER);
+  assign load_high = can_load & wave_valid & (beat == BEAT_LOW);
+  assign load_header = can_load & ~load_low & ~load_high & buffer_ready[send_buffer];
+  assign load_any = load_low | load_high | load_header;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      buffer_free[x] = load_high & (send_buffer == 1'(x));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wave_valid <= 1'b0;
+      beat <= BEAT_HEADER;
+      send_buffer <= 1'b0;
+    end else if (bist_active) begin
+      wave_valid <= 1'b0;
+    end else if (can_load) begin
+      wave_valid <= load_any;
+      if (load_low) begin
+        beat <= BEAT_LOW;
+      end else if (load_high) begin
+        beat <= BEAT_HIGH;
+        send_buffer <= ~send_buffer;
+      end else begin
+        beat <= BEAT_HEADER;
+      end
+    end
+  end
+
+  // Load the output register behind its clock gate
+  logic output_clock;
+
+  addax_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load_any | reset),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (load_header) begin
+      wave_data <= header;
+    end else begin
+      wave_data <= lanes;
+    end
+  end
+
+  // Report the header transfer
+  assign wave_sent = wave_valid & wave_ready & (beat == BEAT_HEADER);
+  assign wave_sent_id = wave_data[5:0];
+
+endmodule
