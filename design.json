@@ -21,23 +21,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "addax_vwp_tb",
-    "files": ["tb/addax_vwp_model.sv", "tb/addax_vwp_tb.sv"],
+    "files": [
+      "tb/addax_vwp_model.sv",
+      "tb/addax_vwp_ports.sv",
+      "tb/addax_vwp_bench.sv",
+      "tb/addax_vwp_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=sustained"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=sustained",
+      "+test=virus",
+      "+test=reuse",
+      "+test=draws",
+      "+test=backpressure",
+      "+test=completion",
+      "+test=errors",
+      "+test=reset",
+      "+test=bist",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/addax_vwp_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/addax_vwp_func.sdc"]},
-  "goal": {"figure": "bench_indices_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_indices_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,93 @@
+// Addax-VWP top-level testbench
+`timescale 1ns / 1ps
+
+module addax_vwp_tb;
+  import addax_vwp_bench::*;
+
+  real        period_ns;
+  int         seed;
+  string      test;
+  logic       clk;
+  logic       scan_clk;
+  logic [15:0] scan_out;
+  bench_c     bench;
+
+  // Generate the core clock from the sign-off period
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Toggle the shift clock, which the functional mode never selects
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  addax_vwp_ports ports (
+    .clk (clk)
+  );
+
+  addax_vwp dut (
+    .clk        (clk),
+    .scan_clk   (scan_clk),
+    .rst_n      (ports.rst_n),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .bist_en    (ports.bist_en),
+    .scan_in    (16'h0),
+    .scan_out   (scan_out),
+    .idx_valid  (ports.idx_valid),
+    .idx_data   (ports.idx_data),
+    .idx_ready  (ports.idx_ready),
+    .done_valid (ports.done_valid),
+    .done_wave  (ports.done_wave),
+    .wave_valid (ports.wave_valid),
+    .wave_data  (ports.wave_data),
+    .wave_ready (ports.wave_ready),
+    .tri_valid  (ports.tri_valid),
+    .tri_data   (ports.tri_data),
+    .tri_ready  (ports.tri_ready),
+    .bist_done  (ports.bist_done),
+    .bist_fail  (ports.bist_fail),
+    .irq_error  (ports.irq_error)
+  );
+
+  // Step every partner once a cycle, at the falling edge
+  always @(negedge clk) begin
+    if (bench != null && !bench.finished) begin
+      bench.step();
+    end
+  end
+
+  // Hold the inputs quiet, then run the chosen test
+  initial begin
+    ports.rst_n = 1'b0;
+    ports.bist_en = 1'b0;
+    ports.idx_valid = 1'b0;
+    ports.idx_data = '0;
+    ports.wave_ready = 1'b0;
+    ports.tri_ready = 1'b0;
+    ports.done_valid = 1'b0;
+    ports.done_wave = '0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "sustained";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    bench = new(ports, test, seed, period_ns);
+    bench.run();
+  end
+
+endmodule
