@@ -132,10 +132,9 @@ Group *k* is stored in bank pair *k* mod 2 at address (*k*/2) mod 256. Pair 0 is
 ``u_pending_bank0`` and ``u_pending_bank1``, pair 1 the other two, and each pair
 holds a whole group in one 128-bit word. In a steady stream the group being written
 and the head being read lie in different pairs. When a write and the head read meet
-on one pair, the read goes first and the accepted group waits in the skid buffer
-for a cycle. After this bank-pair bubble the occupancy stays odd while both sides
-move every cycle, so writes and reads keep to different pairs, but every group
-takes the skid buffer instead of the bypass until the input pauses.
+on one pair, the write goes first and the head read waits a cycle. After this
+bank-pair bubble the occupancy stays odd while both sides move every cycle, so
+writes and reads keep to different pairs.
 
 The skid bypass exists for the double close, where one group closes two waves and
 the second header must follow the first wave's two lane beats. Without the bypass

@@ -157,27 +157,34 @@ module addax_input (
   end
 
   // Check the high half against the staged half and the slot state
-  logic high_ready;
+  logic high_allowed;
+  logic link_write;
+  logic skid_write;
   logic high_unmatched;
   logic high_early;
   logic high_wait;
   logic high_done;
   logic high_error;
 
-  assign query_slot = skid_word[0][133:128];
+  // Look up the staged slot rather than the packet's, so that the link reaches
+  // the descriptor store only through the decode and one slot compare. A high
+  // half for another slot is dropped whatever the look-ups say.
+  assign query_slot = staged_slot;
+  assign high_allowed = staged_valid & ~query_loaded & ~desc_port_busy;
 
-  // A high half is never taken straight off the link, because its slot look-ups
-  // would not fit behind the input delay.
-  assign high_ready = is_high & ~skid_empty;
+  // Decide the write for the link and for the skid buffer apart, as for the push
+  assign link_write = accept & idx_data[137] & (idx_data[139:138] == OP_HIGH) & (idx_data[133:128] == staged_slot) & high_allowed;
+  assign skid_write = skid_word[0][137] & (skid_word[0][139:138] == OP_HIGH) & (skid_word[0][133:128] == staged_slot) & high_allowed;
+  assign desc_write = skid_empty ? link_write : skid_write;
+  assign desc_write_slot = staged_slot;
+  assign desc_write_data = {payload, staged_half};
+
+  // Retire, hold or drop the high half
   assign high_unmatched = ~staged_valid | (staged_slot != slot);
   assign high_early = query_loaded & ~query_ended;
   assign high_wait = query_loaded ? query_ended : desc_port_busy;
-
-  assign desc_write = high_ready & ~high_unmatched & ~query_loaded & ~desc_port_busy;
-  assign desc_write_slot = slot;
-  assign desc_write_data = {payload, staged_half};
-  assign high_done = high_ready & (high_unmatched | ~high_wait);
-  assign high_error = high_ready & (high_unmatched | high_early);
+  assign high_done = is_high & (high_unmatched | ~high_wait);
+  assign high_error = is_high & (high_unmatched | high_early);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -254,14 +261,20 @@ module addax_input (
   end
 
   // Register the ready flag from the skid occupancy after this cycle
+  logic ready_registered;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_count <= 2'd0;
-      idx_ready <= 1'b0;
+      ready_registered <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      idx_ready <= ~bist_active & (skid_count_next != 2'd2);
+      ready_registered <= ~bist_active & (skid_count_next != 2'd2);
     end
   end
+
+  // Gate the ready flag also in the first cycle of a reset or a BIST run,
+  // which the register only sees one cycle later
+  assign idx_ready = ready_registered & ~reset & ~bist_active;
 
 endmodule

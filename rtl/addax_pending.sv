@@ -153,14 +153,26 @@ module addax_pending (
   assign draw_slot = push_first ? push_slot : open_slot;
   assign release_record = read & head_last;
 
-  // Count the records for both outcomes of a push
+  // Count the records for every outcome of a push
+  // A push that continues a draw can still take the head's bank pair and so
+  // hold back the release of the head's record.
   logic       opening;
   logic [6:0] record_total_idle;
+  logic [6:0] record_total_pushed;
   logic [6:0] record_total_opened;
+  logic [6:0] record_total_next;
+  logic       space_idle;
+  logic       space_pushed;
+  logic       space_opened;
 
   assign opening = push & push_first;
   assign record_total_idle = record_total - {6'd0, read_wanted & head_last};
+  assign record_total_pushed = record_total - {6'd0, read_wanted & head_last & ~same_pair};
   assign record_total_opened = record_total + 7'd1 - {6'd0, read_wanted & head_last & ~same_pair};
+  assign record_total_next = push ? (push_first ? record_total_opened : record_total_pushed) : record_total_idle;
+  assign space_idle = record_total_idle != 7'd64;
+  assign space_pushed = record_total_pushed != 7'd64;
+  assign space_opened = record_total_opened != 7'd64;
 
   // Rewrite the open draw's record at each of its groups. Each record has its
   // own clock gate in place of a hold multiplexer on every one of its flops.
@@ -226,8 +238,8 @@ module addax_pending (
       if (release_record) begin
         record_read <= record_read + 6'd1;
       end
-      record_total <= opening ? record_total_opened : record_total_idle;
-      record_space <= opening ? (record_total_opened != 7'd64) : (record_total_idle != 7'd64);
+      record_total <= record_total_next;
+      record_space <= push ? (push_first ? space_opened : space_pushed) : space_idle;
     end
   end
 
