@@ -145,9 +145,13 @@ the port budgets below allow for.
 
 ``idx_ready`` is a register that holds "skid buffer not full", and it is low in
 reset. The loop stalls from registered state only, so no stall signal enters the
-one-cycle loop. It stalls when fewer than two wave ids are free, when fewer than two
-return-map words are free beyond those already in staging, or when no wave buffer is
-free for the open wave.
+one-cycle loop. It stalls when more than 60 wave ids are held (see Waves in flight),
+when more than 1,018 return-map words are in use, counting those still in staging,
+when no wave buffer is free for the open wave, and for one cycle after a double
+close, because the wave table takes the second close of that group a cycle late. A
+wave opened by a close inside a group may find its buffer still sending the wave
+before it. Its first lanes then wait in the crossbar registers until the buffer is
+free, and the loop waits with them.
 
 
 The window and its hit rules
@@ -573,11 +577,16 @@ Waves in flight
 ~~~~~~~~~~~~~~~
 
 There are 64 wave ids. Under the id hold rule the id of the last retired wave stays
-allocated until its follower retires, so once waves retire one id is always held
-outside the waves in flight, and at most 63 waves are in flight. Between reset and
-the first retirement no id is held that way, and up to 64 waves can be in flight,
-all with distinct ids. The loop asks for two free ids because a group can close two
-waves.
+allocated until its follower retires, so one id is always held outside the waves in
+flight. At reset id 63 counts as that held id, as if a wave with id 63 had just
+retired, so at most 63 waves are ever in flight.
+
+The retire unit counts the held ids and lets the loop close waves while at most 60
+are held. A close reaches that count two cycles after the loop decides it, and the
+loop can decide up to four closes in that time (a double close, the cycle of stall
+that follows it, and another double close), so the count never passes 64. The block
+therefore stops taking groups with 60 waves in flight when closes come one at a
+time, and with up to 63 when they come in a burst.
 
 Latency
 ~~~~~~~

@@ -23,7 +23,8 @@ module addax_allocator #(
 
   output logic [1:0]                    open_tag,
   output logic [1:0]                    close_point,
-  output logic [WINDOW_DEPTH-1:0]       window_write,
+  output logic [WINDOW_DEPTH-1:0]       window_near,
+  output logic [3:0]                    bank_write,
   output logic [3:0][3:0]               bank_take,
   output logic [3:0][4:0]               bank_lane,
   output logic [3:0][1:0]               bank_wave,
@@ -68,8 +69,8 @@ module addax_allocator #(
   // Count the set bits of four flags as a thermometer
   function automatic logic [4:1] at_least(input logic [3:0] bits);
     at_least[1] = |bits;
-    at_least[2] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3]) | (bits[1] & bits[2]) | (bits[1] & bits[3]) | (bits[2] & bits[3]);
-    at_least[3] = (bits[0] & bits[1] & bits[2]) | (bits[0] & bits[1] & bits[3]) | (bits[0] & bits[2] & bits[3]) | (bits[1] & bits[2] & bits[3]);
+    at_least[2] = ((bits[0] | bits[1]) & (bits[2] | bits[3])) | (bits[0] & bits[1]) | (bits[2] & bits[3]);
+    at_least[3] = ((bits[0] & bits[1]) & (bits[2] | bits[3])) | ((bits[2] & bits[3]) & (bits[0] | bits[1]));
     at_least[4] = &bits;
   endfunction
 
@@ -80,18 +81,23 @@ module addax_allocator #(
     count_value[0] = (level[1] & ~level[2]) | (level[3] & ~level[4]);
   endfunction
 
+  // Convert a thermometer count to one-hot
+  function automatic logic [4:0] exact(input logic [4:1] level);
+    exact = {level[4], level[3] & ~level[4], level[2] & ~level[3], level[1] & ~level[2], ~level[1]};
+  endfunction
+
   // Loop state
   logic [5:0]              lane_count;
   logic [7:0]              triangle_count;
   logic [1:0]              phase;
   logic                    started;
   logic [5:0]              open_id;
-  logic [WINDOW_DEPTH-1:0] write_pointer;
-  logic [7:0]              cap;
-  logic                    cap_near;
+  logic [WINDOW_DEPTH/4-1:0] write_row;
+  logic [3:0]              write_bank;
+  logic [2:0]              cap_reach;
   logic                    open_buffer;
   logic [1:0]              buffer_busy;
-  logic [2:0]              recent_close;
+  logic [5:0]              open_slot;
 
   assign open_tag = open_id[1:0];
 
@@ -131,22 +137,21 @@ module addax_allocator #(
   end
 
   // Take a group from registered state only
-  // A group that may close the wave waits for the other buffer and for earlier closes to reach the id count.
   logic draw_close;
-  logic close_possible;
   logic open_free;
-  logic other_free;
   logic loop_ready;
 
   assign draw_close = group_end & (started | group_first | ~group_next_valid);
-  assign close_possible = draw_close | lane_near[4] | cap_near;
   assign open_free = ~buffer_busy[open_buffer];
-  assign other_free = ~buffer_busy[~open_buffer];
-  assign loop_ready = ~reset & ~bist_active & open_free & ids_available & return_space & ~(close_possible & (~other_free | (|recent_close)));
+
+  // Wait one cycle after a double close
+  // The wave table takes the second close of a group a cycle late, so no close may follow in the next cycle.
+  logic after_double;
+
+  assign loop_ready = ~reset & ~bist_active & ~after_double & open_free & ids_available & return_space;
   assign group_take = group_valid & loop_ready;
 
   // Count new vertices of both resolutions
-  logic [3:0] any_hit;
   logic [3:0] low_new;
   logic [3:0] mixed_new;
   logic [4:1] middle_level;
@@ -154,7 +159,6 @@ module addax_allocator #(
   logic [4:1] mixed_level;
   logic [4:1] next_level;
 
-  assign any_hit = current_hit | previous_hit;
   assign low_new = open_new & before_close;
   assign mixed_new = low_new | next_new;
   assign middle_level = at_least(low_new);
@@ -174,53 +178,42 @@ module addax_allocator #(
 
   assign middle_full = lane_near[0] | (|(middle_level[3:1] & lane_near[3:1]));
   assign open_full = lane_near[0] | (|(open_level & lane_near[4:1]));
-  assign cap_first = ({1'b0, triangle_count} + 9'd1) >= {1'b0, cap};
-  assign cap_last = ({1'b0, triangle_count} + 9'(triangles_open)) >= {1'b0, cap};
+  assign cap_first = cap_reach[1];
+  assign cap_last = cap_reach[triangles_open];
   assign close_middle = middle_point & (middle_full | cap_first);
   assign close_last_open = ~close_middle & last_point & (open_full | cap_last | draw_close);
   assign close_last_next = close_middle & group_end & ~group_next_valid;
   assign close_any = group_take & (close_middle | close_last_open);
   assign close_double = group_take & close_last_next;
 
-  // Enable the window entries from the write pointer
-  logic [4:1] insert_level;
-  logic [4:0] insert_exact;
-
-  assign insert_level = close_middle ? mixed_level : open_level;
-  assign insert_exact[0] = ~insert_level[1];
-  assign insert_exact[1] = insert_level[1] & ~insert_level[2];
-  assign insert_exact[2] = insert_level[2] & ~insert_level[3];
-  assign insert_exact[3] = insert_level[3] & ~insert_level[4];
-  assign insert_exact[4] = insert_level[4];
-
-  logic [WINDOW_DEPTH-1:0] write_pointer_next;
-
-  always_comb begin
-    for (int e = 0; e < WINDOW_DEPTH; e++) begin
-      window_write[e] = 1'b0;
-      write_pointer_next[e] = 1'b0;
-      for (int k = 0; k < 5; k++) begin
-        if (k < 4) begin
-          window_write[e] = window_write[e] | (write_pointer[(e - k + WINDOW_DEPTH) % WINDOW_DEPTH] & insert_level[k + 1]);
-        end
-        write_pointer_next[e] = write_pointer_next[e] | (write_pointer[(e - k + WINDOW_DEPTH) % WINDOW_DEPTH] & insert_exact[k]);
-      end
-      window_write[e] = window_write[e] & group_take;
-    end
+  always_ff @(posedge clk) begin
+    after_double <= ~reset & close_double;
   end
 
-  // Find the bank of each insert slot
-  logic [3:0]      write_bank;
+  // Find the entries that the group can write
+  // The write pointer is a row of four entries and a bank within it, both one-hot. The four entries from the pointer
+  // lie in four different banks, and bank b takes insert slot k when pointer + k is in bank b.
+  localparam int ROWS = WINDOW_DEPTH / 4;
+
+  logic [3:0]      from_bank;
   logic [1:0]      write_bank_value;
   logic [3:0][3:0] slot_bank;
   logic [3:0][1:0] bank_slot;
 
+  logic [WINDOW_DEPTH-1:0] near_this_row;
+  logic [WINDOW_DEPTH-1:0] near_next_row;
+
   always_comb begin
-    write_bank = '0;
+    for (int b = 0; b < 4; b++) begin
+      from_bank[b] = |(write_bank & 4'((2 << b) - 1));
+    end
     for (int e = 0; e < WINDOW_DEPTH; e++) begin
-      write_bank[e % 4] = write_bank[e % 4] | write_pointer[e];
+      near_this_row[e] = write_row[e / 4] & from_bank[e % 4];
+      near_next_row[e] = write_row[(e / 4 + ROWS - 1) % ROWS] & ~from_bank[e % 4];
     end
   end
+
+  assign window_near = near_this_row | near_next_row;
 
   assign write_bank_value = {write_bank[2] | write_bank[3], write_bank[1] | write_bank[3]};
 
@@ -233,24 +226,66 @@ module addax_allocator #(
     end
   end
 
+  // Enable each bank when its slot holds a new vertex
+  // Both resolutions enable their banks in parallel, and the middle close only selects.
+  logic [4:1]              open_taken;
+  logic [4:1]              mixed_taken;
+  logic [3:0]              open_bank;
+  logic [3:0]              mixed_bank;
+
+  assign open_taken = open_level & {4{group_take}};
+  assign mixed_taken = mixed_level & {4{group_take}};
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      open_bank[b] = |(slot_bank[b] & open_taken);
+      mixed_bank[b] = |(slot_bank[b] & mixed_taken);
+    end
+  end
+
+  assign bank_write = close_middle ? mixed_bank : open_bank;
+
+  // Advance the write pointer by the new vertices
+  logic [4:1]      insert_level;
+  logic [4:0]      insert_exact;
+  logic [3:0]      write_bank_next;
+  logic            write_carry;
+  logic [ROWS-1:0] write_row_next;
+
+  assign insert_level = close_middle ? mixed_level : open_level;
+  assign insert_exact = exact(insert_level);
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      write_bank_next[b] = 1'b0;
+      for (int k = 0; k < 5; k++) begin
+        write_bank_next[b] = write_bank_next[b] | (write_bank[(b - k + 8) % 4] & insert_exact[k]);
+      end
+    end
+  end
+
+  // Carry into the next row when the bank passes 3
+  always_comb begin
+    write_carry = insert_exact[4];
+    for (int k = 1; k < 4; k++) begin
+      write_carry = write_carry | (insert_exact[k] & ~from_bank[3 - k]);
+    end
+  end
+
+  assign write_row_next = write_carry ? {write_row[ROWS-2:0], write_row[ROWS-1]} : write_row;
+
   // Position each new vertex among the new ones
   logic [3:0][4:1] open_position;
   logic [3:0][4:1] mixed_position;
-  logic [3:0][4:1] next_position;
-  logic [3:0][3:0] open_exact;
-  logic [3:0][3:0] mixed_exact;
+  logic [3:0][4:0] open_exact;
+  logic [3:0][4:0] mixed_exact;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       open_position[i] = at_least(open_new & 4'((1 << i) - 1));
       mixed_position[i] = at_least(mixed_new & 4'((1 << i) - 1));
-      next_position[i] = at_least(next_new & 4'((1 << i) - 1));
-      open_exact[i][0] = ~open_position[i][1];
-      mixed_exact[i][0] = ~mixed_position[i][1];
-      for (int k = 1; k < 4; k++) begin
-        open_exact[i][k] = open_position[i][k] & ~open_position[i][k + 1];
-        mixed_exact[i][k] = mixed_position[i][k] & ~mixed_position[i][k + 1];
-      end
+      open_exact[i] = exact(open_position[i]);
+      mixed_exact[i] = exact(mixed_position[i]);
     end
   end
 
@@ -261,8 +296,8 @@ module addax_allocator #(
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < 4; i++) begin
-        open_take[b][i] = open_new[i] & |(open_exact[i] & slot_bank[b]);
-        mixed_take[b][i] = mixed_new[i] & |(mixed_exact[i] & slot_bank[b]);
+        open_take[b][i] = open_new[i] & |(open_exact[i][3:0] & slot_bank[b]);
+        mixed_take[b][i] = mixed_new[i] & |(mixed_exact[i][3:0] & slot_bank[b]);
       end
     end
   end
@@ -289,82 +324,45 @@ module addax_allocator #(
     end
   end
 
-  // Compute lanes of new vertices
-  logic [3:0][4:0] open_lane;
-  logic [3:0][4:0] next_lane;
+  // Add the new lanes by selecting precomputed sums
+  logic [4:0][5:0] lane_sum;
+  logic [4:0]      open_added;
+  logic [4:0]      middle_added;
+  logic [5:0]      open_lanes;
+  logic [5:0]      middle_lanes;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      open_lane[i] = lane_count[4:0] + 5'(count_value(open_position[i]));
-      next_lane[i] = 5'(count_value(next_position[i]));
+    for (int k = 0; k < 5; k++) begin
+      lane_sum[k] = lane_count + 6'(k);
     end
   end
 
-  // Resolve each index for its wave
-  logic [3:0][4:0] open_result;
-  logic [3:0][4:0] next_result;
-  logic [3:0][4:0] source_lane;
-  logic [3:0][4:0] placed_lane;
-  logic [3:0][4:0] next_source_lane;
-  logic [3:0]      use_next;
-  logic [3:0]      final_new;
-  logic [3:0][4:0] final_lane;
-  logic [3:0]      final_select;
-  logic            first_empty;
-  logic            second_empty;
-  logic            second_buffer;
-  logic            third_buffer;
-  logic [3:0]      final_buffer;
+  assign open_added = exact(open_level);
+  assign middle_added = exact(middle_level);
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      source_lane[i] = '0;
-      placed_lane[i] = '0;
-      next_source_lane[i] = '0;
-      for (int j = 0; j < 4; j++) begin
-        source_lane[i] = source_lane[i] | (open_lane[j] & {5{open_source[i][j]}});
-        placed_lane[i] = placed_lane[i] | (open_lane[j] & {5{next_placed[i][j]}});
-        next_source_lane[i] = next_source_lane[i] | (next_lane[j] & {5{next_source[i][j]}});
-      end
-      if (any_hit[i]) begin
-        open_result[i] = hit_lane[i];
-      end else if (|open_source[i]) begin
-        open_result[i] = source_lane[i];
-      end else begin
-        open_result[i] = open_lane[i];
-      end
-      if (current_hit[i]) begin
-        next_result[i] = hit_lane[i];
-      end else if (|next_placed[i]) begin
-        next_result[i] = placed_lane[i];
-      end else if (|next_source[i]) begin
-        next_result[i] = next_source_lane[i];
-      end else begin
-        next_result[i] = next_lane[i];
-      end
-      use_next[i] = close_middle & ~before_close[i];
-      if (use_next[i]) begin
-        final_new[i] = next_new[i];
-        final_lane[i] = next_result[i];
-        final_select[i] = current_hit[i] | (|next_placed[i]);
-        final_buffer[i] = second_buffer;
-      end else begin
-        final_new[i] = open_new[i];
-        final_lane[i] = open_result[i];
-        final_select[i] = previous_hit[i];
-        final_buffer[i] = open_buffer;
-      end
+    open_lanes = '0;
+    middle_lanes = '0;
+    for (int k = 0; k < 5; k++) begin
+      open_lanes = open_lanes | (lane_sum[k] & {6{open_added[k]}});
+    end
+    for (int k = 0; k < 5; k++) begin
+      middle_lanes = middle_lanes | (lane_sum[k] & {6{middle_added[k]}});
     end
   end
 
   // Size the closing waves
+  logic       first_empty;
+  logic       second_empty;
+  logic       second_buffer;
+  logic       third_buffer;
   logic [5:0] first_lanes;
   logic [7:0] first_triangles;
   logic [5:0] second_lanes;
 
-  assign first_lanes = close_middle ? lane_count + 6'(middle_count) : lane_count + 6'(count_value(open_level));
+  assign first_lanes = close_middle ? middle_lanes : open_lanes;
   assign first_triangles = close_middle ? triangle_count + 8'd1 : triangle_count + 8'(triangles_open);
-  assign first_empty = first_lanes == 6'd0;
+  assign first_empty = (lane_count == 6'd0) & ~(close_middle ? middle_level[1] : open_level[1]);
   assign second_lanes = 6'(count_value(next_level));
   assign second_empty = ~next_level[1];
 
@@ -373,28 +371,37 @@ module addax_allocator #(
   assign second_buffer = first_empty ? open_buffer : ~open_buffer;
   assign third_buffer = second_empty ? second_buffer : ~second_buffer;
 
-  // Precompute the cap check for the next group
-  // The cap is copied into the loop one cycle after the register, together with this flag.
-  logic near_hold;
-  logic near_open;
-  logic near_second;
-  logic near_empty;
-  logic cap_near_next;
+  // Precompute cap checks for the next group
+  // Bit k of the flags is set when k more triangles reach the cap. They are computed from the new count and the
+  // register value of this cycle, so the loop needs no adder.
+  logic [4:0] count_reach;
+  logic [3:0] fixed_reach;
+  logic [2:0] cap_reach_next;
 
-  assign near_hold = ({1'b0, triangle_count} + 9'd2) >= {1'b0, tri_cap};
-  assign near_open = ({1'b0, triangle_count} + 9'(triangles_open) + 9'd2) >= {1'b0, tri_cap};
-  assign near_second = (8'(second_triangle) + 8'd2) >= tri_cap;
-  assign near_empty = 8'd2 >= tri_cap;
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      count_reach[k] = ({1'b0, triangle_count} + 9'(k)) >= {1'b0, tri_cap};
+    end
+    for (int k = 0; k < 4; k++) begin
+      fixed_reach[k] = 8'(k) >= tri_cap;
+    end
+  end
 
   always_comb begin
     if (~group_take) begin
-      cap_near_next = near_hold;
+      cap_reach_next = count_reach[2:0];
     end else if (close_double | close_last_open) begin
-      cap_near_next = near_empty;
+      cap_reach_next = fixed_reach[2:0];
+    end else if (close_middle & second_triangle) begin
+      cap_reach_next = fixed_reach[3:1];
     end else if (close_middle) begin
-      cap_near_next = near_second;
+      cap_reach_next = fixed_reach[2:0];
+    end else if (triangles_open == 2'd2) begin
+      cap_reach_next = count_reach[4:2];
+    end else if (triangles_open == 2'd1) begin
+      cap_reach_next = count_reach[3:1];
     end else begin
-      cap_near_next = near_open;
+      cap_reach_next = count_reach[2:0];
     end
   end
 
@@ -406,17 +413,19 @@ module addax_allocator #(
       phase <= '0;
       started <= 1'b0;
       open_id <= '0;
-      write_pointer <= WINDOW_DEPTH'(1);
-      cap <= 8'd128;
-      cap_near <= 1'b0;
-      recent_close <= '0;
+      write_row <= ROWS'(1);
+      write_bank <= 4'b0001;
+      cap_reach <= 3'b000;
     end else begin
-      cap <= tri_cap;
-      cap_near <= cap_near_next;
-      recent_close <= {recent_close[1:0], close_any};
+      cap_reach <= cap_reach_next;
       if (group_take) begin
-        write_pointer <= write_pointer_next;
-        open_id <= open_id + 6'(close_any) + 6'(close_double);
+        write_row <= write_row_next;
+        write_bank <= write_bank_next;
+        if (close_double) begin
+          open_id <= open_id + 6'd2;
+        end else if (close_any) begin
+          open_id <= open_id + 6'd1;
+        end
         started <= ~close_any & (started | group_first);
         if (group_end) begin
           phase <= 2'd0;
@@ -430,10 +439,176 @@ module addax_allocator #(
           lane_count <= second_lanes;
           triangle_count <= 8'(second_triangle);
         end else begin
-          lane_count <= lane_count + 6'(count_value(open_level));
+          lane_count <= open_lanes;
           triangle_count <= triangle_count + 8'(triangles_open);
         end
       end
+    end
+  end
+
+  // Register loop results for the crossbar and the triangles
+  // Lanes are resolved from these registers, which keeps their logic off the loop. The registers hold until the next
+  // group, because the wave opened inside a group may have to wait for its buffer.
+  logic [3:0]       stage_current_hit;
+  logic [3:0]       stage_previous_hit;
+  logic [3:0][4:0]  stage_hit_lane;
+  logic [3:0]       stage_open_new;
+  logic [3:0][3:0]  stage_open_source;
+  logic [3:0]       stage_next_new;
+  logic [3:0][3:0]  stage_next_placed;
+  logic [3:0][3:0]  stage_next_source;
+  logic [4:0]       stage_lane_count;
+  logic             stage_open_buffer;
+  logic             stage_second_buffer;
+  logic [5:0]       stage_second_lanes;
+  logic             stage_split;
+  logic [127:0]     stage_vertices;
+  logic             stage_clock;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+      stage_close_first <= 1'b0;
+      stage_close_middle <= 1'b0;
+      stage_close_second <= 1'b0;
+    end else begin
+      stage_valid <= group_take;
+      stage_close_first <= close_any;
+      stage_close_middle <= close_middle & group_take;
+      stage_close_second <= close_double;
+    end
+  end
+
+  addax_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (group_take | reset),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_current_hit <= current_hit;
+    stage_previous_hit <= previous_hit;
+    stage_hit_lane <= hit_lane;
+    stage_open_new <= open_new;
+    stage_open_source <= open_source;
+    stage_next_new <= next_new;
+    stage_next_placed <= next_placed;
+    stage_next_source <= next_source;
+    stage_lane_count <= lane_count[4:0];
+    stage_open_buffer <= open_buffer;
+    stage_second_buffer <= second_buffer;
+    stage_second_lanes <= second_lanes;
+    stage_split <= close_middle;
+    stage_vertices <= group_vertices;
+    stage_phase <= group_phase;
+    stage_last <= last;
+    stage_end <= group_end;
+    stage_slot <= group_slot;
+    stage_first_id <= open_id;
+    stage_first_empty <= first_empty;
+    stage_first_triangles <= first_triangles;
+    stage_second_empty <= second_empty;
+    stage_second_triangles <= 8'(second_triangle);
+  end
+
+  // Compute lanes of new vertices
+  logic [3:0]      stage_before_close;
+  logic [3:0][4:1] stage_open_position;
+  logic [3:0][4:1] stage_next_position;
+  logic [3:0][4:0] open_lane;
+  logic [3:0][4:0] next_lane;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      stage_before_close[i] = 2'(i) <= 2'd2 - stage_phase;
+      stage_open_position[i] = at_least(stage_open_new & 4'((1 << i) - 1));
+      stage_next_position[i] = at_least(stage_next_new & 4'((1 << i) - 1));
+      open_lane[i] = stage_lane_count + 5'(count_value(stage_open_position[i]));
+      next_lane[i] = 5'(count_value(stage_next_position[i]));
+    end
+  end
+
+  // Resolve each index for its wave
+  logic [3:0][4:0] open_result;
+  logic [3:0][4:0] next_result;
+  logic [3:0][4:0] source_lane;
+  logic [3:0][4:0] placed_lane;
+  logic [3:0][4:0] next_source_lane;
+  logic [3:0]      use_next;
+  logic [3:0]      stage_new;
+  logic [3:0]      stage_buffer;
+  logic [3:0]      lane_new;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      source_lane[i] = '0;
+      placed_lane[i] = '0;
+      next_source_lane[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        source_lane[i] = source_lane[i] | (open_lane[j] & {5{stage_open_source[i][j]}});
+        placed_lane[i] = placed_lane[i] | (open_lane[j] & {5{stage_next_placed[i][j]}});
+        next_source_lane[i] = next_source_lane[i] | (next_lane[j] & {5{stage_next_source[i][j]}});
+      end
+      if (stage_current_hit[i] | stage_previous_hit[i]) begin
+        open_result[i] = stage_hit_lane[i];
+      end else if (|stage_open_source[i]) begin
+        open_result[i] = source_lane[i];
+      end else begin
+        open_result[i] = open_lane[i];
+      end
+      if (stage_current_hit[i]) begin
+        next_result[i] = stage_hit_lane[i];
+      end else if (|stage_next_placed[i]) begin
+        next_result[i] = placed_lane[i];
+      end else if (|stage_next_source[i]) begin
+        next_result[i] = next_source_lane[i];
+      end else begin
+        next_result[i] = next_lane[i];
+      end
+      use_next[i] = stage_split & ~stage_before_close[i];
+      if (use_next[i]) begin
+        stage_new[i] = stage_next_new[i];
+        stage_lane[i] = next_result[i];
+        stage_select[i] = stage_current_hit[i] | (|stage_next_placed[i]);
+        stage_buffer[i] = stage_second_buffer;
+      end else begin
+        stage_new[i] = stage_open_new[i];
+        stage_lane[i] = open_result[i];
+        stage_select[i] = stage_previous_hit[i];
+        stage_buffer[i] = stage_open_buffer;
+      end
+    end
+  end
+
+  // Hold writes for a busy buffer
+  // The wave opened by a middle close may find its buffer still sending the wave before. Its lanes and, after a
+  // double close, its record wait here, and the loop waits too, since that buffer is the open wave's.
+  logic [3:0] lane_pending;
+  logic       second_pending;
+  logic       second_free;
+  logic [3:0] lane_ready;
+  logic       second_write;
+
+  assign second_free = ~buffer_busy[stage_second_buffer];
+  assign second_write = second_pending & second_free;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      lane_ready[i] = lane_pending[i] & (~use_next[i] | second_free);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_pending <= '0;
+      second_pending <= 1'b0;
+    end else if (group_take) begin
+      lane_pending <= 4'b1111;
+      second_pending <= close_double & ~second_empty;
+    end else begin
+      lane_pending <= lane_pending & ~lane_ready;
+      second_pending <= second_pending & ~second_free;
     end
   end
 
@@ -451,8 +626,8 @@ module addax_allocator #(
       if (close_any & ~first_empty) begin
         buffer_busy[open_buffer] <= 1'b1;
       end
-      if (close_double & ~second_empty) begin
-        buffer_busy[second_buffer] <= 1'b1;
+      if (second_write) begin
+        buffer_busy[stage_second_buffer] <= 1'b1;
       end
       if (close_double) begin
         open_buffer <= third_buffer;
@@ -465,18 +640,18 @@ module addax_allocator #(
   assign buffer_ready = buffer_busy;
 
   // Record each closing wave in its buffer
-  // The wave after the first close continues the group's draw, so its lanes before any draw start take the group's slot.
+  // A wave opened by a close continues the group's draw, so its lanes before any draw start take that draw's slot.
   always_ff @(posedge clk) begin
     if (close_any) begin
+      open_slot <= group_slot;
       buffer_id[open_buffer] <= open_id;
       buffer_lane_count[open_buffer] <= first_lanes;
+      buffer_open_slot[open_buffer] <= open_slot;
     end
-    if (close_double) begin
-      buffer_id[second_buffer] <= open_id + 6'd1;
-      buffer_lane_count[second_buffer] <= second_lanes;
-    end
-    if (close_any) begin
-      buffer_open_slot[second_buffer] <= group_slot;
+    if (second_write) begin
+      buffer_id[stage_second_buffer] <= stage_first_id + 6'd1;
+      buffer_lane_count[stage_second_buffer] <= stage_second_lanes;
+      buffer_open_slot[stage_second_buffer] <= stage_slot;
     end
   end
 
@@ -528,50 +703,18 @@ module addax_allocator #(
     assign buffer_descriptor[x] = stored_descriptor;
   end
 
-  // Register loop results for the crossbar and the triangles
-  logic [3:0]       stage_new;
-  logic [3:0]       stage_buffer;
-  logic [127:0]     stage_vertices;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stage_valid <= 1'b0;
-      stage_new <= '0;
-      stage_close_first <= 1'b0;
-      stage_close_middle <= 1'b0;
-      stage_close_second <= 1'b0;
-    end else begin
-      stage_valid <= group_take;
-      stage_new <= final_new & {4{group_take}};
-      stage_close_first <= close_any;
-      stage_close_middle <= close_middle & group_take;
-      stage_close_second <= close_double;
-    end
-    stage_lane <= final_lane;
-    stage_select <= final_select;
-    stage_buffer <= final_buffer;
-    stage_vertices <= group_vertices;
-    stage_phase <= group_phase;
-    stage_last <= last;
-    stage_end <= group_end;
-    stage_slot <= group_slot;
-    stage_first_id <= open_id;
-    stage_first_empty <= first_empty;
-    stage_first_triangles <= first_triangles;
-    stage_second_empty <= second_empty;
-    stage_second_triangles <= 8'(second_triangle);
-  end
-
   // Decode lane writes of the crossbar
   logic [1:0][31:0]       lane_write;
   logic [1:0][3:0][31:0]  crossbar_bank;
+
+  assign lane_new = stage_new & lane_ready;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
       for (int l = 0; l < 32; l++) begin
         lane_write[x][l] = 1'b0;
         for (int i = 0; i < 4; i++) begin
-          lane_write[x][l] = lane_write[x][l] | (stage_new[i] & (stage_buffer[i] == 1'(x)) & (stage_lane[i] == 5'(l)));
+          lane_write[x][l] = lane_write[x][l] | (lane_new[i] & (stage_buffer[i] == 1'(x)) & (stage_lane[i] == 5'(l)));
         end
       end
     end

@@ -344,6 +344,7 @@ module addax_retire (
 
   // Free the id of the wave before each retired wave
   // Id 63 counts as held after reset, so that at most 63 waves are ever in flight.
+  // Closes reach this count two cycles after the loop decides them, so up to four can be unseen: stop above 60 held.
   assign id_freed = retired;
   assign ids_held_next = ids_held + 7'(close0_valid) + 7'(close1_valid) - 7'(id_freed);
 
@@ -353,7 +354,7 @@ module addax_retire (
       ids_available <= 1'b1;
     end else begin
       ids_held <= ids_held_next;
-      ids_available <= (ids_held_next <= 7'd62);
+      ids_available <= (ids_held_next <= 7'd60);
     end
   end
 

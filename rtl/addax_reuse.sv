@@ -11,7 +11,8 @@ module addax_reuse #(
   input  logic [2:0]                    group_tag,
   input  logic [1:0]                    open_tag,
   input  logic [1:0]                    close_point,
-  input  logic [WINDOW_DEPTH-1:0]       window_write,
+  input  logic [WINDOW_DEPTH-1:0]       window_near,
+  input  logic [3:0]                    bank_write,
   input  logic [3:0][3:0]               bank_take,
   input  logic [3:0][4:0]               bank_lane,
   input  logic [3:0][1:0]               bank_wave,
@@ -25,6 +26,11 @@ module addax_reuse #(
   output logic [3:0][3:0]               next_placed,
   output logic [3:0][3:0]               next_source
 );
+
+  // Keep the lowest set bit
+  function automatic logic [3:0] lowest(input logic [3:0] bits);
+    lowest = bits & ~(bits << 1) & ~(bits << 2) & ~(bits << 3);
+  endfunction
 
   // Window entries
   logic [WINDOW_DEPTH-1:0]       entry_valid;
@@ -128,9 +134,9 @@ module addax_reuse #(
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      first_equal[i] = earlier_equal[i] & ~(earlier_equal[i] << 1) & ~(earlier_equal[i] << 2) & ~(earlier_equal[i] << 3);
-      first_low[i] = low_equal[i] & ~(low_equal[i] << 1) & ~(low_equal[i] << 2) & ~(low_equal[i] << 3);
-      first_high[i] = high_equal[i] & ~(high_equal[i] << 1) & ~(high_equal[i] << 2) & ~(high_equal[i] << 3);
+      first_equal[i] = lowest(earlier_equal[i]);
+      first_low[i] = lowest(low_equal[i]);
+      first_high[i] = lowest(high_equal[i]);
     end
   end
 
@@ -144,11 +150,14 @@ module addax_reuse #(
 
   // Resolve against the next wave
   // Entries of the previous wave miss here, and earlier indices placed new in the open wave become previous-wave hits.
+  logic [3:0] next_found;
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       next_placed[i] = first_low[i] & {4{~any_hit[i] & ~before_close[i]}};
       next_source[i] = first_high[i];
-      next_new[i] = index_valid[i] & ~before_close[i] & ~current_hit[i] & ~(|high_equal[i]) & (previous_hit[i] | ~(|low_equal[i]));
+      next_found[i] = current_hit[i] | (|high_equal[i]) | (~previous_hit[i] & (|low_equal[i]));
+      next_new[i] = index_valid[i] & ~before_close[i] & ~next_found[i];
     end
   end
 
@@ -166,7 +175,14 @@ module addax_reuse #(
 
   // Write entries behind their own clock gates
   // Entry e is always written from bank e mod 4, which needs a depth that is a multiple of four.
+  logic [WINDOW_DEPTH-1:0] window_write;
   logic [WINDOW_DEPTH-1:0] entry_enable;
+
+  always_comb begin
+    for (int e = 0; e < WINDOW_DEPTH; e++) begin
+      window_write[e] = window_near[e] & bank_write[e % 4];
+    end
+  end
 
   assign entry_enable = window_write | {WINDOW_DEPTH{reset}};
 

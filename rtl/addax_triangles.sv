@@ -57,7 +57,8 @@ module addax_triangles (
   end
 
   // Form the triangles that end in the group
-  // Vertices of a triangle that began in an earlier group were resolved in the same wave, since closes fall only at triangle ends.
+  // Vertices of a triangle that began in an earlier group were resolved in the same wave, since closes fall only at
+  // triangle ends.
   logic [1:0]  close_point;
   logic        first_triangle;
   logic        second_triangle;
@@ -111,12 +112,14 @@ module addax_triangles (
   // A wave without a triangle, which only a partial last triangle leaves, still gets one word with no valid record.
   logic early_word;
   logic flush_last;
+  logic wave_empty;
   logic empty_last;
   logic late_word;
 
   assign early_word = pair_first | flush_middle;
   assign flush_last = close_last & held_after_second;
-  assign empty_last = close_last & ~held_after_second & ~pair_second & (stage_close_middle | ((wave_words == 7'd0) & ~early_word));
+  assign wave_empty = stage_close_middle | ((wave_words == 7'd0) & ~early_word);
+  assign empty_last = close_last & ~held_after_second & ~pair_second & wave_empty;
   assign late_word = pair_second | flush_last | empty_last;
 
   // Build the words in address order
@@ -217,17 +220,17 @@ module addax_triangles (
     end
   end
 
-  // Check return-map space for two more groups
-  // Each group writes at most two words, and this flag reaches the loop one group late.
-  logic [10:0] used_next;
+  // Check return-map space for the groups in flight
+  // The flag reaches the loop two groups after the word pointer, and each group writes at most two words.
+  logic [10:0] used;
 
-  assign used_next = word_pointer + 11'(emitted) - return_free_pointer;
+  assign used = word_pointer - return_free_pointer;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       return_space <= 1'b0;
     end else begin
-      return_space <= used_next <= 11'd1020;
+      return_space <= used <= 11'd1018;
     end
   end
 

@@ -219,7 +219,8 @@ module addax_vwp #(
   logic                          return_space;
   logic [1:0]                    open_tag;
   logic [1:0]                    close_point;
-  logic [WINDOW_DEPTH-1:0]       window_write;
+  logic [WINDOW_DEPTH-1:0]       window_near;
+  logic [3:0]                    bank_write;
   logic [3:0][3:0]               bank_take;
   logic [3:0][4:0]               bank_lane;
   logic [3:0][1:0]               bank_wave;
@@ -245,7 +246,8 @@ module addax_vwp #(
     .group_tag     (group_tag),
     .open_tag      (open_tag),
     .close_point   (close_point),
-    .window_write  (window_write),
+    .window_near   (window_near),
+    .bank_write    (bank_write),
     .bank_take     (bank_take),
     .bank_lane     (bank_lane),
     .bank_wave     (bank_wave),
@@ -307,7 +309,8 @@ module addax_vwp #(
     .return_space           (return_space),
     .open_tag               (open_tag),
     .close_point            (close_point),
-    .window_write           (window_write),
+    .window_near            (window_near),
+    .bank_write             (bank_write),
     .bank_take              (bank_take),
     .bank_lane              (bank_lane),
     .bank_wave              (bank_wave),

@@ -82,17 +82,17 @@ module addax_wave_out (
   // Build a lane beat
   // Lanes at or beyond the lane count are sent as zero.
   logic         high_half;
+  logic [15:0]  half_used;
+  logic [511:0] half_lanes;
   logic [511:0] lanes;
 
   assign high_half = beat == BEAT_LOW;
+  assign half_used = high_half ? lane_used[31:16] : lane_used[15:0];
+  assign half_lanes = high_half ? buffer_lanes[send_buffer][31:16] : buffer_lanes[send_buffer][15:0];
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      if (high_half) begin
-        lanes[32*s +: 32] = buffer_lanes[send_buffer][16 + s] & {32{lane_used[16 + s]}};
-      end else begin
-        lanes[32*s +: 32] = buffer_lanes[send_buffer][s] & {32{lane_used[s]}};
-      end
+      lanes[32*s +: 32] = half_lanes[32*s +: 32] & {32{half_used[s]}};
     end
   end
 
