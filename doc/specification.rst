@@ -382,8 +382,9 @@ March C- once on all ten macros in parallel at core clock, with solid 0 and 1 da
     up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0)
 
 The test covers addresses 0 to 255, and the 64-word macros take part only at
-addresses below 64. That is ten operations at each of 256 addresses, about 2,560
-cycles or 3.2 us. ``addax_mbist`` drives a 14-bit BIST bus to every wrapper, which
+addresses below 64. The controller reads an address in one cycle and compares and
+writes it in the next, so the five read elements take two cycles an address and the
+whole test takes 2,818 cycles, or 3.5 us, from ``bist_en`` rising to ``bist_done``. ``addax_mbist`` drives a 14-bit BIST bus to every wrapper, which
 then takes its macro from the BIST port. Each wrapper compares the word read in the
 previous cycle with the expected value, and ``addax_mbist`` registers the OR of the
 ten mismatch outputs. The BIST destroys the macro contents, so you must reset the

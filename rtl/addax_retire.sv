@@ -112,7 +112,7 @@ module addax_retire (
 
   // Register reports and sends at the port
   always_ff @(posedge clk) begin
-    report_valid <= done_valid & ~reset;
+    report_valid <= done_valid & ~reset & ~bist_active;
     report_wave <= done_wave;
     sent_previous <= wave_sent;
     sent_previous_id <= wave_sent_id;

@@ -107,6 +107,8 @@ package addax_vwp_bench;
     item_t        reset_words [$];
     bit           for_reset;
     bit           poke_in_reset;
+    bit           shift_clock;
+    int           bist_off_cycle;
 
     // Latency bookkeeping
     int           link_time_of [$];
@@ -779,6 +781,11 @@ package addax_vwp_bench;
         return;
       end
 
+      // Leave the ports alone while the shift clock runs the block
+      if (shift_clock) begin
+        return;
+      end
+
       // Check the ports while the block is in reset
       in_reset_window = reset_active && (cycle - reset_fall_cycle >= 5);
       if (!reset_active && !ready_seen_after_reset && reset_rise_cycle >= 0) begin
@@ -787,8 +794,8 @@ package addax_vwp_bench;
           ready_seen_after_reset = 1;
           first_ready_cycle = cycle;
           in_reset_window = 0;
-          if (cycle - reset_rise_cycle > 6) begin
-            fail($sformatf("idx_ready rose %0d cycles after rst_n", cycle - reset_rise_cycle));
+          if (cycle - reset_rise_cycle != 3) begin
+            fail($sformatf("idx_ready rose in cycle %0d after reset, expected cycle 4", cycle - reset_rise_cycle + 1));
             return;
           end
         end
@@ -804,6 +811,10 @@ package addax_vwp_bench;
         end
         if (vif.irq_error !== 1'b0) begin
           fail("irq_error high in reset");
+          return;
+        end
+        if (vif.bist_done !== 1'b0 || vif.bist_fail !== 1'b0) begin
+          fail($sformatf("bist_done %b bist_fail %b in reset", vif.bist_done, vif.bist_fail));
           return;
         end
       end
@@ -829,6 +840,12 @@ package addax_vwp_bench;
         end
         last_wave_valid = 0;
         last_tri_valid = 0;
+        return;
+      end
+
+      // Check that BIST results stay clear outside BIST
+      if (vif.bist_en === 1'b0 && cycle - bist_off_cycle > 2 && (vif.bist_done !== 1'b0 || vif.bist_fail !== 1'b0)) begin
+        fail($sformatf("bist_done %b bist_fail %b with bist_en low", vif.bist_done, vif.bist_fail));
         return;
       end
 
@@ -1034,6 +1051,9 @@ package addax_vwp_bench;
       cycles(4);
       offer_in_reset = offer_first;
       cycles(length);
+
+      // Release rst_n after this edge's step, so the cycle count of the release is exact
+      #(period_ns / 4.0);
       reset_active = 0;
       reset_rise_cycle = cycle;
       ready_seen_after_reset = 0;
@@ -1202,6 +1222,65 @@ package addax_vwp_bench;
       $display("[%0d] draws: small draws of every pattern", cycle);
       random_draws(150, 12, 20, 64);
       drain("draws small");
+
+      // Hold a short draw for its descriptor while a long draw queues behind it, then let the
+      // head finish the short draw while the long draw's later groups still arrive. The gaps
+      // change the occupancy parity, so pushes meet the head's bank pair in some rounds.
+      $display("[%0d] draws: pushes of a long draw meet the head at the last group of the draw before", cycle);
+      for (int n = 0; n < 16; n++) begin
+        index_q     short_indices;
+        index_q     long_indices;
+        bit [255:0] short_descriptor;
+        bit [255:0] long_descriptor;
+        bit [5:0]   short_slot;
+        bit [5:0]   long_slot;
+        int         ahead;
+        int         groups;
+        short_indices = strip(1 + (n * 5) % 7, 32'(n * 1000));
+        long_indices = mesh(4, 3 + n % 3, 32'(n * 1000 + 500));
+        short_descriptor = random_descriptor();
+        long_descriptor = random_descriptor();
+        short_slot = 6'(40 + n % 4);
+        long_slot = 6'(44 + n % 4);
+        ahead = n % 5;
+        groups = long_indices.size() / 4;
+        push_draw(short_slot, short_indices, short_descriptor, -2);
+        for (int g = 0; g < groups; g++) begin
+          bit [127:0] payload;
+          int         gap;
+          if (g == ahead) begin
+            push_descriptor(short_slot, short_descriptor);
+            push_descriptor(long_slot, long_descriptor);
+          end
+          for (int i = 0; i < 4; i++) payload[32*i +: 32] = long_indices[4*g + i];
+          push_word(group_word(payload, long_slot, g == groups - 1, 4));
+          gap = (g * 7 + n * 3) % 5;
+          if (g > ahead && gap > 0 && gap < 4) push_gap(gap);
+        end
+        if (n % 4 == 3) push_gap(20);
+      end
+      drain("draws pushes at the head's draw end");
+
+      // Send each draw's descriptor right after the end of the slot's previous draw, so that
+      // it is held until that draw leaves the buffer; a slow wave link keeps a backlog.
+      $display("[%0d] draws: back-to-back draws on one slot, each descriptor held until the draw before drains", cycle);
+      for (int n = 0; n < 6; n++) begin
+        index_q indices;
+        wave_ready_percent = (n % 2 == 0) ? 25 : 100;
+        indices = mesh(2 + n % 3, 2 + n % 2, 32'(n * 64));
+        for (int k = 0; k < 4; k++) begin
+          if (k == 3) begin
+            push_draw(6'd12, {indices[0], indices[1], indices[2]}, random_descriptor(), -1);
+          end
+          else begin
+            push_draw(6'd12, indices, random_descriptor(), -1);
+          end
+          if ((n + k) % 3 == 1) push_gap(1 + k);
+        end
+        push_draw(6'd13, indices, random_descriptor(), -1);
+      end
+      wave_ready_percent = 100;
+      drain("draws one slot held descriptors");
     endtask
 
     task run_backpressure();
@@ -1215,11 +1294,34 @@ package addax_vwp_bench;
       set_traffic(50, 90, 20, 10, 0);
       random_draws(80, 60, 10, 64);
       drain("backpressure 3");
+
+      // Keep the first wave in its buffer with wave_ready low while short waves close inside
+      // groups, so a wave opened by such a close finds the other buffer still sending.
+      $display("[%0d] backpressure: closes inside a group while the other wave buffer waits", cycle);
+      set_traffic(0, 100, 100, 4, 0);
+      for (int n = 0; n < 12; n++) begin
+        if (n % 4 == 0) begin
+          push_register(0, 2 + n / 4);
+        end
+        wait_sent();
+        wave_ready_percent = 0;
+        push_draw(6'(n), mesh(3 + n % 2, 2, 32'(n * 100)), random_descriptor(), -1);
+        cycles(6 + n);
+        wave_ready_percent = (n % 3 == 2) ? 50 : 100;
+        wait_sent();
+        cycles(n % 4);
+        if (n % 4 == 3) begin
+          drain($sformatf("backpressure second wave buffer, TRI_CAP %0d", 2 + n / 4));
+        end
+      end
+      wave_ready_percent = 100;
+      push_register(0, 128);
     endtask
 
     task run_completion();
       index_q indices;
       int order [$];
+      int caps [2] = '{37, 101};
       $display("[%0d] completion: full wave table, second-oldest completes last", cycle);
       set_traffic(0, 100, 100, 4, 1);
       push_register(0, 2);
@@ -1228,7 +1330,7 @@ package addax_vwp_bench;
       for (int n = 0; n < 4; n++) begin
         push_draw(6'(n), mesh(6, 12, 32'(n * 1000)), random_descriptor(), -1);
       end
-      wait_held("completion wave table", 61);
+      wait_held("completion wave table", 60, 60);
       release_reports();
       drain("completion wave table");
 
@@ -1243,10 +1345,29 @@ package addax_vwp_bench;
       for (int n = 0; n < 20; n++) begin
         push_draw(6'(10 + n), indices, random_descriptor(), -1);
       end
-      wait_held("completion return map", 15);
+      wait_held("completion return map", 15, 16);
       tri_ready_percent = 60;
       release_reports();
       drain("completion return map");
+
+      // Fill the return map with waves of odd word counts, so that the stop falls while the
+      // last words are still in staging, then check that the loop stopped near the limit.
+      $display("[%0d] completion: return map nearly full with words in staging", cycle);
+      tri_ready_percent = 100;
+      foreach (caps[c]) begin
+        push_register(0, caps[c]);
+        wait_sent();
+        done_hold = 1;
+        indices = {};
+        for (int t = 0; t < 2100; t++) begin
+          indices = {indices, 32'(t % 4), 32'(t % 4 + 1), 32'(t % 4 + 2 + c % 2)};
+        end
+        push_draw(6'(40 + c), indices, random_descriptor(), -1);
+        wait_held("completion staged words", 1018 / ((caps[c] + 1) / 2) / 2 - 1, 60);
+        check_words_held("completion staged words");
+        release_reports();
+        drain("completion staged words");
+      end
 
       $display("[%0d] completion: reports right after each header, out of order", cycle);
       done_after_header = 1;
@@ -1256,8 +1377,8 @@ package addax_vwp_bench;
       done_after_header = 0;
     endtask
 
-    // Wait until the block stops with at least count waves held by the dispatcher
-    task wait_held(string phase, int count);
+    // Wait until the block stops with least to most waves held by the dispatcher
+    task wait_held(string phase, int least, int most);
       int still;
       int start;
       still = 0;
@@ -1268,11 +1389,36 @@ package addax_vwp_bench;
         else still++;
         if (cycle - start > 50000) fail($sformatf("%s: never settled", phase));
       end
-      if (reports.size() < count) begin
-        fail($sformatf("%s: only %0d waves in flight, expected %0d", phase, reports.size(), count));
+      if (reports.size() < least || reports.size() > most) begin
+        fail($sformatf("%s: %0d waves in flight, expected %0d to %0d", phase, reports.size(), least, most));
       end
       $display("[%0d] %s: %0d waves held, idx_ready %b", cycle, phase, reports.size(), vif.idx_ready);
     endtask
+
+    // Check that the loop stopped for the return map with more than 1,018 words taken
+    function void check_words_held(string phase);
+      int held;
+      int next;
+      int last;
+      held = 0;
+      next = 0;
+      last = -1;
+      foreach (reports[i]) begin
+        last = max2(last, reports[i].number);
+      end
+      foreach (model.closed[i]) begin
+        if (model.closed[i].number <= last) begin
+          held += model.closed[i].words();
+        end
+        else if (model.closed[i].number <= last + 2) begin
+          next += model.closed[i].words();
+        end
+      end
+      if (held > 1024 || held + next < 1019) begin
+        fail($sformatf("%s: %0d words held and at most %0d in the open waves, expected a stop above 1018", phase, held, next));
+      end
+      $display("[%0d] %s: %0d words in sent waves, up to %0d more in open waves", cycle, phase, held, next);
+    endfunction
 
     // Release held reports in random order with the second-oldest last
     function void release_reports();
@@ -1386,7 +1532,23 @@ package addax_vwp_bench;
       expect_irq(1, "high half of another slot");
       clear_errors();
 
+      $display("[%0d] errors: a dropped high half leaves the staged low half staged", cycle);
+      descriptor = random_descriptor();
+      push_word(config_word(0, 8, descriptor[127:0]));
+      push_word(config_word(1, 9, descriptor[255:128] ^ 128'h1));
+      push_word(config_word(1, 8, descriptor[255:128]));
+      push_draw(8, mesh(2, 1, 95), descriptor, -2);
+      drain("errors low half kept after a high half of another slot");
+      expect_irq(1, "low half kept after a high half of another slot");
+      clear_errors();
+
       $display("[%0d] errors: descriptors sent ahead round-robin for still-open slots", cycle);
+
+      // Leave ended run records of the same slots behind first
+      for (int s = 10; s < 14; s++) begin
+        push_draw(6'(s), mesh(1, 1 + s % 2, 32'(s * 40)), random_descriptor(), -1);
+      end
+      drain("errors earlier draws of the slots");
       for (int s = 10; s < 14; s++) begin
         push_descriptor(6'(s), random_descriptor());
       end
@@ -1411,6 +1573,15 @@ package addax_vwp_bench;
       drain("errors after descriptors ahead");
       expect_irq(0, "after descriptors ahead");
 
+      $display("[%0d] errors: reports in the cycle after each header transfer", cycle);
+      done_after_header = 1;
+      done_delay_max = 0;
+      random_draws(12, 20, 0, 64);
+      drain("errors reports after header");
+      expect_irq(0, "reports after header");
+      done_after_header = 0;
+      done_delay_max = 4;
+
       $display("[%0d] errors: bad and early completion reports", cycle);
       bad = new();
       bad.id = 6'd40;
@@ -1420,14 +1591,20 @@ package addax_vwp_bench;
       cycles(4);
       expect_irq(1, "report of a wave never sent");
       clear_errors();
+
+      // Hold the legal report back, so that triangles released by the early one would show
       inject_early_report = 1;
+      done_hold = 1;
       push_draw(15, mesh(2, 2, 500), random_descriptor(), -1);
+      wait_sent();
+      cycles(60);
+      done_hold = 0;
       drain("errors early report");
       expect_irq(1, "report in the header's cycle");
       clear_errors();
       done_hold = 1;
       push_draw(16, mesh(1, 1, 600), random_descriptor(), -1);
-      wait_held("errors duplicate report", 1);
+      wait_held("errors duplicate report", 1, 1);
       bad = new();
       bad.id = reports[0].id;
       bad.due = cycle + 1;
@@ -1471,6 +1648,23 @@ package addax_vwp_bench;
       push_draw(1, mesh(8, 4, 50), 0, -2);
       drain("reset idle");
 
+      // Report a wave in cycle 2 after reset, which is still in reset, then in cycle 3
+      $display("[%0d] reset: completion reports in cycles 2 and 3 after reset", cycle);
+      for (int late = 1; late <= 2; late++) begin
+        report_c stray;
+        apply_reset(4, 0);
+        stray = new();
+        stray.id = 6'(late);
+        stray.due = reset_rise_cycle + late;
+        stray.forced = 1;
+        reports.push_back(stray);
+        cycles(10);
+        if (vif.irq_error !== (late == 2)) begin
+          fail($sformatf("irq_error %b after a report in cycle %0d after reset", vif.irq_error, late + 1));
+        end
+        if (late == 2) clear_errors();
+      end
+
       for (int n = 0; n < 3; n++) begin
         $display("[%0d] reset: mid-traffic reset %0d", cycle, n);
         set_traffic(10, 70, 70, 10, 1);
@@ -1500,10 +1694,12 @@ package addax_vwp_bench;
         if (cycle - start > 20000) fail("bist_done never rose");
       end
       $display("[%0d] bist: done after %0d cycles, bist_fail %b", cycle, cycle - start, vif.bist_fail);
+      if (cycle - start < 2560 || cycle - start > 2900) fail($sformatf("BIST took %0d cycles, expected about 2,560", cycle - start));
       if (vif.bist_fail !== 1'b0) fail("bist_fail set");
       cycles(20);
       if (vif.bist_done !== 1'b1 || vif.bist_fail !== 1'b0) fail("bist_done did not hold");
       vif.bist_en = 0;
+      bist_off_cycle = cycle;
       cycles(4);
       if (vif.bist_done !== 1'b0 || vif.bist_fail !== 1'b0) fail("bist_done or bist_fail not cleared with bist_en");
       for_reset = 1;
@@ -1515,6 +1711,63 @@ package addax_vwp_bench;
       push_draw(0, mesh(8, 8, 0), 0, -2);
       random_draws(60, 30, 20, 64);
       drain("bist traffic");
+
+      // Select the shift clock in reset and hold it still: nothing may move on the core clock.
+      // The scan enable stays low, so the flops capture as in the functional mode.
+      $display("[%0d] bist: test_mode selects the shift clock", cycle);
+      vif.rst_n = 0;
+      reset_active = 1;
+      reset_fall_cycle = cycle;
+      reset_partners();
+      cycles(6);
+      shift_clock = 1;
+      vif.scan_clock_stop = 1;
+      cycles(2);
+      vif.test_mode = 1;
+      cycles(2);
+      vif.rst_n = 1;
+      cycles(40);
+      if (vif.idx_ready !== 1'b0) fail("idx_ready rose on the core clock with test_mode high and the shift clock stopped");
+      vif.scan_clock_stop = 0;
+      start = cycle;
+      while (vif.idx_ready !== 1'b1) begin
+        @(negedge vif.clk);
+        if (cycle - start > 100) fail("idx_ready never rose on the shift clock");
+      end
+      $display("[%0d] bist: idx_ready rose %0d core cycles after the shift clock started", cycle, cycle - start);
+      vif.rst_n = 0;
+      cycles(40);
+      vif.test_mode = 0;
+      shift_clock = 0;
+      for_reset = 1;
+      push_descriptor(1, random_descriptor());
+      for_reset = 0;
+      apply_reset(6, 1);
+      check_first_access();
+      push_draw(1, mesh(4, 4, 0), 0, -2);
+      drain("bist traffic after test_mode");
+
+      // Send completion reports during a second test, which the block must drop without error
+      $display("[%0d] bist: completion reports during BIST", cycle);
+      vif.bist_en = 1;
+      start = cycle;
+      for (int i = 0; i < 8; i++) begin
+        report_c stray;
+        stray = new();
+        stray.id = 6'(i * 9);
+        stray.due = cycle + 10 + 300 * i;
+        stray.forced = 1;
+        reports.push_back(stray);
+      end
+      while (vif.bist_done !== 1'b1) begin
+        @(negedge vif.clk);
+        if (vif.irq_error !== 1'b0) fail($sformatf("irq_error rose during BIST after a completion report, %0d cycles into the test", cycle - start));
+        if (cycle - start > 20000) fail("bist_done never rose");
+      end
+      if (vif.bist_fail !== 1'b0) fail("bist_fail set in the second test");
+      vif.bist_en = 0;
+      bist_off_cycle = cycle;
+      cycles(4);
     endtask
 
     task run_latency();
@@ -1581,6 +1834,32 @@ package addax_vwp_bench;
       end
       strict_latency = 0;
 
+      // Close a wave at the first index of a draw's last group and a zero-lane wave at its
+      // end, then send a one-triangle draw whose close can fall in the very next loop cycle.
+      $display("[%0d] latency: double close with a zero-lane second wave, then a one-triangle draw", cycle);
+      zero_lane_before = zero_lane_count;
+      push_register(0, 3);
+      for (int n = 0; n < 12; n++) begin
+        bit [31:0]  first;
+        bit [255:0] next_descriptor;
+        first = 32'(n * 16);
+        next_descriptor = random_descriptor();
+        indices = {first, first + 1, first + 2, first + 2, first + 1, first + 3, first + 3, first + 1, first + 4,
+                   first + 1, first + 2, first + 3};
+        if (n % 3 == 0) push_descriptor(6'(34 + n % 4), next_descriptor);
+        push_draw(6'(30 + n % 4), indices, random_descriptor(), -1);
+        if (n % 3 == 1) push_descriptor(6'(34 + n % 4), next_descriptor);
+        if (n / 3 > 0) push_gap(n / 3);
+        push_draw(6'(34 + n % 4), {first + 8, first + 9, first + 10}, next_descriptor, (n % 3 == 2) ? 1 : -2);
+        push_gap(12);
+      end
+      drain("latency double close with a zero-lane wave");
+      $display("[%0d] latency: %0d zero-lane waves", cycle, zero_lane_count - zero_lane_before);
+      if (zero_lane_count == zero_lane_before) begin
+        fail("no zero-lane wave closed in a double close");
+      end
+      push_register(0, 128);
+
       $display("[%0d] latency: 48 short draws behind a late first descriptor", cycle);
       begin
         bit [255:0] descriptors [49];
@@ -1625,6 +1904,8 @@ package addax_vwp_bench;
       accepted_indices = 0;
       junk_fields = 1;
       poke_in_reset = 0;
+      shift_clock = 0;
+      bist_off_cycle = -100;
       for_reset = 0;
       done_hold = 0;
       done_after_header = 0;

@@ -5,6 +5,8 @@ interface addax_vwp_ports (
   input logic clk
 );
   logic         rst_n;
+  logic         test_mode;
+  logic         scan_clock_stop;
   logic         bist_en;
   logic         idx_valid;
   logic [159:0] idx_data;

@@ -24,12 +24,14 @@ module addax_vwp_tb;
     end
   end
 
-  // Toggle the shift clock, which the functional mode never selects
+  // Toggle the shift clock, and let it settle low while the bench stops it
   initial begin
     scan_clk = 1'b0;
     forever begin
       #5.0;
-      scan_clk = ~scan_clk;
+      if (ports.scan_clock_stop !== 1'b1 || scan_clk) begin
+        scan_clk = ~scan_clk;
+      end
     end
   end
 
@@ -41,7 +43,7 @@ module addax_vwp_tb;
     .clk        (clk),
     .scan_clk   (scan_clk),
     .rst_n      (ports.rst_n),
-    .test_mode  (1'b0),
+    .test_mode  (ports.test_mode),
     .scan_en    (1'b0),
     .bist_en    (ports.bist_en),
     .scan_in    (16'h0),
@@ -72,6 +74,8 @@ module addax_vwp_tb;
   // Hold the inputs quiet, then run the chosen test
   initial begin
     ports.rst_n = 1'b0;
+    ports.test_mode = 1'b0;
+    ports.scan_clock_stop = 1'b0;
     ports.bist_en = 1'b0;
     ports.idx_valid = 1'b0;
     ports.idx_data = '0;
