@@ -715,9 +715,56 @@ must draw more standard-cell power than the sustained workload.
 Protocol model results
 ----------------------
 
-The Murphi models of the messages and of the retire pipeline are described in the
-Addax-VWP protocol results, and their results are summarised here once they have
-been run.
+Two Murphi models check the ordering rules before and beside the RTL, and the
+Addax-VWP protocol results describe them in full. The message model runs index
+fetch, the input stage, the pending-batch buffer with its run records, wave dispatch,
+out-of-order completion and in-order retirement at 2 slots, 3 draws, 4 groups of
+buffer, 2 run records and 4 wave ids. The retire pipeline model runs the wave table,
+the done flags, the four return-map banks and the triangle output cycle by cycle at
+4 wave ids and 8 return-map words. Both pass in full at these sizes (29.7 million
+and 1.5 million states, in the run of ``make model`` recorded there). You can repeat
+them with ``make model``.
+
+Each rule below was found necessary by a variant of a model that drops it, and each
+counterexample but one is replayed by a testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Rule
+     - Counterexample without it
+     - Testbench run
+   * - A high half for a loaded slot whose draw has not ended is dropped with
+       ``irq_error`` (DR-4)
+     - The held write fills the skid buffer ahead of the end-of-draw group that
+       would release the slot, and the link hangs.
+     - test=errors
+   * - At most 48 further draws start before a draw's descriptor is complete
+     - The run records fill, the next draw's first group waits in the skid buffer
+       and blocks the descriptor behind it.
+     - test=latency
+   * - At most 384 groups follow a draw's first group before its descriptor
+     - The buffer and the skid buffer fill ahead of the descriptor.
+     - not replayed yet
+   * - A wave id is freed only when the following wave has retired
+     - A reused id lets a zero-lane wave meet the vertex outputs of a newer wave.
+     - test=completion
+   * - Return-map space counts the words still in staging
+     - The loop wraps onto a word that an older wave has not read out.
+     - test=completion
+   * - A wave opened inside a group waits for its buffer
+     - The new wave's lanes have no buffer while the other one still sends.
+     - test=backpressure
+   * - The loop waits one cycle after a double close
+     - A double close with a zero-lane second wave takes no buffer, and the next
+       close meets the delayed wave table write.
+     - test=latency
+
+The models also fixed these points of the specification. The descriptor order rule
+applies to the high half. A wave table write wins over the retire unit's read of the
+table. "No next group present" means that the head group cannot be read, so when the
+next draw uses the same slot, the release must already be visible.
 
 
 Open items
