@@ -1,0 +1,117 @@
+# Addax-VWP build
+
+WINDOW_DEPTH ?= 32
+FLOW_VARIANT ?= base
+SHELL := /bin/bash
+
+# Flow settings that the platform would overwrite
+# DFFHQx4 has no scan twin, so synthesis must not use it. ICG cells stay usable for the instantiated clock gates.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow \
+        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 WINDOW_DEPTH=$(WINDOW_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
+
+RESULTS := build/flow/results/asap7/addax_vwp/$(FLOW_VARIANT)
+REPORTS := build/flow/reports/asap7/addax_vwp/$(FLOW_VARIANT)
+LOGS := build/flow/logs/asap7/addax_vwp/$(FLOW_VARIANT)
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_SDC := constraints/flow.sdc constraints/core_clock.sdc
+OPENROAD := openroad -no_splash -threads 8 -exit
+
+.PHONY: synth floorplan place cts route final signoff early model ci test check-floorplan check-fails \
+        vt-share units power-sources clean
+
+# Stages
+# Each stage reruns when its inputs or its own scripts change, and throws away only its own results first.
+synth: $(RESULTS)/1_synth.odb
+	@$(MAKE) --no-print-directory units
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
+
+# Record the window depth so that a new value resynthesizes
+$(RESULTS)/window_depth: FORCE
+	@mkdir -p $(@D)
+	@echo $(WINDOW_DEPTH) | cmp -s - $@ || echo $(WINDOW_DEPTH) > $@
+
+$(RESULTS)/1_synth.odb: $(RTL) flow/config.mk flow/synth.mk $(RESULTS)/window_depth
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+# Refresh the constraints without resynthesis
+$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) | $(RESULTS)/1_synth.odb
+	cp constraints/flow.sdc $@
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(RESULTS)/1_2_yosys.sdc flow/floorplan.mk flow/outline.tcl \
+                            flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/scan_stitch.tcl
+	$(ORFS) clean_place
+	$(ORFS) place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+	$(ORFS) clean_cts
+	$(ORFS) cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/route.tcl
+	$(ORFS) clean_route
+	$(ORFS) route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_report.tcl
+	$(ORFS) clean_finish
+	$(ORFS) finish
+
+# Print the cells of each unit
+units:
+	@echo "Cells by unit at WINDOW_DEPTH=$$(cat $(RESULTS)/window_depth), counting submodules and macros:"
+	@awk '/=== design hierarchy ===/ {shown = 1} shown && /wires/ {exit} \
+	  shown && /^ +[0-9]+ +[0-9.E+]+ [a-z]/ {sub(/\$$.*\./, " ", $$3); printf "  %-34s %8d cells %10.1f um2\n", $$4 ? $$4 : $$3, $$1, $$2}' \
+	  $(REPORTS)/synth_stat.txt
+
+# Sign-off
+signoff: final power-sources
+	signoff run signoff/addax_vwp.toml -j 8
+	$(MAKE) check-floorplan vt-share
+
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/addax_vwp.toml -j 8 --early $(RESULTS)/3_place.odb --out build/signoff/addax_vwp.early
+
+# Write the bump feed points into the sign-off configuration
+power-sources: $(RESULTS)/2_floorplan.odb
+	CHECK_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/power_sources.tcl
+
+model:
+	protocol/run_models.sh
+
+# Project checks
+check-floorplan: $(RESULTS)/3_place.odb
+	CHECK_ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Show that both checks fail on a spoiled copy of the placed database
+check-fails: $(RESULTS)/3_place.odb
+	CHECK_ODB=$(RESULTS)/3_place.odb SPOILED_ODB=build/check/spoiled.odb $(OPENROAD) scripts/spoil_floorplan.tcl
+	@for check in check_floorplan vt_share; do \
+	  if CHECK_ODB=build/check/spoiled.odb $(OPENROAD) scripts/$$check.tcl; then \
+	    echo "$$check passed a spoiled database"; exit 1; \
+	  fi; \
+	  echo "$$check failed on the spoiled database, as it must"; \
+	done
+
+vt-share: $(RESULTS)/3_place.odb
+	CHECK_ODB=$(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb)) $(OPENROAD) scripts/vt_share.tcl
+
+# Continuous integration
+ci:
+	signoff run signoff/addax_vwp.toml -j 8 --only lock,design,bench
+	$(MAKE) synth place
+	$(MAKE) early check-floorplan vt-share
+
+test: ci
+
+clean:
+	rm -rf build/flow build/signoff build/check
+
+FORCE:
