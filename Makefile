@@ -12,7 +12,6 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 
 RESULTS := build/flow/results/asap7/addax_vwp/$(FLOW_VARIANT)
 REPORTS := build/flow/reports/asap7/addax_vwp/$(FLOW_VARIANT)
-LOGS := build/flow/logs/asap7/addax_vwp/$(FLOW_VARIANT)
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := constraints/flow.sdc constraints/core_clock.sdc
 OPENROAD := openroad -no_splash -threads 8 -exit
@@ -30,37 +29,46 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
-# Record the window depth so that a new value resynthesizes
-$(RESULTS)/window_depth: FORCE
-	@mkdir -p $(@D)
-	@echo $(WINDOW_DEPTH) | cmp -s - $@ || echo $(WINDOW_DEPTH) > $@
+# Content stamps of each stage's inputs
+# A stage depends on the checksum of its inputs, not on their dates, so that a checkout laid anew over a kept
+# build folder reruns only the stages whose inputs really changed.
+STAMPS := build/flow/stamps/$(FLOW_VARIANT)
+SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.mk
+FLOORPLAN_INPUTS := $(FLOW_SDC) flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS := flow/route.mk flow/route.tcl
+FINAL_INPUTS := flow/final_report.tcl
 
-$(RESULTS)/1_synth.odb: $(RTL) flow/config.mk flow/synth.mk $(RESULTS)/window_depth
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@{ echo WINDOW_DEPTH=$(WINDOW_DEPTH); cat $($(shell echo $* | tr a-z A-Z)_INPUTS); } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.md5
+	@mkdir -p $(@D)
+	@echo $(WINDOW_DEPTH) > $(RESULTS)/window_depth
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-# Refresh the constraints without resynthesis
-$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) | $(RESULTS)/1_synth.odb
-	cp constraints/flow.sdc $@
-
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(RESULTS)/1_2_yosys.sdc flow/floorplan.mk flow/outline.tcl \
-                            flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.md5
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/scan_stitch.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.md5
 	$(ORFS) clean_place
 	$(ORFS) place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.md5
 	$(ORFS) clean_cts
 	$(ORFS) cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/route.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.md5
 	$(ORFS) clean_route
 	$(ORFS) route
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_report.tcl
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.md5
 	$(ORFS) clean_finish
 	$(ORFS) finish
 
@@ -68,7 +76,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_report.tcl
 units:
 	@echo "Cells by unit at WINDOW_DEPTH=$$(cat $(RESULTS)/window_depth), counting submodules and macros:"
 	@awk '/=== design hierarchy ===/ {shown = 1} shown && /wires/ {exit} \
-	  shown && /^ +[0-9]+ +[0-9.E+]+ [a-z]/ {sub(/\$$.*\./, " ", $$3); printf "  %-34s %8d cells %10.1f um2\n", $$4 ? $$4 : $$3, $$1, $$2}' \
+	  shown && /^ +[0-9]+ +[0-9.E+]+ [a-z]/ {sub(/.*\./, "", $$3); printf "  %-18s %8d cells %10.1f um2\n", $$3, $$1, $$2}' \
 	  $(REPORTS)/synth_stat.txt
 
 # Sign-off
@@ -105,9 +113,7 @@ vt-share: $(RESULTS)/3_place.odb
 
 # Continuous integration
 ci:
-	signoff run signoff/addax_vwp.toml -j 8 --only lock,design,bench
-	$(MAKE) synth place
-	$(MAKE) early check-floorplan vt-share
+	scripts/ci_steps.sh
 
 test: ci
 

@@ -8,8 +8,11 @@ specification carries every fix below. A second review of the refined plan found
 more cases.
 
 Each finding is covered by a testbench run (named by its plusargs, such as
-``test=reuse``), a model, or a step of the flow. None of these has been run yet, so
-every status is planned.
+``test=reuse``), a model, or a step of the flow. The status names the recorded run
+that showed it, as listed in the run table of the Addax-VWP runs. Run F1 is the
+sign-off of the function checks (bench, coverage, mutants), M1 the protocol models
+and P1 the trial synthesis and placement. A finding whose run has not been made is
+marked planned.
 
 
 Plan review
@@ -36,7 +39,7 @@ Plan review
        triangle end (lanes or ``TRI_CAP``) and at a draw end (a draw already
        started in the wave, or no next group present).
      - The wave latency assertion (every run), ``test=latency``.
-     - planned
+     - passed, F1
    * - DR-2
      - Window entries outlived their wave and their draw. With ``TRI_CAP`` at 2 the
        2-bit wave tag wrapped after four waves and old entries hit as lanes of the
@@ -48,7 +51,7 @@ Plan review
      - ``test=reuse`` (``TRI_CAP`` 2 over a repeated mesh, one slot reused with
        the same indices and another base vertex), ``test=draws`` (slots rotating
        over one-triangle draws).
-     - planned
+     - passed, F1
    * - DR-3
      - Hits were resolved against the wave that was open before a close inside the
        group. In a fan at depth 48 the centre vertex, two waves back after the
@@ -59,7 +62,7 @@ Plan review
        The select is inside the loop's timing budget.
      - ``test=reuse`` (a fan across a close, a neighbor match across a close in
        one group), placement timing.
-     - planned
+     - passed, F1 and P1
    * - DR-4
      - A descriptor for a still-loaded slot, sent before the end of that slot's
        draw, held ``idx_ready`` low while the group that would release the slot
@@ -69,7 +72,7 @@ Plan review
        descriptor that breaks this rule sets ``irq_error`` and is dropped.
      - The Murphi message model, ``test=errors`` (descriptors sent ahead in turn,
        ``irq_error`` expected and no hang).
-     - planned
+     - passed, M1 and F1
    * - DR-5
      - A reset while the link was idle and ``wave_ready`` low left the window and
        the output registers uncleared, because their clock gates were off, and
@@ -77,7 +80,7 @@ Plan review
      - serious
      - The internal reset is ORed into every clock-gate enable.
      - ``test=reset`` (a reset with every enable low).
-     - planned
+     - passed, F1
    * - DR-6
      - A reset of the block alone, after the dispatcher had taken one beat of a
        wave, left the dispatcher a beat out of step, and stale reports for reused
@@ -87,7 +90,7 @@ Plan review
        and they reset with the block, since the links carry no framing.
      - ``test=reset`` (mid-traffic resets of the block and its partners, no
        transfer in reset, an access in the first cycle after reset).
-     - planned
+     - passed, F1
    * - DR-7
      - With a column of VSS bumps beyond the edge of a 135 um die, VSS had 8 bumps
        against 12 for VDD, and the worst macro's supply pin was estimated at 3.3 to
@@ -106,7 +109,7 @@ Plan review
      - ``TRI_CAP`` takes 2 to 128, and any other write sets ``irq_error`` and is
        ignored.
      - ``test=errors`` (writes of 0, 1 and 129).
-     - planned
+     - passed, F1
    * - DR-9
      - The floorplan was sized for depth 48 while the plan said 32, and 16 chains
        of 512 flops would overflow at depth 48.
@@ -115,14 +118,14 @@ Plan review
        one flop.
      - Trial synthesis (cell and flop counts), the floorplan check (chain
        lengths).
-     - planned
+     - passed, P1
    * - DR-10
      - The don't-use entry named DFFHQNx4, which does not exist, so DFFHQx4, which
        has no scan twin, stayed in use.
      - minor
      - DFFHQx4 goes in the don't-use list on make's command line.
      - Trial synthesis (no DFFHQx4 in the cell report).
-     - planned
+     - passed, P1
 
 
 Second plan review
@@ -144,8 +147,9 @@ Second plan review
      - serious
      - Fixed by 64 run records and the sender rule of at most 48 further draws
        before a draw's descriptor is complete.
-     - ``test=draws``, the Murphi message model.
-     - planned
+     - ``test=latency`` (48 short draws behind a late first descriptor), the
+       Murphi message model.
+     - passed, M1 and F1
    * - C-2
      - A wave id was reused while the next wave's triangles still referred to it
        through a wave select of 1.
@@ -153,7 +157,7 @@ Second plan review
      - Fixed by the id hold rule, under which an id is freed only when the
        following wave has retired.
      - ``test=completion``, the Murphi retire model.
-     - planned
+     - passed, M1 and F1
    * - C-3
      - A draw slot was redefined while older lanes with that slot were still live
        in the same wave or an earlier one.
@@ -162,7 +166,7 @@ Second plan review
        start lane onward, and the dispatcher binds a wave's state when it receives
        the header.
      - ``test=draws``.
-     - planned
+     - passed, F1
    * - C-4
      - Short consecutive draws never share a wave, so one-triangle draws give one
        wave each and pass at one draw per three output beats.
@@ -170,8 +174,9 @@ Second plan review
      - Open. The header has room for one descriptor, and state beats on the wave
        link would break the 8-cycle limit for a double close. The fix needs a
        change of the architecture and a new review.
-     - ``test=draws`` (measures the rate).
-     - planned
+     - None yet. The bench checks such draws end to end but does not measure
+       their rate.
+     - open
    * - C-5
      - A wave closed with triangles and no lanes, and was sent empty.
      - serious
@@ -179,11 +184,11 @@ Second plan review
        its triangles retire in order.
      - ``test=completion``, ``test=errors`` (a report for a zero-lane wave), the
        Murphi retire model.
-     - planned
+     - passed, M1 and F1
    * - C-6
      - Two closes in one group put the second header in cycle 9, beyond the
        8-cycle limit.
      - serious
      - Fixed by the skid bypass, which gives headers in cycles 5 and 8.
      - The wave latency assertion (every run), ``test=latency``.
-     - planned
+     - passed, F1

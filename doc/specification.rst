@@ -18,9 +18,9 @@ the ports and registers is given bit by bit in the Addax-VWP interface, and this
 document refers to it rather than repeating it.
 
 The size of the block is set by one parameter, ``WINDOW_DEPTH``, the number of
-recent vertices that the reuse unit compares against. It is planned at 32, and its
-final value is set within 24 to 48 after trial synthesis. A deeper window raises
-reuse, not the cycle rate.
+recent vertices that the reuse unit compares against. It may take a multiple of 4
+from 24 to 48, and trial synthesis set it to 32 (see Area and outline). A deeper
+window raises reuse, not the cycle rate.
 
 
 Units and data flow
@@ -699,6 +699,17 @@ The macros take 7,262 um², made up of eight 256x64 macros of 702 um², the 64x2
 macro of 1,556 um² and the 64x28 macro of 88 um². At depth 32 the core needs
 (6,650 + 7,262) / 0.56 = 24,840 um², which at 1.5:1 is about 129 um by 193 um. At
 depth 48 it needs (7,800 + 7,262) / 0.56 = 26,900 um², about 134 um by 201 um.
+
+Trial synthesis replaced these estimates (run P1 of the Addax-VWP runs). The block
+synthesizes to 44,581 cells at depth 32 and 48,325 at depth 48, macros included, with
+8,208 flops at depth 32. The front units came out larger than planned, mainly
+because the 64 draw run records take about 1,200 flops. Placed at 56% the depth-32
+block has 47,297 instances with taps, and after the clock tree and hold repair about
+52,000, so depth 32 comes nearest the planned 50,000 placed cells. Depth 48 would
+add 3,750 cells and end near 57,000. ``WINDOW_DEPTH`` is therefore 32. The placed
+core at depth 32 is 24,655 um² in a die of 130.84 um by 196.56 um, with 6,629 um² of
+cells and 7,262 um² of macros. The 16 scan chains hold 513 flops each. These
+figures change with the frozen netlist.
 
 IR drop and macro power
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,50 @@
+Addax-VWP runs
+==============
+
+Each row is one recorded run. Slack is at the slow corner in ps, hold at the fast
+corner after repair where the run has a clock tree. The record of each run gives the
+tool's lines, the diagnosis and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (cells / die), um2
+     - Record
+   * - F1
+     - 7490e48
+     - function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - f1_function_checks.rst
+   * - M1
+     - 8abfe25
+     - protocol models
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - m1_protocol_models.rst
+   * - P1
+     - 4382975
+     - detailed placement, depth 32
+     - -7.6
+     - -299
+     - not repaired
+     - not routed
+     - not routed
+     - 6,629 / 25,718
+     - p1_trial_synthesis.rst
