@@ -111,6 +111,38 @@ check-fails: $(RESULTS)/3_place.odb
 vt-share: $(RESULTS)/3_place.odb
 	CHECK_ODB=$(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb)) $(OPENROAD) scripts/vt_share.tcl
 
+# Simulate the scan chains and the reset
+.PHONY: scan-sim reset-sim checks-fail-on-bad-input-sim
+NETLIST_ODB ?= $(firstword $(shell ls -t $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb 2>/dev/null))
+RESET_NETLIST ?= $(wildcard $(RESULTS)/1_2_yosys.v)
+
+scan-sim:
+	python3 scripts/scan_shift_sim.py --odb '$(NETLIST_ODB)' --work build/checks/scan
+
+reset-sim:
+	python3 scripts/reset_x_sim.py --work build/checks/reset $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
+
+# Show that both simulations fail on a spoiled input
+# Each must fail with status 1 and name the spoiled chain or output, so that a failure for another reason
+# does not count.
+checks-fail-on-bad-input-sim:
+	@mkdir -p build/checks
+	@for spoil in scan-input scan-enable; do \
+	  python3 scripts/scan_shift_sim.py --odb '$(NETLIST_ODB)' --work build/checks/scan_$$spoil --spoil $$spoil \
+	    | tee build/checks/scan_$$spoil.log; \
+	  if [ $${PIPESTATUS[0]} -ne 1 ] || ! grep -q '^SCAN SHIFT FAIL: chain 5 ' build/checks/scan_$$spoil.log; then \
+	    echo "scan shift simulation did not fail on chain 5 with its $$spoil spoiled"; exit 1; \
+	  fi; \
+	  echo "scan shift simulation failed with its $$spoil spoiled, as it must"; \
+	done
+	@python3 scripts/reset_x_sim.py --work build/checks/reset_spoiled --spoil unreset-output \
+	  | tee build/checks/reset_spoiled.log; \
+	if [ $${PIPESTATUS[0]} -ne 1 ] || ! grep -q '^RESET X FAIL: .*irq_error unknown in .* to cycle 20 after reset' \
+	  build/checks/reset_spoiled.log; then \
+	  echo "reset simulation did not fail on the unreset irq_error"; exit 1; \
+	fi; \
+	echo "reset simulation failed on the unreset irq_error, as it must"
+
 # Continuous integration
 ci:
 	scripts/ci_steps.sh

@@ -228,15 +228,20 @@ module addax_input (
 
   assign error_set = group_error | triangle_error | low_error | high_error | register_error | is_unknown | done_error;
 
+  logic error_flag;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      irq_error <= 1'b0;
+      error_flag <= 1'b0;
     end else if (error_set) begin
-      irq_error <= 1'b1;
+      error_flag <= 1'b1;
     end else if (error_clear) begin
-      irq_error <= 1'b0;
+      error_flag <= 1'b0;
     end
   end
+
+  // Hide the flag in the first cycle of reset
+  assign irq_error = error_flag & ~reset;
 
   // Retire the head packet
   logic packet_done;

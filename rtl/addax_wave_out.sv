@@ -98,15 +98,16 @@ module addax_wave_out (
 
   // Sequence the beats
   // The buffer is freed as its last beat is loaded, since nothing reads it after that.
+  logic beat_valid;
   logic can_load;
   logic load_low;
   logic load_high;
   logic load_header;
   logic load_any;
 
-  assign can_load = ~bist_active & (~wave_valid | wave_ready);
-  assign load_low = can_load & wave_valid & (beat == BEAT_HEADER);
-  assign load_high = can_load & wave_valid & (beat == BEAT_LOW);
+  assign can_load = ~bist_active & (~beat_valid | wave_ready);
+  assign load_low = can_load & beat_valid & (beat == BEAT_HEADER);
+  assign load_high = can_load & beat_valid & (beat == BEAT_LOW);
   assign load_header = can_load & ~load_low & ~load_high & buffer_ready[send_buffer];
   assign load_any = load_low | load_high | load_header;
 
@@ -118,13 +119,13 @@ module addax_wave_out (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      wave_valid <= 1'b0;
+      beat_valid <= 1'b0;
       beat <= BEAT_HEADER;
       send_buffer <= 1'b0;
     end else if (bist_active) begin
-      wave_valid <= 1'b0;
+      beat_valid <= 1'b0;
     end else if (can_load) begin
-      wave_valid <= load_any;
+      beat_valid <= load_any;
       if (load_low) begin
         beat <= BEAT_LOW;
       end else if (load_high) begin
@@ -153,6 +154,9 @@ module addax_wave_out (
       wave_data <= lanes;
     end
   end
+
+  // Hide the beat in the first cycle of reset and during BIST
+  assign wave_valid = beat_valid & ~reset & ~bist_active;
 
   // Report the header transfer
   assign wave_sent = wave_valid & wave_ready & (beat == BEAT_HEADER);

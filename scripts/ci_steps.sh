@@ -27,6 +27,9 @@ step early make early
 step floorplan make check-floorplan
 step checks-fail-on-bad-input make check-fails
 step vt-share make vt-share
+step scan-sim make scan-sim
+step reset-sim make reset-sim
+step sims-fail-on-bad-input make checks-fail-on-bad-input-sim
 
 # Summarize
 for name in "${failures[@]}"; do
