@@ -10,8 +10,9 @@ more cases.
 Each finding is covered by a testbench run (named by its plusargs, such as
 ``test=reuse``), a model, or a step of the flow. The status names the recorded run
 that showed it, as listed in the run table of the Addax-VWP runs. Run F1 is the
-sign-off of the function checks (bench, coverage, mutants), M1 the protocol models
-and P1 the trial synthesis and placement. A finding whose run has not been made is
+sign-off of the function checks (bench, coverage, mutants), M1 the protocol models,
+P1 the trial synthesis and placement, and C1 the CI run with the scan and reset
+simulations. A finding whose run has not been made is
 marked planned.
 
 
@@ -79,8 +80,10 @@ Plan review
        ``wave_valid`` stayed high through reset.
      - serious
      - The internal reset is ORed into every clock-gate enable.
-     - ``test=reset`` (a reset with every enable low).
-     - passed, F1
+     - ``test=reset`` (a reset with every enable low), the four-state reset
+       simulation (``make reset-sim``), which first found ``wave_valid`` and
+       ``irq_error`` unknown in the first cycle of the internal reset.
+     - passed, F1 and C1
    * - DR-6
      - A reset of the block alone, after the dispatcher had taken one beat of a
        wave, left the dispatcher a beat out of step, and stale reports for reused

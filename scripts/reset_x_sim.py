@@ -15,7 +15,7 @@ ROOT = cells.ROOT
 BENCH = os.path.join(ROOT, "scripts", "reset_x_sim.sv")
 
 
-# Copy the RTL with irq_error left out of the reset
+# Copy the RTL with the error flag behind irq_error left out of the reset
 def spoil_rtl(work):
     spoiled = os.path.join(work, "rtl_spoiled")
     shutil.rmtree(spoiled, ignore_errors=True)
@@ -23,12 +23,12 @@ def spoil_rtl(work):
     path = os.path.join(spoiled, "addax_input.sv")
     with open(path) as source:
         text = source.read()
-    changed, count = re.subn(r"if \(reset\) begin\s*irq_error <= 1'b0;\s*end else ", "", text)
+    changed, count = re.subn(r"if \(reset\) begin\s*error_flag <= 1'b0;\s*end else ", "", text)
     if count != 1:
-        raise cells.Unrunnable("the reset branch of irq_error was not found in addax_input.sv")
+        raise cells.Unrunnable("the reset branch of the error flag was not found in addax_input.sv")
     with open(path, "w") as source:
         source.write(changed)
-    print(f"reset x: {path} no longer resets irq_error", flush=True)
+    print(f"reset x: {path} no longer resets the error flag behind irq_error", flush=True)
     return spoiled
 
 
