@@ -239,7 +239,8 @@ table states, and it can only hang or give wrong results where the table says so
        Its vertices can still take lanes, and the draw end still closes waves as a
        triangle end does. No triangle of that draw then carries end of draw, and a
        wave can be left without triangles. Such a wave is sent if it has lanes, and
-       after its report it retires without a triangle beat.
+       after its report it retires with one triangle beat whose two triangles are
+       both invalid (all zero).
    * - 3
      - Name the draw's slot in its first group.
      - Not a breach. The slot bits of later groups are ignored.

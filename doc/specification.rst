@@ -276,10 +276,10 @@ The wave table (``u_wave_table``) has one 28-bit entry per wave id:
    * - 9:0
      - Start word in the return map.
    * - 16:10
-     - Word count, 1 to 64 (0 for a wave that a partial-triangle error left
-       without triangles).
+     - Word count, 1 to 64. A wave that a partial-triangle error left without
+       triangles gets one word with both records invalid.
    * - 24:17
-     - Triangle count, 1 to 128.
+     - Triangle count, 1 to 128, or 0 for such a wave.
    * - 27:25
      - Zero.
 
