@@ -1,0 +1,173 @@
+Addax-VWP integration notes
+===========================
+
+Addax-VWP is hardened flat as ``addax_vwp`` and placed four times on the chip, once
+in the front end of each shader engine. This note gives what you need to place,
+connect, clock, power and test a copy. The behaviour at the ports is given in the
+Addax-VWP interface, and the design in the Addax-VWP specification.
+
+
+Outline and pins
+----------------
+
+The block is a rectangle of 1.5:1 with its long edges west and east. At the current
+netlist the die is 130.84 um by 196.56 um (run P1 of the Addax-VWP runs). The
+outline is fixed at RTL freeze, and the LEF handed over with the GDS is the
+reference.
+
+Each link has its pins on the edge that faces its partner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 20 20
+
+   * - Edge
+     - Pins, in order
+     - Direction of order
+     - Layers
+   * - West
+     - ``idx_valid``, ``idx_data[0]`` to ``idx_data[159]``, ``idx_ready``
+     - south to north
+     - M4 and M6, alternating
+   * - East
+     - ``wave_valid``, ``wave_data[0]`` to ``wave_data[511]``, ``wave_ready``
+     - south to north
+     - M4 and M6, alternating
+   * - South
+     - ``tri_valid``, ``tri_data[0]`` to ``tri_data[127]``, ``tri_ready``
+     - west to east
+     - M5 and M7, alternating
+   * - North, west half
+     - ``done_valid``, ``done_wave[0]`` to ``done_wave[5]``, ``rst_n``,
+       ``test_mode``, ``scan_en``, ``bist_en``, ``scan_in[0]`` to ``scan_in[15]``
+     - west to east
+     - M5
+   * - North, centre
+     - ``clk``
+     - at the centre of the edge
+     - M5
+   * - North, east half
+     - ``scan_clk``, ``scan_out[0]`` to ``scan_out[15]``, ``bist_done``,
+       ``bist_fail``, ``irq_error``
+     - west to east
+     - M5
+
+The pins of a group are spread evenly over the free part of the edge between the
+macro rows, each on a track of its layer. The flow places them by name, so the
+order above holds for every copy. A mirrored copy reverses the order along the
+mirrored axis, so place copies so that each link still faces its partner.
+
+
+Clocks and timing budgets
+-------------------------
+
+``clk`` is the core clock at 1.25 ns and enters at the centre of the north edge.
+``scan_clk`` is the shift clock at 10 ns and is used only while ``test_mode`` is 1.
+One tree inside the block drives every register and macro clock pin behind the test
+clock mux.
+
+Every port budget counts from the mean clock arrival at the block's registers, so
+the chip's tree must deliver ``clk`` to the pin with the latency that the block's
+timing model states. The budgets assume that a BUFx2 drives each input and that
+each output sees 10 fF, so a weaker driver or a larger load uses up margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Input delay, ps
+     - Output delay, ps
+   * - ``idx_*``, ``done_*``, status outputs
+     - 500
+     - 500
+   * - ``wave_*``
+     - 560
+     - 560
+   * - ``tri_*``
+     - 625
+     - 625
+   * - Every port in the ``shift`` mode, against ``scan_clk``
+     - 4,000
+     - 4,000
+
+``rst_n`` is asynchronous and enters a two-flop synchronizer. Its path into the
+block is bounded to 1.25 ns.
+
+
+Reset and partners
+------------------
+
+Index fetch, the shader dispatcher and primitive assembly share ``rst_n`` with the
+block and must reset with it, because the links carry no framing. Hold ``rst_n`` low
+for at least three cycles of ``clk``. The dispatcher must bind a wave's state when
+it receives the header, and it must keep a slot's previous descriptor for the lanes
+and waves that came before a new draw start on that slot. Primitive assembly must
+keep a wave's vertex outputs until it has received the next wave's triangles,
+because a triangle can name the previous wave's lanes. Completion reports may name
+only waves whose header was taken in an earlier cycle.
+
+
+Power
+-----
+
+The block has signal routing on M1 to M7. M8 and M9 carry the chip's supply from
+its bump array. Each rail has straps on both layers at a 50 um pitch, VDD and VSS
+interleaved 25 um apart, and a bump sits where two straps of the same rail cross.
+The flow centres an even number of straps on the core in each direction, so both
+rails have the same number of straps across the block. When you place a copy, align
+its M8 and M9 straps with the chip's pattern at that offset, and put bumps only at
+same-rail crossings above the block.
+
+The block's own static drop at 1.25 times the power-virus power must stay within 3%
+per rail, measured with the bumps above it as the supply. That share covers the
+block's grid from the bumps down. The drop in the package and the bump array outside
+the block comes on top and is the chip's.
+
+
+Test
+----
+
+The modes are set by the static inputs ``test_mode``, ``scan_en`` and ``bist_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_en``
+     - Clock
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk``
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - ``scan_clk``
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - ``clk``
+
+Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``,
+balanced within one flop (513 flops each at the current netlist). The chains invert
+at every flop, because the kit's scan flop has only an inverting output, so count
+the inversions from the chain table of the hand-off netlist. The memory BIST runs
+March C- on all ten macros in 2,818 cycles of ``clk`` and reports on ``bist_done``
+and ``bist_fail``. Reset the block after BIST before functional use.
+
+
+Hand-off views
+--------------
+
+The block is handed over as GDS, LEF, a Liberty timing model for each corner, the
+netlist, SPEF, the SDC of each mode and the IR maps before and after the IR ECO.
+None of these has been released yet, because the block is not signed off. The
+Liberty models will be written in one session for each corner, from an SDC without
+a driving cell on the clock port, so that the fast model does not carry the slow
+clock-to-output delay.
