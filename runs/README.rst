@@ -48,3 +48,13 @@ tool's lines, the diagnosis and what followed.
      - not routed
      - 6,629 / 25,718
      - p1_trial_synthesis.rst
+   * - C1
+     - c396e9f
+     - detailed placement, depth 32, CI
+     - -20.5
+     - -485
+     - not repaired
+     - not routed
+     - not routed
+     - 6,622 / 25,793
+     - c1_ci_checks.rst
