@@ -143,6 +143,31 @@ checks-fail-on-bad-input-sim:
 	fi; \
 	echo "reset simulation failed on the unreset irq_error, as it must"
 
+# Measure the clock skew at both corners
+.PHONY: skew skew-fails-on-bad-input
+SKEW_ODB ?= $(firstword $(shell ls -t $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb 2>/dev/null))
+
+skew:
+	SKEW_ODB='$(SKEW_ODB)' openroad -no_splash -threads 4 -exit scripts/clock_skew.tcl
+
+# Show that the skew check fails on one register clocked late
+# It must fail on the skew with that register as the latest pin at both corners, so that a failure for another
+# reason, or the tree's own skew, does not count.
+skew-fails-on-bad-input:
+	@mkdir -p build/checks/skew
+	@rm -f build/checks/skew/spoiled.odb
+	SKEW_ODB='$(SKEW_ODB)' SPOILED_ODB=build/checks/skew/spoiled.odb openroad -no_splash -threads 4 -exit \
+	  scripts/spoil_clock_skew.tcl | tee build/checks/skew/spoil.log; [ $${PIPESTATUS[0]} -eq 0 ]
+	@register=$$(sed -n 's/^Delaying the clock of \(.*\) by .*/\1/p' build/checks/skew/spoil.log); \
+	SKEW_ODB=build/checks/skew/spoiled.odb openroad -no_splash -threads 4 -exit scripts/clock_skew.tcl \
+	  | tee build/checks/skew/spoiled.log; \
+	if [ $${PIPESTATUS[0]} -ne 1 ] || [ -z "$$register" ] \
+	  || ! grep -q '^CLOCK SKEW FAIL: .* above the limit of 80 ps at slow and fast ' build/checks/skew/spoiled.log \
+	  || [ $$(awk '/latest pins/ {getline; print}' build/checks/skew/spoiled.log | grep -c -F " $$register/CLK") -ne 2 ]; then \
+	  echo "clock skew check did not fail on the late clock of $$register"; exit 1; \
+	fi; \
+	echo "clock skew check failed on the late clock of $$register, as it must"
+
 # Continuous integration
 ci:
 	scripts/ci_steps.sh
