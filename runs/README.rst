@@ -27,7 +27,7 @@ tool's lines, the diagnosis and what followed.
      - n/a
      - n/a
      - n/a
-     - f1_function_checks.rst
+     - Run F1: function checks
    * - M1
      - 8abfe25
      - protocol models
@@ -37,7 +37,7 @@ tool's lines, the diagnosis and what followed.
      - n/a
      - n/a
      - n/a
-     - m1_protocol_models.rst
+     - Run M1: protocol models
    * - P1
      - 4382975
      - detailed placement, depth 32
@@ -47,7 +47,7 @@ tool's lines, the diagnosis and what followed.
      - not routed
      - not routed
      - 6,629 / 25,718
-     - p1_trial_synthesis.rst
+     - Run P1: trial synthesis and placement
    * - C1
      - c396e9f
      - detailed placement, depth 32, CI
@@ -57,4 +57,4 @@ tool's lines, the diagnosis and what followed.
      - not routed
      - not routed
      - 6,622 / 25,793
-     - c1_ci_checks.rst
+     - Run C1: CI with the scan and reset simulations

@@ -36,7 +36,7 @@ run are the next work.
 | Coverage | 90% of lines and branches | 99.8% and 99.7% | F1, 7490e48 |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95.0% | F1, 7490e48 |
 
-Run records are in [runs/](runs/README.rst). Open items and the reasons for each
+The run table and the run records are in the Addax-VWP runs, in `runs/`. Open items and the reasons for each
 stand in `signoff/pending` once the whole sign-off run has been made.
 
 ## What is closed and what is open
