@@ -54,6 +54,13 @@ they are listed here as a known weakness of the bench. Survivor 17 marks every r
 record valid when a draw opens. The bench found no port behaviour that it changes,
 with ended records of the same slots left behind and descriptors sent ahead. Survivor
 109 keeps pending pair 0 enabled, which only adds reads whose data no output uses.
+
+After F1, a phase of ``test=errors`` was added for survivor 17. It leaves an ended
+run record of every slot behind, loads every slot, and sends each slot a second
+descriptor before its draw, which must set ``irq_error``. With the mutant the stale
+records answer the query, the second descriptor is held, and the link hangs
+(``BENCH FAIL cycle 21773: watchdog: no transfer on any link for 20000 cycles``, on a
+rebuild of run C1's mutant netlist with the new bench). Survivor 109 remains.
 The one branch left uncovered is the ``triangles_open == 2'd1`` arm in the
 allocator's cap check (``rtl/addax_allocator.sv``, line 401 at commit 7490e48). Gate-level simulation, equivalence
 and the checks of the layout were not part of F1.

@@ -1573,6 +1573,30 @@ package addax_vwp_bench;
       drain("errors after descriptors ahead");
       expect_irq(0, "after descriptors ahead");
 
+      $display("[%0d] errors: a second descriptor ahead on every slot once the run records have wrapped", cycle);
+
+      // Leave an ended run record of every slot behind
+      for (int s = 0; s < 64; s++) begin
+        push_draw(6'(s), mesh(1, 1, 32'(s * 8)), random_descriptor(), -1);
+      end
+      drain("errors records of every slot");
+
+      // Load every slot, then send each slot a second descriptor before its draw
+      for (int s = 0; s < 64; s++) begin
+        push_descriptor(6'(s), random_descriptor());
+      end
+      for (int s = 0; s < 64; s++) begin
+        push_descriptor(6'(s), random_descriptor());
+      end
+      drain("errors second descriptors");
+      expect_irq(1, "second descriptors");
+      clear_errors();
+      for (int s = 0; s < 64; s++) begin
+        push_draw(6'(s), mesh(1, 1, 32'(s * 16)), 0, -2);
+      end
+      drain("errors draws of the loaded slots");
+      expect_irq(0, "draws of the loaded slots");
+
       $display("[%0d] errors: reports in the cycle after each header transfer", cycle);
       done_after_header = 1;
       done_delay_max = 0;
