@@ -50,8 +50,9 @@ placement within the trial-netlist bar.
 
 Open: short consecutive draws do not share a wave (see the specification, section
 Open items). The clock tree, routing, GDS, the whole sign-off run in every mode, the
-IR analysis and its ECO, the hand-off views and RTL freeze are not done yet. Two
-mutants survive the bench (run F1).
+IR analysis and its ECO, the hand-off views and RTL freeze are not done yet. One
+mutant survives the bench, an always-enabled pending bank pair whose extra reads
+no output uses (run F1).
 
 ## Tools
 
