@@ -88,6 +88,65 @@ set_wire_rc -clock -layer M5
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Move each macro's clock buffer up the tree while the macro is clocked late
+# A macro pin sits at the edge of its register leaf's cluster, so its buffer at the leaf level clocked the macros up
+# to 60 ps after the mean register. Each step up feeds the buffer from the net above its tree buffer, one buffer
+# earlier; the step is kept only when it brings the macro nearer the mean register arrival at the slow corner.
+proc slow_latency {latencies} {
+  dict for {corner time} $latencies {
+    if {[string match -nocase *slow* $corner]} {
+      return [expr {$time * 1e12}]
+    }
+  }
+  error "clock tree: no slow-corner latency in $latencies"
+}
+proc macro_latency {inst} {
+  sta::find_timing
+  set pin [sta::find_pin "[$inst getName]/clk"]
+  set latencies [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [slow_latency [dict get $latencies clk]]
+}
+set register_latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set total 0.0
+dict for {pin latencies} $register_latencies {
+  set total [expr {$total + [slow_latency $latencies]}]
+}
+set mean_register [expr {$total / [dict size $register_latencies]}]
+puts [format "Clock tree: mean register latency %.1f ps at the slow corner" $mean_register]
+for {set index 0} {$index < $macro_leaves} {incr index} {
+  set buffer [$block findInst "clkbuf_macro_$index"]
+  set inst [lindex [lindex $::macro_clock_pins $index] 0]
+  set input [$buffer findITerm A]
+  set latency [macro_latency $inst]
+  set start $latency
+  set steps 0
+  while {$latency > $mean_register} {
+    set feed [$input getNet]
+    set above ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set above [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$above eq "" || $above eq "NULL"} {
+      break
+    }
+    $input disconnect
+    $input connect $above
+    estimate_parasitics -placement
+    set moved [macro_latency $inst]
+    if {abs($moved - $mean_register) >= abs($latency - $mean_register)} {
+      $input disconnect
+      $input connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set latency $moved
+    incr steps
+  }
+  puts [format "Clock tree: %s clocked at %.1f ps, %.1f ps before %d steps up" [$inst getName] $latency $start $steps]
+}
+
 # Repair setup and hold on the tree
 repair_timing_helper
 detailed_placement
