@@ -38,11 +38,27 @@ proc distance {net x y} {
   return inf
 }
 
-# Give each macro its own leaf next to its clock pin
-# The new buffer hangs on the net above the nearest register leaf, so the macro is clocked like the flops around it
-# while its pin and the wire to it load no register leaf.
+# Give each macro a branch of two buffers
+# The first buffer hangs on the net above the nearest register leaf's parent buffer and stands beside that buffer, so
+# it stretches no register net. The second stands at the macro pin and drives the pin's 25 fF over a short wire. One
+# buffer beside the leaf, driving the pin over up to 70 um, clocked the macros 30 to 50 ps after the registers.
 set macro_leaves 0
-set clock_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set ::clock_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock tree: net [$net getName] has no driving cell"
+}
+proc add_buffer {name location input output} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $::clock_buffer $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
 foreach entry $::macro_clock_pins {
   lassign $entry inst root
   set pin_box [[$inst findITerm clk] getBBox]
@@ -60,23 +76,20 @@ foreach entry $::macro_clock_pins {
   if {$best eq ""} {
     error "clock tree: no register leaf for [$inst getName]"
   }
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_buffer [$iterm getInst]
-    }
-  }
-  set parent [[$leaf_buffer findITerm A] getNet]
+  set parent_buffer [driver [[[driver $best] findITerm A] getNet]]
+  set feed [[$parent_buffer findITerm A] getNet]
 
-  set buffer [odb::dbInst_create $block $clock_buffer "clkbuf_macro_$macro_leaves"]
+  # Build the branch
+  set branch [odb::dbNet_create $block "clknet_macro_branch_$macro_leaves"]
   set net [odb::dbNet_create $block "clknet_macro_$macro_leaves"]
+  $branch setSigType CLOCK
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
+  add_buffer "clkbuf_macro_$macro_leaves" [$parent_buffer getLocation] $feed $branch
+  add_buffer "clkbuf_macro_pin_$macro_leaves" [list $x $y] $branch $net
   [$inst findITerm clk] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
   incr macro_leaves
-  puts [format "Clock tree: %s on %s, fed from %s beside %s" [$inst getName] [$net getName] [$parent getName] [$best getName]]
+  puts [format "Clock tree: %s on %s, fed from %s beside %s" [$inst getName] [$net getName] [$feed getName] \
+    [$parent_buffer getName]]
 }
 global_connect
 detailed_placement
@@ -89,9 +102,8 @@ source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 # Move each macro's clock buffer up the tree while the macro is clocked late
-# A macro pin sits at the edge of its register leaf's cluster, so its buffer at the leaf level clocked the macros up
-# to 60 ps after the mean register. Each step up feeds the buffer from the net above its tree buffer, one buffer
-# earlier; the step is kept only when it brings the macro nearer the mean register arrival at the slow corner.
+# Each step up feeds the branch from the net above its tree buffer, one buffer earlier. A step is kept only when it
+# brings the macro nearer the mean register arrival at the slow corner.
 proc slow_latency {latencies} {
   dict for {corner time} $latencies {
     if {[string match -nocase *slow* $corner]} {
