@@ -81,7 +81,7 @@ units:
 
 # Sign-off
 signoff: final power-sources
-	signoff run signoff/addax_vwp.toml -j 8
+	signoff run signoff/addax_vwp.toml -j 8 -D variant=$(FLOW_VARIANT) --out build/signoff/addax_vwp-$(FLOW_VARIANT)
 	$(MAKE) check-floorplan vt-share
 
 early: $(RESULTS)/3_place.odb
@@ -114,7 +114,7 @@ vt-share: $(RESULTS)/3_place.odb
 # Simulate the scan chains and the reset
 .PHONY: scan-sim reset-sim checks-fail-on-bad-input-sim
 NETLIST_ODB ?= $(firstword $(shell ls -t $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb 2>/dev/null))
-RESET_NETLIST ?= $(wildcard $(RESULTS)/1_2_yosys.v)
+RESET_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v $(RESULTS)/1_2_yosys.v))
 
 scan-sim:
 	python3 scripts/scan_shift_sim.py --odb '$(NETLIST_ODB)' --work build/checks/scan
@@ -146,9 +146,11 @@ checks-fail-on-bad-input-sim:
 # Measure the clock skew at both corners
 .PHONY: skew skew-fails-on-bad-input
 SKEW_ODB ?= $(firstword $(shell ls -t $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb 2>/dev/null))
+# Set to a sign-off run's parasitics folder to time the tree on extracted wires
+SKEW_PARASITICS ?=
 
 skew:
-	SKEW_ODB='$(SKEW_ODB)' openroad -no_splash -threads 4 -exit scripts/clock_skew.tcl
+	SKEW_ODB='$(SKEW_ODB)' SKEW_PARASITICS='$(SKEW_PARASITICS)' openroad -no_splash -threads 4 -exit scripts/clock_skew.tcl
 
 # Show that the skew check fails on one register clocked late
 # It must fail on the skew with that register as the latest pin at both corners, so that a failure for another
@@ -167,6 +169,26 @@ skew-fails-on-bad-input:
 	  echo "clock skew check did not fail on the late clock of $$register"; exit 1; \
 	fi; \
 	echo "clock skew check failed on the late clock of $$register, as it must"
+
+# Compare the standard-cell power of the virus and the sustained workloads on the final netlist
+.PHONY: workload-power workload-power-fails-on-bad-input
+POWER_ODB ?= $(RESULTS)/6_final.odb
+POWER_SPEF ?= $(RESULTS)/6_final.spef
+
+workload-power:
+	python3 scripts/workload_power.py --odb '$(POWER_ODB)' --spef '$(POWER_SPEF)' --work build/power --threads 4
+
+# Show that the comparison fails when an idle run stands in for the virus run
+# It must fail on the comparison itself, so that a failure for another reason does not count.
+workload-power-fails-on-bad-input:
+	@mkdir -p build/power
+	@python3 scripts/workload_power.py --odb '$(POWER_ODB)' --spef '$(POWER_SPEF)' --work build/power --threads 4 \
+	  --spoil idle-virus | tee build/power/spoiled.log; \
+	if [ $${PIPESTATUS[0]} -ne 1 ] || ! grep -q '^WORKLOAD POWER FAIL: idle_virus .* mW not above sustained .* mW (standard cells)$$' \
+	  build/power/spoiled.log; then \
+	  echo "workload power check did not fail on the idle virus run"; exit 1; \
+	fi; \
+	echo "workload power check failed on the idle virus run, as it must"
 
 # Continuous integration
 ci:
