@@ -67,8 +67,16 @@ if {[info exists ::env(SKEW_CORNER)]} {
   }
   set_propagated_clock [all_clocks]
 
-  # Estimate parasitics as the database allows
-  if {[grt::have_routes]} {
+  # Read extracted parasitics, or estimate them as the database allows
+  # SKEW_PARASITICS names a folder of extracted SPEF, one file a corner, as the sign-off run writes them.
+  if {[info exists ::env(SKEW_PARASITICS)] && $::env(SKEW_PARASITICS) ne ""} {
+    set spef $::env(SKEW_PARASITICS)/$process.spef
+    if {![file isfile $spef]} {
+      stop "no extracted parasitics $spef"
+    }
+    set parasitics "extracted from [file tail $spef]"
+    read_spef $spef
+  } elseif {[grt::have_routes]} {
     set parasitics "global routing estimate"
     estimate_parasitics -global_routing
   } else {

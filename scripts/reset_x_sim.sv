@@ -63,9 +63,12 @@ module reset_x_bench;
     #(1.25 * ResetCycles + 0.3) rst_n = 1'b1;
   end
 
-  localparam int OutputCount = 7;
+  // Judge the control outputs
+  // scan_out is shown but not judged. In the laid-out netlist it carries the last flop of each chain, which holds
+  // unreset data in functional mode, so it is unknown until that flop is first written.
+  localparam int OutputCount = 6;
   string output_names [OutputCount] = '{"idx_ready", "wave_valid", "tri_valid", "bist_done", "bist_fail",
-                                        "irq_error", "scan_out"};
+                                        "irq_error"};
   string first_unknown [OutputCount];
   string last_unknown [OutputCount];
   int unknown_cycles [OutputCount];
@@ -82,7 +85,6 @@ module reset_x_bench;
     unknown[3] = $isunknown(bist_done);
     unknown[4] = $isunknown(bist_fail);
     unknown[5] = $isunknown(irq_error);
-    unknown[6] = $isunknown(scan_out);
     if (cycle <= ResetCycles) begin
       phase = $sformatf("reset cycle %0d", cycle);
     end else begin

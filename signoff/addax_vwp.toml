@@ -3,10 +3,17 @@
 include = "signoff/addax_vwp.limits.toml"
 design = "design.json"
 
+# A flat block of 50,000 cells: gate simulation and the equivalence proof need more than the default time
+patience = 4
+
+# Flow variant whose results are judged
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/addax_vwp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/addax_vwp/base/6_final.odb"
-gds = "build/flow/results/asap7/addax_vwp/base/6_final.gds"
+synth = "build/flow/results/asap7/addax_vwp/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/addax_vwp/$variant/6_final.odb"
+gds = "build/flow/results/asap7/addax_vwp/$variant/6_final.gds"
 
 # Modes, the functional one first
 [[mode]]
