@@ -190,6 +190,27 @@ workload-power-fails-on-bad-input:
 	fi; \
 	echo "workload power check failed on the idle virus run, as it must"
 
+# Draw the static IR maps of a sign-off run
+IR_RUN ?= build/signoff/addax_vwp-$(FLOW_VARIANT)
+.PHONY: ir-maps ir-maps-fails-on-bad-input
+
+ir-maps:
+	python3 scripts/ir_maps.py $(IR_RUN) --config signoff/addax_vwp.toml --pictures build/ir
+
+# Show that the maps fail on a left-out or corrupted rail file
+ir-maps-fails-on-bad-input:
+	@mkdir -p build/ir
+	@python3 scripts/ir_maps.py $(IR_RUN) --pictures build/ir/spoiled --spoil drop | tee build/ir/spoil_drop.log; \
+	if [ $${PIPESTATUS[0]} -ne 1 ] || ! grep -q '^IR MAPS FAIL: no .*/ir/VSS\.voltage\.csv$$' build/ir/spoil_drop.log; then \
+	  echo "ir maps did not fail on the left-out VSS file"; exit 1; \
+	fi; \
+	echo "ir maps failed on the left-out VSS file, as they must"
+	@python3 scripts/ir_maps.py $(IR_RUN) --pictures build/ir/spoiled --spoil corrupt | tee build/ir/spoil_corrupt.log; \
+	if [ $${PIPESTATUS[0]} -ne 1 ] || ! grep -q "^IR MAPS FAIL: .*/ir/VDD\.voltage\.csv line [0-9]*: '0\.69x' is not a number" build/ir/spoil_corrupt.log; then \
+	  echo "ir maps did not fail on the corrupted VDD line"; exit 1; \
+	fi; \
+	echo "ir maps failed on the corrupted VDD line, as they must"
+
 # Continuous integration
 ci:
 	scripts/ci_steps.sh

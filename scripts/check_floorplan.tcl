@@ -45,9 +45,16 @@ set cell_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
+set fill 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+
+  # Leave out filler and decap cells, which only fill the rows of a routed block
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    incr fill
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
@@ -59,9 +66,11 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {$utilization >= 55.5 && $utilization <= 60.0} {
-  pass [format "%.1f%% of %.0f um2 (cells %.0f um2, macros %.0f um2)" $utilization $core_area $cell_area $macro_area]
+  pass [format "%.1f%% of %.0f um2 (cells %.0f um2, macros %.0f um2, %d fill cells left out)" $utilization $core_area \
+    $cell_area $macro_area $fill]
 } else {
-  fail [format "utilization %.1f%% lies outside 55.5%% to 60%%" $utilization]
+  fail [format "utilization %.1f%% lies outside 55.5%% to 60%% (cells %.0f um2, macros %.0f um2, %d fill cells left out)" \
+    $utilization $cell_area $macro_area $fill]
 }
 
 # Macros

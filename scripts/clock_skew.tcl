@@ -215,6 +215,7 @@ if {[llength $problems]} {
   puts "CLOCK SKEW FAIL: [join [concat $problems $figures] ", "] ([file tail $::env(SKEW_ODB)])"
   exit 1
 }
+regsub { from \S+\.spef$} $parasitics {} parasitics
 set source "[file tail $::env(SKEW_ODB)], $parasitics"
 if {[llength $over]} {
   puts [format "CLOCK SKEW FAIL: %s, above the limit of %.0f ps at %s (%s)" [join $figures ", "] $limit [join $over " and "] $source]

@@ -63,6 +63,16 @@ names = [
 ]
 reason = "bits 63:32 of each 64-bit triangle on tri_data are zero by the link format"
 
+# Reserved bits of the index link
+[[allow]]
+what = "unread_input"
+names = [
+  "idx_data[140]", "idx_data[141]", "idx_data[142]", "idx_data[143]", "idx_data[144]", "idx_data[145]", "idx_data[146]",
+  "idx_data[147]", "idx_data[148]", "idx_data[149]", "idx_data[150]", "idx_data[151]", "idx_data[152]", "idx_data[153]",
+  "idx_data[154]", "idx_data[155]", "idx_data[156]", "idx_data[157]", "idx_data[158]", "idx_data[159]",
+]
+reason = "bits 159:140 of each word on idx_data are reserved by the link format, and the block ignores them"
+
 # Reset input
 [[crossing]]
 scheme = "reset"
@@ -70,11 +80,6 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "rst_n is asynchronous and enters only the two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the scan enable selects every scan input, so rst_n reaches no register; the synchronizer's stages shift as part of a chain"
 
 # Power at the bumps
 [power]
