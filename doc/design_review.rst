@@ -11,9 +11,11 @@ Each finding is covered by a testbench run (named by its plusargs, such as
 ``test=reuse``), a model, or a step of the flow. The status names the recorded run
 that showed it, as listed in the run table of the Addax-VWP runs. Run F1 is the
 sign-off of the function checks (bench, coverage, mutants), M1 the protocol models,
-P1 the trial synthesis and placement, and C1 the CI run with the scan and reset
-simulations. A finding whose run has not been made is
-marked planned.
+P1 the trial synthesis and placement, C1 the CI run with the scan and reset
+simulations, and R2 the first layout to GDS with the whole sign-off run, whose gate
+simulation ran every testbench run on the synthesized and the final netlist. A
+finding whose run has not been made is marked planned, and one that a run shows
+still failing is marked open.
 
 
 Plan review
@@ -40,7 +42,7 @@ Plan review
        triangle end (lanes or ``TRI_CAP``) and at a draw end (a draw already
        started in the wave, or no next group present).
      - The wave latency assertion (every run), ``test=latency``.
-     - passed, F1
+     - passed, F1 and R2
    * - DR-2
      - Window entries outlived their wave and their draw. With ``TRI_CAP`` at 2 the
        2-bit wave tag wrapped after four waves and old entries hit as lanes of the
@@ -83,7 +85,7 @@ Plan review
      - ``test=reset`` (a reset with every enable low), the four-state reset
        simulation (``make reset-sim``), which first found ``wave_valid`` and
        ``irq_error`` unknown in the first cycle of the internal reset.
-     - passed, F1 and C1
+     - passed, F1, C1 and R2
    * - DR-6
      - A reset of the block alone, after the dispatcher had taken one beat of a
        wave, left the dispatcher a beat out of step, and stale reports for reused
@@ -103,8 +105,10 @@ Plan review
        at same-rail crossings, an offset that gives both rails equal straps, M5
        macro-grid straps across every macro supply stripe, and an IR budget per
        rail.
-     - Signoff ir before and after the IR ECO.
-     - planned
+     - Signoff ir before and after the IR ECO. Before it, run R2 read 3.48% on VDD
+       and 2.87% on VSS at the wave table macro in the south centre gap, whose
+       straps the IR ECO adds.
+     - open, R2
    * - DR-8
      - A ``TRI_CAP`` of 0 or 1 closed two waves at two triangle ends of one group,
        which needed three wave buffers and two wave table writes in a cycle.
@@ -120,8 +124,8 @@ Plan review
      - The outline is stated at both depths, and the 16 chains are balanced within
        one flop.
      - Trial synthesis (cell and flop counts), the floorplan check (chain
-       lengths).
-     - passed, P1
+       lengths), the scan shift simulation of the final netlist.
+     - passed, P1 and R2
    * - DR-10
      - The don't-use entry named DFFHQNx4, which does not exist, so DFFHQx4, which
        has no scan twin, stayed in use.
@@ -194,4 +198,4 @@ Second plan review
      - serious
      - Fixed by the skid bypass, which gives headers in cycles 5 and 8.
      - The wave latency assertion (every run), ``test=latency``.
-     - passed, F1
+     - passed, F1 and R2

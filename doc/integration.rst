@@ -161,6 +161,11 @@ the inversions from the chain table of the hand-off netlist. The memory BIST run
 March C- on all ten macros in 2,818 cycles of ``clk`` and reports on ``bist_done``
 and ``bist_fail``. Reset the block after BIST before functional use.
 
+In functional mode each ``scan_out[i]`` follows the last flop of its chain, which
+holds data and has no reset. It is therefore unknown in a gate-level simulation of
+the block until that flop is first written, and it toggles with that flop. Leave
+``scan_out`` unread outside the ``shift`` mode.
+
 
 Hand-off views
 --------------

@@ -439,7 +439,8 @@ Outline
 
 The core is a 1.5:1 rectangle with its long edges west and east, at 56%
 utilization, and its size is derived under Area and outline in Sizes and margins.
-The outline is recomputed from the frozen netlist.
+The outline is recomputed from the frozen netlist, and that section gives the
+outline that the routed block of run R2 calls for.
 
 Macro rows
 ~~~~~~~~~~
@@ -711,6 +712,13 @@ core at depth 32 is 24,655 um² in a die of 130.84 um by 196.56 um, with 6,629 u
 cells and 7,262 um² of macros. The 16 scan chains hold 513 flops each. These
 figures change with the frozen netlist.
 
+The first routed block (run R2) has 50,542 placed cells with 7,234 um² of cell area
+and 10 macros in 7,262 um², in a core of 24,727 um² (59.1%). The clock tree and the
+hold repair added 7,093 instances, 5,279 of them hold buffers. At 56% utilization the
+frozen netlist therefore needs a core of (7,234 + 7,262) / 0.56 = 25,886 um², which at
+1.5:1 is 131.4 um by 197.1 um, against 128.6 um by 192.2 um now. The next floorplan
+takes this outline, with the same rows, macro places and bump pattern.
+
 IR drop and macro power
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -776,6 +784,15 @@ The models also fixed these points of the specification. The descriptor order ru
 applies to the high half. A wave table write wins over the retire unit's read of the
 table. "No next group present" means that the head group cannot be read, so when the
 next draw uses the same slot, the release must already be visible.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fb87b21, which is the RTL of run R2 and of every later
+run. The reports of run R2 call for no RTL change, since each of its open items lies
+in the layout. From freeze on, an RTL change needs a reason from a report, a review
+or a failing test, written in its commit.
 
 
 Open items

@@ -3,7 +3,9 @@ Addax-VWP runs
 
 Each row is one recorded run. Slack is at the slow corner in ps, hold at the fast
 corner after repair where the run has a clock tree. The record of each run gives the
-tool's lines, the diagnosis and what followed.
+tool's lines, the diagnosis and what followed. The file ``signoff.csv`` beside this
+one is written by ``signoff run --record`` and holds the main figures of run R2, which
+later sign-off runs are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +60,23 @@ tool's lines, the diagnosis and what followed.
      - not routed
      - 6,622 / 25,793
      - Run C1: CI with the scan and reset simulations
+   * - R1
+     - cecd8b5
+     - global route, detailed route stopped
+     - +25.1 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - not routed
+     - not measured
+     - Run R1: first clock tree and global route
+   * - R2
+     - dda6a35
+     - GDS and the whole sign-off run
+     - +23.0
+     - 0
+     - -1.5 (shift, FF)
+     - 0
+     - 0
+     - 7,234 / 25,793
+     - Run R2: first layout to GDS and the whole sign-off run

@@ -9,50 +9,63 @@ them to primitive assembly in API order once the dispatcher reports the wave don
 The block is hardened flat as `addax_vwp` in ASAP7 at 800 MHz with ten SRAM macros,
 and the chip instantiates it four times.
 
-<img src="runs/images/p1_placed.png" width="160" alt="Addax-VWP placed at depth 32: pending-batch macros in the north row, return-map macros in the south row, descriptor store on the west edge, wave table in the south centre">
+<img src="runs/images/r2_routed.png" width="200" alt="Addax-VWP routed (run R2): pending-batch macros in the north row, return-map macros in the south row, descriptor store on the west edge, wave table in the south centre, M8 and M9 supply straps over the whole block">
 
-The block is **not signed off**. The trial netlist is placed and meets the placement
-bar, and the function checks pass. Clock tree, routing, GDS and the whole sign-off
-run are the next work.
+The block is **not signed off**. The first layout went to GDS, and the whole
+sign-off run (run R2) ended in SIGNOFF FAIL with 23 checks passed. Two checks
+failed on the configuration and passed once it was corrected. Three items stay
+open in `signoff/pending`: the static IR drop at the wave table macro, a slew 6 ps
+over its limit on one net at the fast corner, and one hold path 1.5 ps short in the
+`shift` mode at the fast corner.
+
+**RTL freeze.** The RTL is frozen at commit fb87b21, the RTL of run R2. From
+freeze on, an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.25 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | -20.5 ps WNS at placement, ideal clocks (bar for the trial netlist -62 ps) | C1, c396e9f |
-| Hold | met at FF, 8 ps uncertainty | not measured after repair | none yet |
-| Clock skew | 80 ps | not measured (no clock tree recorded) | none yet |
-| Sustained rate | 4 indices a cycle (4,000 per 1,000 cycles) | 4,000 | F1, 7490e48 |
-| Last index to first wave beat | 8 cycles without backpressure | 5, and 8 for a double close (bench assertion, every run) | F1, 7490e48 |
-| Outline | rectangle 1.5:1, long edges west and east | 131.22 x 196.56 um (1.498) | C1, c396e9f |
-| Utilization | 56% | 56.1% | C1, c396e9f |
-| Placed cells | about 50,000 | 47,168 at placement, taps included | C1, c396e9f |
-| SLVT share | at most 35% of cells | 20.7% at placement | C1, c396e9f |
-| Routing layers | signals M1 to M7, supply up to M9 | M2 to M7 set in the flow, no wire yet | C1, c396e9f |
-| Scan | full scan, 16 chains | 16 chains of 513 flops, each flushed in a shift simulation of the placed netlist | C1, c396e9f |
-| Reset | no control output unknown after reset | none unknown from the first cycle of the internal reset (four-state simulation) | C1, c396e9f |
-| Memory BIST | all ten macros, shown on the final netlist | passes on RTL (`test=bist`) | F1, 7490e48 |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | not run | none yet |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | F1, 7490e48 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95.0% | F1, 7490e48 |
+| Core clock | 1.25 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +23.0 ps setup slack at SS in `func` and `bist` | R2, dda6a35 |
+| Hold | met at FF, 8 ps uncertainty | +1.0 ps at FF in `func` and `bist`; -1.5 ps at FF in `shift` (one endpoint, open) | R2, dda6a35 |
+| Clock skew | 80 ps | 65.4 ps at slow, 45.5 ps at fast (own script, extracted); sign-off reads 64.4 ps | R2, dda6a35 |
+| Sustained rate | 4 indices a cycle (4,000 per 1,000 cycles) | 4,000 | R2, dda6a35 |
+| Last index to first wave beat | 8 cycles without backpressure | 5, and 8 for a double close (bench assertion, every run, RTL and both netlists) | R2, dda6a35 |
+| Outline | rectangle 1.5:1, long edges west and east | 131.22 x 196.56 um (1.498) | R2, dda6a35 |
+| Utilization | 56% | 59.1% after the tree and hold repair (56.1% at placement) | R2, dda6a35 |
+| Placed cells | about 50,000 | 50,542 (sign-off's count), 54,271 instances with taps | R2, dda6a35 |
+| SLVT share | at most 35% of cells | 18.9% of the final cells | R2, dda6a35 |
+| Routing layers | signals M1 to M7, supply up to M9 | signals on M2 to M7, 369,700 um, 0 router violations | R2, dda6a35 |
+| Scan | full scan, 16 chains | 16 chains of 513 flops, each flushed in a shift simulation of the final netlist | R2, dda6a35 |
+| Reset | no control output unknown after reset | none unknown from reset cycle 3 on, elaborated RTL and final netlist | R2, dda6a35 |
+| Memory BIST | all ten macros, shown on the final netlist | passes on RTL and on both netlists (sign-off gate simulation of `test=bist`) | R2, dda6a35 |
+| Virus power | virus draws more than sustained | 19.58 mW against 8.46 mW in the standard cells at TT; 72.67 mW in all with the macros | R2, dda6a35 |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | 3.48% VDD, 2.87% VSS at the wave table macro (open) | R2, dda6a35 |
+| Coverage | 90% of lines and branches | 99.76% and 99.72%, no exclusions | R2, dda6a35 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 95.0% | R2, dda6a35 |
 
-The run table and the run records are in the Addax-VWP runs, in `runs/`. Open items and the reasons for each
-stand in `signoff/pending` once the whole sign-off run has been made.
+The run table and the run records are in the Addax-VWP runs, in `runs/`. Open
+items and the reason for each stand in `signoff/pending`. `make signoff` repeats the
+whole run.
 
 ## What is closed and what is open
 
 Closed: the specification and interface with the plan review's findings, the two
 Murphi protocol models, the whole RTL at full size, the self-checking testbench with
-its reference model (12 runs, all passing), constraints for the three modes, the
-designed floorplan with its power grid to M9 and the bump pattern, scan insertion
-with a shift simulation of every chain, the four-state reset simulation, and
-placement within the trial-netlist bar.
+its reference model (12 runs, all passing on the RTL and on the synthesized and
+final netlists), constraints for the three modes, the designed floorplan with its
+power grid to M9 and the bump pattern, scan insertion with a shift simulation of
+every chain, the clock tree with the macros on the register tree, routing to GDS,
+and the four-state reset simulation.
 
-Open: short consecutive draws do not share a wave (see the specification, section
-Open items). The clock tree, routing, GDS, the whole sign-off run in every mode, the
-IR analysis and its ECO, the hand-off views and RTL freeze are not done yet. One
-mutant survives the bench, an always-enabled pending bank pair whose extra reads
-no output uses (run F1).
+Open: the static IR drop at the wave table macro (3.48% against 2.4%, run R2),
+for which an IR ECO adds straps over the south centre gap; the FF slew on one
+92-pin net of `u_input` and the one `shift` hold path, both for an ECO on the routed
+database; short consecutive draws do not share a wave (see the specification,
+section Open items); one mutant survives the bench, an always-enabled pending bank
+pair whose extra reads no output uses. The macro power that sign-off adds to each
+macro's Liberty power makes the drop figures pessimistic (see run R2). The
+hand-off views are not written yet.
 
 ## Tools
 
@@ -68,7 +81,17 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python modu
 | `make test` | What CI runs: sign-off of lock, design, bench, coverage and mutants, synthesis, placement, early sign-off on the placed database, the floorplan check, the Vt count, the scan shift and four-state reset simulations, and the proof that these own checks fail on spoiled inputs |
 | `make model` | Runs the Murphi models (outside CI, about 4 minutes) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages; each reruns only when its inputs change |
-| `make signoff` | Builds to GDS and runs the whole sign-off |
+| `make signoff` | Builds to GDS and runs the whole sign-off (`FLOW_VARIANT` selects the build, default `base`) |
+| `make skew` | Clock skew and insertion delay over every register and macro clock pin at both corners; `SKEW_PARASITICS` names a sign-off run's extracted parasitics |
+| `make scan-sim`, `make reset-sim` | Scan shift simulation of every chain and four-state reset simulation, on the newest netlist |
+| `make vt-share` | SLVT share of the final cells |
+| `make workload-power` | Standard-cell power of the virus and sustained runs on the final netlist, with extracted parasitics |
+| `make ir-maps` | Static IR maps of each rail from a sign-off run, with the bump feed points |
+
+Each own check has a target that shows it failing on a spoiled input, named
+`*-fails-on-bad-input` or `check-fails`. CI runs the checks up to placement; the
+layout checks need the routed database, which takes about two hours to build, and
+run outside CI.
 
 The build folder is `build/`. The documents are in [doc/](doc/): the specification,
 the interface, the design review table and the integration notes.
