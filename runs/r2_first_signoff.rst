@@ -105,7 +105,8 @@ The macro power of 53.0 mW is the Liberty power of each macro, about 2.3 mW each
 one access a cycle, with the specification's macro power (3, 5 and 1 mW) added on
 top, as sign-off adds it. The specification meant these figures alone (30 mW for
 the ten macros), so this analysis counts about 23 mW of macro power twice. The drop
-figures are therefore pessimistic.
+figures are therefore pessimistic. The locked limit stays as it is, and the
+IR row of ``signoff/pending`` states the point.
 
 The configuration was then corrected. ``idx_data[159:140]`` is listed under
 ``[[allow]]`` as reserved bits of the link, and the ``shift`` entry for ``rst_n`` is
@@ -113,7 +114,10 @@ gone, because sign-off searches the ``shift`` mode for crossings no further than
 scan chains. ``signoff run --only structure,crossings`` then passed both (run R2,
 ``build/signoff/r2_config``).
 
-The three open items, with their cause and the fix planned for each, stand in
+With the pending list in place, ``signoff run --only
+structure,crossings,electrical,slack`` passed the first two and marked the other two
+OPEN (``build/signoff/r2_pending``); the whole run was not repeated. The three open
+items, with their cause and the fix planned for each, stand in
 ``signoff/pending``:
 
 * the 92-pin net behind a BUFx10 placement buffer in ``u_input``, repaired by the
