@@ -80,3 +80,13 @@ later sign-off runs are compared with.
      - 0
      - 7,234 / 25,793
      - Run R2: first layout to GDS and the whole sign-off run
+   * - R3
+     - c2dca55
+     - the whole sign-off run again, on the layout of R2
+     - +23.0
+     - 0
+     - -1.5 (shift, FF)
+     - 0
+     - 0
+     - 7,234 / 25,793
+     - Run R2: first layout to GDS and the whole sign-off run

@@ -116,7 +116,10 @@ scan chains. ``signoff run --only structure,crossings`` then passed both (run R2
 
 With the pending list in place, ``signoff run --only
 structure,crossings,electrical,slack`` passed the first two and marked the other two
-OPEN (``build/signoff/r2_pending``); the whole run was not repeated. The three open
+OPEN (``build/signoff/r2_pending``). Run R3 then repeated the whole run on the same
+GDS and database with commit c2dca55, and ended in SIGNOFF OPEN: 26 checks passed, and
+``ir``, ``slack`` and ``electrical`` are open on the listed items alone, with the
+same figures as R2 (the ``record`` check passed against ``signoff.csv``). The three open
 items, with their cause and the fix planned for each, stand in
 ``signoff/pending``:
 

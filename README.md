@@ -11,10 +11,10 @@ and the chip instantiates it four times.
 
 <img src="runs/images/r2_routed.png" width="200" alt="Addax-VWP routed (run R2): pending-batch macros in the north row, return-map macros in the south row, descriptor store on the west edge, wave table in the south centre, M8 and M9 supply straps over the whole block">
 
-The block is **not signed off**. The first layout went to GDS, and the whole
-sign-off run (run R2) ended in SIGNOFF FAIL with 23 checks passed. Two checks
-failed on the configuration and passed once it was corrected. Three items stay
-open in `signoff/pending`: the static IR drop at the wave table macro, a slew 6 ps
+The block is **not signed off**. The first layout went to GDS (run R2), and the
+whole sign-off run on it ends in SIGNOFF OPEN with 26 checks passed (run R3, after
+two configuration faults of run R2 were corrected). Three items stay open in
+`signoff/pending`: the static IR drop at the wave table macro, a slew 6 ps
 over its limit on one net at the fast corner, and one hold path 1.5 ps short in the
 `shift` mode at the fast corner.
 
