@@ -211,6 +211,23 @@ ir-maps-fails-on-bad-input:
 	fi; \
 	echo "ir maps failed on the corrupted VDD line, as they must"
 
+# Timing ECO on the routed database
+# The ECO reads the extracted parasitics of the base variant's sign-off run, repairs slew and shift-mode hold,
+# routes the changed nets and writes the eco variant, which sign-off then judges with -D variant=eco.
+ECO_RESULTS := build/flow/results/asap7/addax_vwp/eco
+ECO_PARASITICS ?= build/signoff/addax_vwp-base/parasitics
+.PHONY: eco
+eco: $(RESULTS)/6_final.gds
+	rm -rf $(ECO_RESULTS) build/flow/logs/asap7/addax_vwp/eco build/flow/reports/asap7/addax_vwp/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_timing_eco \
+	  ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) ECO_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # Continuous integration
 ci:
 	scripts/ci_steps.sh
