@@ -90,3 +90,13 @@ later sign-off runs are compared with.
      - 0
      - 7,234 / 25,793
      - Run R2: first layout to GDS and the whole sign-off run
+   * - R4
+     - fd37656
+     - timing ECO, detailed route stopped
+     - +23.0 (before the ECO)
+     - 0
+     - +1.9 (func, before the ECO)
+     - n/a
+     - 964, not converging
+     - not written
+     - Run R4: first timing ECO on the routed database

@@ -60,8 +60,9 @@ and the four-state reset simulation.
 
 Open: the static IR drop at the wave table macro (3.48% against 2.4%, run R2),
 for which an IR ECO adds straps over the south centre gap; the FF slew on one
-92-pin net of `u_input` and the one `shift` hold path, both for an ECO on the routed
-database; short consecutive draws do not share a wave (see the specification,
+92-pin net of `u_input` and the one `shift` hold path, both for the timing ECO on
+the routed database, whose first round (run R4) repaired them but did not converge
+in detailed routing; short consecutive draws do not share a wave (see the specification,
 section Open items); one mutant survives the bench, an always-enabled pending bank
 pair whose extra reads no output uses. The macro power that sign-off adds to each
 macro's Liberty power makes the drop figures pessimistic (see run R2). The
@@ -87,6 +88,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python modu
 | `make vt-share` | SLVT share of the final cells |
 | `make workload-power` | Standard-cell power of the virus and sustained runs on the final netlist, with extracted parasitics |
 | `make ir-maps` | Static IR maps of each rail from a sign-off run, with the bump feed points |
+| `make eco` | Timing ECO on the routed database with the extracted parasitics of its sign-off run (its first round, run R4, did not converge in detailed routing) |
 
 Each own check has a target that shows it failing on a spoiled input, named
 `*-fails-on-bad-input` or `check-fails`. CI runs the checks up to placement; the
