@@ -6,7 +6,11 @@ SHELL := /bin/bash
 
 # Flow settings that the platform would overwrite
 # DFFHQx4 has no scan twin, so synthesis must not use it. ICG cells stay usable for the instantiated clock gates.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
+# The platform bars every fractional-drive (xp) cell. Its patterns are spelt out here by first letter so that the
+# hold delay cells HB1xp67 to HB4xp67 stay usable: on the tree stage of one placement they gave hold repair 1,135
+# cells of 116 um2 where plain buffers took 2,072 cells of 151 um2.
+DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
+            SDF* DFFHQx4_ASAP7_75t_*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow \
         FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 WINDOW_DEPTH=$(WINDOW_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
@@ -34,9 +38,9 @@ final: $(RESULTS)/6_final.gds
 # build folder reruns only the stages whose inputs really changed.
 STAMPS := build/flow/stamps/$(FLOW_VARIANT)
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.mk
-FLOORPLAN_INPUTS := $(FLOW_SDC) flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS := $(FLOW_SDC) flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl
-CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_INPUTS := flow/route.mk flow/route.tcl
 FINAL_INPUTS := flow/final_report.tcl
 
@@ -63,6 +67,8 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.md5
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.md5
 	$(ORFS) clean_cts
 	$(ORFS) cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	  SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.md5
 	$(ORFS) clean_route
@@ -80,8 +86,11 @@ units:
 	  $(REPORTS)/synth_stat.txt
 
 # Sign-off
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: final power-sources
-	signoff run signoff/addax_vwp.toml -j 8 -D variant=$(FLOW_VARIANT) --out build/signoff/addax_vwp-$(FLOW_VARIANT)
+	signoff run signoff/addax_vwp.toml -j 8 -D variant=$(FLOW_VARIANT) --out build/signoff/addax_vwp-$(FLOW_VARIANT) \
+	  $(SIGNOFF_ARGS)
 	$(MAKE) check-floorplan vt-share
 
 early: $(RESULTS)/3_place.odb
@@ -227,6 +236,25 @@ eco: $(RESULTS)/6_final.gds
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_timing_eco \
 	  ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) ECO_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# List the nets nearest the slew limit at each corner, on a sign-off run's extracted wires
+.PHONY: slew-nearest hold-buffers
+SLEW_ODB ?= $(RESULTS)/6_final.odb
+SLEW_PARASITICS ?= build/signoff/addax_vwp-$(FLOW_VARIANT)/parasitics
+
+slew-nearest:
+	@for corner in SS TT FF; do \
+	  SLEW_CORNER=$$corner SLEW_ODB='$(SLEW_ODB)' SLEW_PARASITICS='$(SLEW_PARASITICS)' \
+	    openroad -no_splash -threads 4 -exit scripts/slew_nearest.tcl 2>&1 | grep -v '^\[WARNING' \
+	    | sed -n '/^Corner /,$$p;/^SLEW LISTING FAIL/p'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	done
+
+# Count the hold buffers by the pins they delay, and the scan steps between clock leaves
+HOLD_ODB ?= $(firstword $(shell ls -t $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb 2>/dev/null))
+
+hold-buffers:
+	HOLD_ODB='$(HOLD_ODB)' openroad -no_splash -threads 4 -exit scripts/hold_buffers.tcl
 
 # Continuous integration
 ci:

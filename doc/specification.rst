@@ -439,8 +439,7 @@ Outline
 
 The core is a 1.5:1 rectangle with its long edges west and east, at 56%
 utilization, and its size is derived under Area and outline in Sizes and margins.
-The outline is recomputed from the frozen netlist, and that section gives the
-outline that the routed block of run R2 calls for.
+The outline is frozen at RTL freeze: the die is 131.220 um by 196.560 um.
 
 Macro rows
 ~~~~~~~~~~
@@ -712,12 +711,33 @@ core at depth 32 is 24,655 um² in a die of 130.84 um by 196.56 um, with 6,629 u
 cells and 7,262 um² of macros. The 16 scan chains hold 513 flops each. These
 figures change with the frozen netlist.
 
-The first routed block (run R2) has 50,542 placed cells with 7,234 um² of cell area
-and 10 macros in 7,262 um², in a core of 24,727 um² (59.1%). The clock tree and the
-hold repair added 7,093 instances, 5,279 of them hold buffers. At 56% utilization the
-frozen netlist therefore needs a core of (7,234 + 7,262) / 0.56 = 25,886 um², which at
-1.5:1 is 131.4 um by 197.1 um, against 128.6 um by 192.2 um now. The next floorplan
-takes this outline, with the same rows, macro places and bump pattern.
+The outline is frozen at RTL freeze, as numbers in the flow's floorplan settings, so
+that no later netlist moves it. It is derived once, from the frozen netlist as
+synthesized (run R2): its cells take 6,585 um² once each of the 8,208 flops is
+counted with its scan twin, and the ten macros 7,262 um², so that 56% utilization
+calls for a core of (6,585 + 7,262) / 0.56 = 24,727 um². At 1.5:1 the core height is
+the nearest whole number of 2.16 um steps (eight rows) to the square root of 1.5
+times that area, 89 steps or 192.240 um, and the width the nearest whole number of
+0.054 um sites to the area over that height, 2,382 sites or 128.628 um. A margin of
+1.296 um (six sites) west and east and 2.16 um (eight rows) south and north keeps the
+edge pins clear of the core straps. The frozen outline is therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Outline
+     - Corners, um
+   * - Die
+     - (0, 0) to (131.220, 196.560): 131.220 um by 196.560 um, 25,792.6 um²
+   * - Core
+     - (1.296, 2.160) to (129.924, 194.400): 128.628 um by 192.240 um, 24,727 um²
+
+The floorplan check holds the flow's settings and each database to these numbers.
+Utilization is 56.0% at the start, on the synthesized netlist with its scan twins
+and the macros. Placement, with its taps, port buffers and repair, gave 56.1% in run
+R2, and the clock tree and timing repair raise it to the final figure that each run
+record gives; in run R2 that was 59.1%, with 5,279 hold buffers.
 
 IR drop and macro power
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -29,6 +29,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Repair targets for slew and capacitance, in percent below the Liberty limits
+# The flow repairs on estimated wires, and sign-off reads extracted ones: in run R2 a 92-pin net in u_input that the
+# flow left just under 320 ps read 326 ps at FF on extracted wires, and the next nets 48 to 64 ps under. A target 10%
+# below the limit keeps about 30 ps between every repaired net and the limit.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # Stage settings
 include flow/synth.mk
 include flow/floorplan.mk

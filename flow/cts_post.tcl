@@ -91,6 +91,9 @@ foreach entry $::macro_clock_pins {
   puts [format "Clock tree: %s on %s, fed from %s beside %s" [$inst getName] [$net getName] [$feed getName] \
     [$parent_buffer getName]]
 }
+# Order the scan chains by clock leaf, now that the leaves exist
+source $::env(SCAN_ORDER_TCL)
+
 global_connect
 detailed_placement
 

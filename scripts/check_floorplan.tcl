@@ -37,6 +37,30 @@ if {abs($aspect - 1.5) <= 0.02} {
   fail [format "die %.2f x %.2f um has aspect %.3f, not 1.5" $die_width $die_height $aspect]
 }
 
+# The outline frozen at RTL freeze (specification, Area and outline), in the flow's settings and in the database
+set frozen_die {0.000 0.000 131.220 196.560}
+set frozen_core {1.296 2.160 129.924 194.400}
+set settings [read [open flow/floorplan.mk]]
+if {![regexp -line {^export DIE_AREA = (.*)$} $settings -> flow_die]
+    || ![regexp -line {^export CORE_AREA = (.*)$} $settings -> flow_core]} {
+  fail "flow/floorplan.mk does not set DIE_AREA and CORE_AREA"
+} else {
+  set flow_die [lmap value $flow_die {format %.3f $value}]
+  set flow_core [lmap value $flow_core {format %.3f $value}]
+  if {$flow_die ne $frozen_die || $flow_core ne $frozen_core} {
+    fail "the flow sets die {$flow_die} and core {$flow_core}, not the frozen {$frozen_die} and {$frozen_core}"
+  } else {
+    pass "the flow sets the frozen die {$frozen_die} and core {$frozen_core}"
+  }
+}
+set db_die [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [um $value]}]
+set db_core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.3f [um $value]}]
+if {$db_die ne $frozen_die || $db_core ne $frozen_core} {
+  fail "the database has die {$db_die} and core {$db_core}, not the frozen {$frozen_die} and {$frozen_core}"
+} else {
+  pass [format "the database has the frozen outline, die %.1f um2" [expr {$die_width * $die_height}]]
+}
+
 # Utilization
 # The core is sized so that the synthesized cells with their scan twins and the macros fill 56%. Taps, port buffers
 # and repair add a few points by placement.

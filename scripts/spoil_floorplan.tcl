@@ -25,5 +25,10 @@ foreach inst [$block getInsts] {
 }
 puts "Moved $swapped cells from LVT to SLVT"
 
+# Widen the die by one site, off the frozen outline
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]]
+puts "Widened the die by one site"
+
 file mkdir [file dirname $::env(SPOILED_ODB)]
 write_db $::env(SPOILED_ODB)

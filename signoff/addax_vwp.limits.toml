@@ -81,3 +81,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_indices_per_kcycle"
 min = 4000
+
+# outline frozen at RTL freeze: 56% utilization of the synthesized cells with
+# their scan twins and the ten macros, 1.5:1, die 131.22 x 196.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 25530
+max = 25800

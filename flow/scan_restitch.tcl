@@ -1,0 +1,220 @@
+# Scan chain order by clock leaf
+#
+# The chains are stitched by location after global placement, before the clock tree exists. Each step from a flop to
+# the next scan input then crossed from one leaf clock net to another in 72% of the 8,191 steps of run R2, and those
+# crossings carry the skew between leaves: 3,654 of them missed the hold margin before repair, and no step inside one
+# leaf did. This pass keeps each chain's members and regroups them by the leaf net that clocks them: the groups follow
+# in the order of their mean place in the old chain, and each group keeps its old order. Only the steps between groups
+# still cross leaves.
+
+set block [ord::get_db_block]
+
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The scan inputs that a net reaches through buffers
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $iterm
+    } elseif {[string match BUF* $master]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend found {*}[scan_loads [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+# The pin on a flop's output net that leads to a scan_out port through buffers
+proc port_feed {net port_net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq $port_net || ($output ne "NULL" && [port_feed $output $port_net] ne "")} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Remove a buffer that no longer drives anything, and the buffers before it that then drive nothing
+proc prune {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [scan_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  puts "Scan order: removing idle buffer [$inst getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {$input ne "NULL"} {
+    prune $input
+  }
+}
+
+proc leaf_net {inst} {
+  return [[$inst findITerm CLK] getNet]
+}
+
+set total_before 0
+set total_after 0
+set chain 0
+while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+
+  # Walk the chain from its scan input
+  set head [scan_loads [$port getNet]]
+  if {[llength $head] != 1} {
+    error "scan order: scan_in\[$chain\] reaches [llength $head] scan inputs"
+  }
+  set head [lindex $head 0]
+  set order {}
+  set inst [$head getInst]
+  while {1} {
+    lappend order $inst
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      error "scan order: chain $chain stops at [$inst getName]"
+    }
+    set next [scan_loads $output]
+    if {[llength $next] == 0} {
+      break
+    }
+    if {[llength $next] != 1} {
+      error "scan order: [$inst getName] feeds [llength $next] scan inputs"
+    }
+    set inst [[lindex $next 0] getInst]
+    if {[llength $order] > 100000} {
+      error "scan order: chain $chain does not end"
+    }
+  }
+  set tail_feed [port_feed [[[lindex $order end] findITerm QN] getNet] $out_net]
+  if {$tail_feed eq ""} {
+    error "scan order: chain $chain does not end at scan_out\[$chain\]"
+  }
+
+  # Keep a flop whose data input is the previous flop's output right after it (the reset synchronizer)
+  set units {}
+  set previous ""
+  foreach inst $order {
+    set data [[$inst findITerm D] getNet]
+    if {$previous ne "" && $data ne "NULL" && [scan_driver $data] ne "NULL" \
+        && [[scan_driver $data] getInst] eq $previous && [leaf_net $inst] ne [leaf_net $previous]} {
+      lset units end [concat [lindex $units end] [list $inst]]
+    } else {
+      lappend units [list $inst]
+    }
+    set previous $inst
+  }
+
+  # Group the units by leaf net, in the order of their mean place in the chain
+  set groups {}
+  set index 0
+  foreach unit $units {
+    set key [[leaf_net [lindex $unit 0]] getName]
+    dict lappend groups $key $unit
+    dict lappend places $key $index
+    incr index
+  }
+  set keyed {}
+  dict for {key members} $groups {
+    set places_of [dict get $places $key]
+    lappend keyed [list [expr {double([tcl::mathop::+ {*}$places_of]) / [llength $places_of]}] $key]
+  }
+  set new_order {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    foreach unit [dict get $groups [lindex $entry 1]] {
+      lappend new_order {*}$unit
+    }
+  }
+  unset places
+
+  # Count the steps that cross from one leaf to another
+  set before 0
+  set after 0
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    if {[leaf_net [lindex $order $i]] ne [leaf_net [lindex $order [expr {$i - 1}]]]} {
+      incr before
+    }
+    if {[leaf_net [lindex $new_order $i]] ne [leaf_net [lindex $new_order [expr {$i - 1}]]]} {
+      incr after
+    }
+  }
+  incr total_before $before
+  incr total_after $after
+
+  # Relink the chain
+  set first_net [[$head getInst] findITerm SI]
+  set in_net [$first_net getNet]
+  set pruned {}
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    set old [$si getNet]
+    $si disconnect
+    if {$old ne $in_net} {
+      lappend pruned $old
+    }
+  }
+  [[lindex $new_order 0] findITerm SI] connect $in_net
+  set previous [lindex $new_order 0]
+  foreach inst [lrange $new_order 1 end] {
+    set output [$previous findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$previous getName]_scan"]
+    }
+    [$inst findITerm SI] connect [$output getNet]
+    set previous $inst
+  }
+  set output [$previous findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create $block "[$previous getName]_scan"]
+  }
+  $tail_feed disconnect
+  $tail_feed connect [$output getNet]
+  foreach net $pruned {
+    prune $net
+  }
+  puts [format "Scan order: chain %2d, %d flops in %d leaf groups, %d leaf crossings before and %d after" \
+    $chain [llength $new_order] [dict size $groups] $before $after]
+  incr chain
+}
+if {$chain == 0} {
+  error "scan order: no scan_in ports"
+}
+
+# Remove nets that no longer connect anything
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "Scan order: $total_before leaf crossings before and $total_after after, in $chain chains"

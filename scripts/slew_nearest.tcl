@@ -1,0 +1,133 @@
+# The pins nearest the max-slew and max-capacitance limits at one corner, on extracted wires
+#
+# A listing, not a check: sign-off judges the limits. It names the ten load pins with the least slew margin and the
+# ten driver pins with the least capacitance margin, so that a run record shows how close the layout comes to the
+# limits at each corner. Run it once a corner (SLEW_CORNER = SS, TT or FF), since several corners loaded in one
+# session mix their delays.
+
+fconfigure stdout -buffering line
+proc stop {message} {
+  puts "SLEW LISTING FAIL: $message"
+  exit 1
+}
+foreach name {SLEW_CORNER SLEW_ODB SLEW_PARASITICS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+}
+set process $::env(SLEW_CORNER)
+if {$process ni {SS TT FF}} {
+  stop "no such corner $process, only SS, TT and FF"
+}
+set platform [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/asap7" : "/opt/orfs/flow/platforms/asap7"}]
+set libraries {}
+foreach flavour {L R SL} {
+  foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
+    lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${process}_nldm_${date}.lib$suffix
+  }
+}
+foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_64x28} {
+  lappend libraries $platform/lib/NLDM/$macro.lib
+}
+foreach library $libraries {
+  if {![file exists $library]} {
+    stop "no Liberty file $library"
+  }
+}
+source $platform/liberty_suppressions.tcl
+foreach library $libraries {
+  read_liberty $library
+}
+if {![file isfile $::env(SLEW_ODB)]} {
+  stop "no database $::env(SLEW_ODB)"
+}
+read_db $::env(SLEW_ODB)
+set spef $::env(SLEW_PARASITICS)/$process.spef
+if {![file isfile $spef]} {
+  stop "no extracted parasitics $spef"
+}
+set ::clock_tree_built 1
+source constraints/func.sdc
+set_propagated_clock [all_clocks]
+read_spef $spef
+sta::find_timing
+
+# The limits
+# Every standard-cell pin of the kit carries a max_transition of the same value, and each macro's Liberty gives one
+# default in its own time unit. A file without a pin limit, or with two values, stops the listing.
+set kit_limit ""
+set macro_limits {}
+foreach library $libraries {
+  set channel [expr {[string match *.gz $library] ? [open "|gzip -dc $library"] : [open $library]}]
+  set text [read $channel]
+  catch {close $channel}
+  set values [lsort -unique -real [lmap {whole value} [regexp -all -inline -line {^\s*max_transition\s*:\s*([0-9.]+)} $text] {set value}]]
+  # A library without pin limits applies its default to every pin
+  if {[llength $values] == 0 && [regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> value]} {
+    set values [list $value]
+  }
+  if {[llength $values] != 1} {
+    stop "$library gives [llength $values] pin max_transition values, not one"
+  }
+  if {![regexp {time_unit\s*:\s*"1(ns|ps)"} $text -> unit]} {
+    stop "no time_unit of 1ns or 1ps in $library"
+  }
+  set value [expr {[lindex $values 0] * ($unit eq "ns" ? 1000.0 : 1.0)}]
+  if {[regexp {(fakeram[^/]*)\.lib$} $library -> master]} {
+    dict set macro_limits $master $value
+  } elseif {$kit_limit eq ""} {
+    set kit_limit $value
+  } elseif {$value != $kit_limit} {
+    stop "$library gives a pin max_transition of $value ps, not $kit_limit"
+  }
+}
+proc limit_of {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[dict exists $::macro_limits $master]} {
+      return [dict get $::macro_limits $master]
+    }
+  }
+  return $::kit_limit
+}
+
+# List every pin whose slew comes within 30% of the limit
+# A design limit of 70% of the kit's makes those pins violators, and report_check_types prints their slew.
+set_max_transition [expr {0.7 * min($kit_limit, [tcl::mathfunc::min {*}[dict values $macro_limits]])}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set worst {}
+set rows 0
+foreach line [split $report "\n"] {
+  if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+    continue
+  }
+  incr rows
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set net "port $name"
+  } else {
+    set net [get_full_name [get_nets -of_objects $pin]]
+  }
+  set margin [expr {[limit_of $name] - $slew}]
+  if {![dict exists $worst $net] || [lindex [dict get $worst $net] 2] > $margin} {
+    dict set worst $net [list $name $slew $margin]
+  }
+}
+if {$rows == 0} {
+  stop "report_check_types listed no pin within 30% of the limit, so the report was not read"
+}
+puts [format "Corner %s, %s, kit limit %s ps: %d pins within 30%% of the limits" $process [file tail $spef] $kit_limit $rows]
+puts [format "%-44s %-30s %6s %9s %9s" net "worst load pin" loads "slew ps" "margin ps"]
+set ranked {}
+dict for {net entry} $worst {
+  lappend ranked [list $net {*}$entry]
+}
+foreach entry [lrange [lsort -real -index 3 $ranked] 0 9] {
+  lassign $entry net name slew margin
+  set loads [expr {[string match "port *" $net] ? 1 : [llength [get_pins -quiet -of_objects [get_nets $net] -filter "direction==input"]]}]
+  puts [format "%-44s %-30s %6d %9.1f %9.1f" $net $name $loads $slew $margin]
+}
+exit 0
