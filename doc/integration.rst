@@ -155,7 +155,10 @@ The modes are set by the static inputs ``test_mode``, ``scan_en`` and ``bist_en`
      - ``clk``
 
 Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``,
-balanced within one flop (513 flops each at the current netlist). The chains invert
+balanced within one flop (513 flops each at the current netlist). Each chain holds
+the flops of one column of the core, and once the clock tree is built its flops are
+ordered by the leaf of the tree that clocks them, so the chain order is a property of
+the layout: take it from the hand-off netlist, not from the RTL. The chains invert
 at every flop, because the kit's scan flop has only an inverting output, so count
 the inversions from the chain table of the hand-off netlist. The memory BIST runs
 March C- on all ten macros in 2,818 cycles of ``clk`` and reports on ``bist_done``

@@ -370,7 +370,10 @@ The three mode inputs are static within a mode. ``test_mode`` selects ``scan_clk
 through ``addax_clock_mux``. Clock gates use ICGx1 behind ``addax_clock_gate``, with
 the test enable on ``scan_en``, and they stand in front of the window, the wave
 buffers, the header register and the output registers. In ``shift`` the flow's 16
-scan chains, balanced within one flop, run from ``scan_in`` to ``scan_out``.
+scan chains, balanced within one flop, run from ``scan_in`` to ``scan_out``. The
+flow stitches each chain by place after global placement and, once the clock tree is
+built, orders each chain's flops by the leaf of the tree that clocks them (see
+Closure).
 
 
 Memory BIST
@@ -804,6 +807,92 @@ The models also fixed these points of the specification. The descriptor order ru
 applies to the high half. A wave table write wins over the retire unit's read of the
 table. "No next group present" means that the head group cannot be read, so when the
 next draw uses the same slot, the release must already be visible.
+
+
+Closure
+-------
+
+This section states the margins that the base database is closed with and the
+causes that the flow removes for each class of violation. The figures of each run
+stand in its run record.
+
+Sign-off margins
+~~~~~~~~~~~~~~~~
+
+The IR ECO follows the base database. It adds supply straps and vias that push
+signal wires aside and may move clock buffers along the macro edges, and after it
+setup, hold and skew must still be met in every mode at SS and FF. The base database
+is therefore closed with margins at sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Figure
+     - Margin
+     - Basis
+   * - Setup slack
+     - 15 ps
+     - Estimate. The sign-off tool's closing notes (asap7) report that rerouting
+       every wire of a routed ASAP7 block on its old guides moved slack by up to
+       7 ps; 15 ps covers twice that.
+   * - Hold slack
+     - 5 ps
+     - Estimate. A displaced data wire only adds data delay, which helps hold; hold
+       is lost where a clock wire is rerouted or a leaf buffer moves, by a few ps
+       at FF.
+   * - Skew
+     - 10 ps, so 70 ps against the limit of 80 ps
+     - Estimate. A spread clock buffer changes its leaf's arrival by a few ps;
+       10 ps covers one move on the launch side and one on the capture side.
+
+The flow repairs with a setup margin of 25 ps and a hold margin of 15 ps. Run R2
+repaired with 25 ps and 10 ps and signed off with 23.0 ps of setup and 1.0 ps of
+hold at FF, so routing and extraction cost up to 9 ps of hold against the flow's
+estimate, and 15 ps leaves about 6 ps. A larger hold margin is no cheaper way to the
+5 ps: a scan step between two flops of one clock leaf has 15 to 20 ps of hold slack
+by itself at FF, and run R5, repaired with 18 ps, buffered 4,760 endpoints at the
+tree stage, most of them such steps. The tree of run R2
+had 64.4 ps of skew at sign-off, inside the 70 ps.
+
+Slew and capacitance
+~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs slew and capacitance on estimated wires, first on placement and
+then on global routing, while sign-off reads the extracted wires. In run R2 one
+92-pin net in the input unit, behind a BUFx10 that placement repair inserted, read
+0.326 ns at FF on extracted wires against the limit of 0.32 ns, after the flow had
+left it just under the limit: the flow kept no margin. The flow now repairs to 10%
+under each limit at both corners (SLEW_MARGIN and CAP_MARGIN of 10), which leaves
+about 30 ps between any repaired net and the slew limit, against an estimate error
+of 2% on that net.
+
+Hold repair and the scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R2 placed 5,119 hold buffers at the tree stage. Counted by the pins that each
+buffer's fan-out reaches, 4,379 delayed only scan inputs, 124 scan inputs and logic,
+588 only logic (register-to-register and port paths through gates), 19 data inputs,
+7 macro inputs and 2 scan enables. The cause was the order of the chains: they are
+stitched by place before the tree exists, and 5,936 of the 8,192 scan steps (a flop's
+output to the next flop's scan input) joined two flops on different leaves of the
+tree. With the hold buffers taken out, no step within one leaf missed the hold
+margin, and 3,654 steps between leaves did, by the skew between those leaves.
+
+Once the tree is built, the flow therefore orders each chain's flops by leaf: the
+flops of one leaf follow each other, in their old order, and the leaves follow in
+the order of their mean place in the old chain. The chains keep their members, their
+lengths of 513 flops and their ends, and the reset synchronizer's two stages stay
+next to each other. The hold delay cells HB1xp67 to HB4xp67, which the platform's
+don't-use list bars with every fractional-drive cell, are left usable, since one
+delay cell replaces two or three buffers on a long hold path.
+
+Every mode's hold is repaired. The tree stage repairs under the flow's constraints,
+which time ``clk`` with ``scan_en`` left free, so the scan paths are repaired there.
+The shift mode also counts every port budget from the mean arrival of ``scan_clk``,
+which lies later than that of ``clk`` behind the clock mux, and in run R2 one port
+path missed hold in ``shift`` at FF by 1.5 ps. A step after the tree stage therefore
+repairs hold under the shift mode's own constraints, in a session of its own.
 
 
 RTL freeze

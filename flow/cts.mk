@@ -8,10 +8,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Repair margins in ps
 # Sign-off must keep 15 ps of setup and 5 ps of hold for the IR ECO (specification, Closure). Run R2 repaired with
 # 25 ps and 10 ps and signed off with 23.0 ps of setup and 1.0 ps of hold at FF, so detailed routing and extraction
-# cost up to 9 ps of hold against the flow's estimate. A hold margin of 18 ps covers the 5 ps and that loss with 4 ps
-# to spare; the setup margin of 25 ps already left 23 ps.
+# cost up to 9 ps of hold against the flow's estimate, and 15 ps leaves about 6 ps. A scan step within one clock leaf
+# has 15 to 20 ps of hold slack by itself at FF: run R5 repaired with 18 ps and buffered 4,760 endpoints at the tree
+# stage, most of them such steps, so the margin stays at 15 ps. The setup margin of 25 ps left 23 ps in run R2.
 export SETUP_SLACK_MARGIN = 25
-export HOLD_SLACK_MARGIN = 18
+export HOLD_SLACK_MARGIN = 15
 
 # Scan chain order by clock leaf, applied once the tree is built
 export SCAN_ORDER_TCL = flow/scan_restitch.tcl
