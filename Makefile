@@ -6,11 +6,8 @@ SHELL := /bin/bash
 
 # Flow settings that the platform would overwrite
 # DFFHQx4 has no scan twin, so synthesis must not use it. ICG cells stay usable for the instantiated clock gates.
-# The platform bars every fractional-drive (xp) cell. Its patterns are spelt out here by first letter so that the
-# hold delay cells HB1xp67 to HB4xp67 stay usable: on the tree stage of one placement they gave hold repair 1,135
-# cells of 116 um2 where plain buffers took 2,072 cells of 151 um2.
-DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
-            SDF* DFFHQx4_ASAP7_75t_*
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
+
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow \
         FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 WINDOW_DEPTH=$(WINDOW_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
@@ -221,20 +218,39 @@ ir-maps-fails-on-bad-input:
 	echo "ir maps failed on the corrupted VDD line, as they must"
 
 # Timing ECO on the routed database
-# The ECO reads the extracted parasitics of the base variant's sign-off run, repairs slew and shift-mode hold,
-# routes the changed nets and writes the eco variant, which sign-off then judges with -D variant=eco.
+# Two sessions on the source variant's routed database and the extracted parasitics of its sign-off run: the first
+# repairs slew, capacitance and hold under the functional constraints, the second repairs hold under the shift
+# constraints, with the fast corner alone and sign-off's reference register, and routes only the nets of the cells
+# that either session added or resized. It writes the eco variant, which sign-off judges with -D variant=eco. It never
+# rebuilds the source variant, so a routed layout kept under another variant name can serve (ECO_BASE=r2).
+ECO_BASE ?= base
+ECO_SOURCE = build/flow/results/asap7/addax_vwp/$(ECO_BASE)
 ECO_RESULTS := build/flow/results/asap7/addax_vwp/eco
-ECO_PARASITICS ?= build/signoff/addax_vwp-base/parasitics
+ECO_PARASITICS ?= build/signoff/addax_vwp-$(ECO_BASE)/parasitics
+ECO_HOLD_MARGIN ?= 6
 .PHONY: eco
-eco: $(RESULTS)/6_final.gds
+eco:
+	@for file in 6_final.odb 6_final.sdc 1_2_yosys.v; do \
+	  if [ ! -f $(ECO_SOURCE)/$$file ]; then \
+	    echo "eco: no $(ECO_SOURCE)/$$file. Route the $(ECO_BASE) variant, or name another with ECO_BASE."; exit 1; \
+	  fi; \
+	done
+	@for file in SS.spef FF.spef ../timing/shift/FF/effective.sdc; do \
+	  if [ ! -f $(ECO_PARASITICS)/$$file ]; then \
+	    echo "eco: no $(ECO_PARASITICS)/$$file. Name a sign-off run's parasitics with ECO_PARASITICS."; exit 1; \
+	  fi; \
+	done
 	rm -rf $(ECO_RESULTS) build/flow/logs/asap7/addax_vwp/eco build/flow/reports/asap7/addax_vwp/eco
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_timing_eco \
-	  ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) ECO_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/
+	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/timing_eco_repair.tcl RUN_LOG_NAME_STEM=6_0_timing_eco_repair \
+	  ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/timing_eco_route.tcl RUN_LOG_NAME_STEM=6_0_timing_eco_route \
+	  ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CORNERS=fast \
+	  ECO_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # List the nets nearest the slew limit at each corner, on a sign-off run's extracted wires
@@ -255,6 +271,9 @@ HOLD_ODB ?= $(firstword $(shell ls -t $(RESULTS)/6_final.odb $(RESULTS)/4_cts.od
 
 hold-buffers:
 	HOLD_ODB='$(HOLD_ODB)' openroad -no_splash -threads 4 -exit scripts/hold_buffers.tcl
+
+# IR ECO and hand-off views
+include flow/ir_eco.mk flow/views.mk
 
 # Continuous integration
 ci:

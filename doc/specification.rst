@@ -863,9 +863,11 @@ then on global routing, while sign-off reads the extracted wires. In run R2 one
 92-pin net in the input unit, behind a BUFx10 that placement repair inserted, read
 0.326 ns at FF on extracted wires against the limit of 0.32 ns, after the flow had
 left it just under the limit: the flow kept no margin. The flow now repairs to 10%
-under each limit at both corners (SLEW_MARGIN and CAP_MARGIN of 10), which leaves
-about 30 ps between any repaired net and the slew limit, against an estimate error
-of 2% on that net.
+under each limit at both corners (SLEW_MARGIN and CAP_MARGIN of 10). Run R6 showed
+that this is not enough on broadcast nets: the flow read every pin at least 10% under
+its limit on global routing, and sign-off read a 64-load net 8.7% over it, an
+estimate error of about 20% on nets of 60 to 95 loads. The flow's constraints
+therefore also limit the fanout that repair leaves on a net to 24.
 
 Hold repair and the scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -880,19 +882,30 @@ tree. With the hold buffers taken out, no step within one leaf missed the hold
 margin, and 3,654 steps between leaves did, by the skew between those leaves.
 
 Once the tree is built, the flow therefore orders each chain's flops by leaf: the
-flops of one leaf follow each other, in their old order, and the leaves follow in
-the order of their mean place in the old chain. The chains keep their members, their
-lengths of 513 flops and their ends, and the reset synchronizer's two stages stay
-next to each other. The hold delay cells HB1xp67 to HB4xp67, which the platform's
-don't-use list bars with every fractional-drive cell, are left usable, since one
-delay cell replaces two or three buffers on a long hold path.
+flops of one leaf follow each other, in their old order or its reverse, and the leaves follow in
+the order of their first place in the old chain, each run from the end nearer the
+previous group. A flop more than 20 um from the last flop of its leaf's group starts
+a new group of that leaf. Run R6 ordered the groups by their mean place, so that
+groups lying in both halves of a column all fell in the middle of the chain, and the
+scan input nets doubled in length (72,677 um of half-perimeter against 37,066 um in
+run R2); on the tree of run R2 the order by first place gives 54,732 um. The chains
+keep their members, their lengths of 513
+flops and their ends, and the reset synchronizer's two stages stay next to each
+other. The hold delay cells HB1xp67 to HB4xp67, which the platform's don't-use list
+bars with every fractional-drive cell, are freed for the tree stage's hold repair
+alone, since one delay cell replaces two or three buffers on a long hold path; freed
+for the whole flow in run R6, they also became the port buffers.
 
 Every mode's hold is repaired. The tree stage repairs under the flow's constraints,
 which time ``clk`` with ``scan_en`` left free, so the scan paths are repaired there.
 The shift mode also counts every port budget from the mean arrival of ``scan_clk``,
 which lies later than that of ``clk`` behind the clock mux, and in run R2 one port
 path missed hold in ``shift`` at FF by 1.5 ps. A step after the tree stage therefore
-repairs hold under the shift mode's own constraints, in a session of its own.
+repairs hold under the shift mode's own constraints, in a session of its own. That
+session leaves ``scan_en`` free: OpenROAD's STA passes no clock edge through a clock
+gate whose test enable is held at 1, so with ``scan_en`` held every register behind
+a clock gate would be unclocked there, and the mean arrival of ``scan_clk``, and with
+it every port budget, would come out 20 ps later than sign-off's (run R6).
 
 
 RTL freeze

@@ -163,6 +163,11 @@ for {set index 0} {$index < $macro_leaves} {incr index} {
 }
 
 # Repair setup and hold on the tree
+# The platform bars every fractional-drive (xp) cell, and with it the hold delay cells HB1xp67 to HB4xp67. They are
+# freed for this repair alone: on one placement they gave hold repair 1,135 cells of 116 um2 where plain buffers took
+# 2,072 cells of 151 um2. Freed for the whole flow (run R6), they also became the port buffers, and the scan_clk
+# input and every data port gained a delay cell.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

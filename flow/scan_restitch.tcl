@@ -4,8 +4,10 @@
 # the next scan input then crossed from one leaf clock net to another in 72% of the 8,191 steps of run R2, and those
 # crossings carry the skew between leaves: 3,654 of them missed the hold margin before repair, and no step inside one
 # leaf did. This pass keeps each chain's members and regroups them by the leaf net that clocks them: the groups follow
-# in the order of their mean place in the old chain, and each group keeps its old order. Only the steps between groups
-# still cross leaves.
+# in the order of their first place in the old chain, and each group keeps its old order. Only the steps between
+# groups still cross leaves. Ordered by their mean place instead (run R6), groups that lie in both halves of a
+# column all fell in the middle of the chain, and the scan input nets doubled in length: on the tree of run R2 that
+# order gave 74,997 um of half-perimeter against 37,241 um before, and this one 54,732 um.
 
 set block [ord::get_db_block]
 
@@ -29,7 +31,7 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found $iterm
-    } elseif {[string match BUF* $master]} {
+    } elseif {[regexp {^(BUF|HB)} $master]} {
       set output [$inst findITerm Y]
       if {[$output getNet] ne "NULL"} {
         lappend found {*}[scan_loads [$output getNet]]
@@ -46,7 +48,7 @@ proc port_feed {net port_net} {
       continue
     }
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
@@ -68,7 +70,7 @@ proc prune {net} {
     }
   }
   set driver [scan_driver $net]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
     return
   }
   set inst [$driver getInst]
@@ -81,10 +83,16 @@ proc prune {net} {
   }
 }
 
+proc unit_place {unit} {
+  set box [[lindex $unit 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc leaf_net {inst} {
   return [[$inst findITerm CLK] getNet]
 }
 
+set max_step [expr {20 * [$block getDbUnitsPerMicron]}]
 set total_before 0
 set total_after 0
 set chain 0
@@ -136,11 +144,26 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     set previous $inst
   }
 
-  # Group the units by leaf net, in the order of their mean place in the chain
+  # Group the units by leaf net, in the order of their first place in the chain
+  # A leaf's flops can lie in both halves of the chain's column. A unit that lies more than 20 um from the last unit
+  # of its leaf's group starts a new group of that leaf, so that no scan step spans the column: in run R6, without
+  # this split, the scan input nets doubled in length.
   set groups {}
   set index 0
+  set last {}
+  set split 0
   foreach unit $units {
-    set key [[leaf_net [lindex $unit 0]] getName]
+    set leaf [[leaf_net [lindex $unit 0]] getName]
+    lassign [unit_place $unit] x y
+    if {[dict exists $last $leaf]} {
+      lassign [dict get $last $leaf] key lx ly
+      if {abs($x - $lx) + abs($y - $ly) > $max_step} {
+        set key "$leaf/[incr split]"
+      }
+    } else {
+      set key $leaf
+    }
+    dict set last $leaf [list $key $x $y]
     dict lappend groups $key $unit
     dict lappend places $key $index
     incr index
@@ -148,13 +171,27 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   set keyed {}
   dict for {key members} $groups {
     set places_of [dict get $places $key]
-    lappend keyed [list [expr {double([tcl::mathop::+ {*}$places_of]) / [llength $places_of]}] $key]
+    lappend keyed [list [tcl::mathfunc::min {*}$places_of] $key]
   }
+  # Each group runs from the end nearer the previous group's last flop
+  # Leaves interleave along a chain, so a group that always ran in the old order would start back where the previous
+  # group started and leave a step as long as the stretch they share.
   set new_order {}
+  set previous ""
   foreach entry [lsort -real -index 0 $keyed] {
-    foreach unit [dict get $groups [lindex $entry 1]] {
+    set members [dict get $groups [lindex $entry 1]]
+    if {$previous ne ""} {
+      lassign [unit_place [list $previous]] px py
+      lassign [unit_place [lindex $members 0]] fx fy
+      lassign [unit_place [lindex $members end]] lx ly
+      if {abs($lx - $px) + abs($ly - $py) < abs($fx - $px) + abs($fy - $py)} {
+        set members [lreverse $members]
+      }
+    }
+    foreach unit $members {
       lappend new_order {*}$unit
     }
+    set previous [lindex $new_order end]
   }
   unset places
 

@@ -18,8 +18,20 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Read the shift constraints on the built tree, so that the port budgets count from the mean arrival of scan_clk
+# scan_en is left free: OpenROAD's STA passes no clock edge through a clock gate whose test enable is held at 1, so
+# with scan_en held every register behind a clock gate would be unclocked here, while sign-off times them, and the
+# mean arrival would fall on another register (20 ps later at FF in run R6). With scan_en free the gates pass the
+# clock, and scan and data inputs are both timed, which only adds paths.
+set constraints [read [open $::env(SHIFT_SDC)]]
+set held {set_case_analysis 1 [get_ports scan_en]}
+if {[string first $held $constraints] < 0} {
+  error "shift hold: the shift constraints have no line '$held'"
+}
+set copy [open $::env(RESULTS_DIR)/4_2_shift.sdc w]
+puts $copy [string map [list $held "# scan_en left free for the flow's timing"] $constraints]
+close $copy
 set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
+read_sdc $::env(RESULTS_DIR)/4_2_shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)

@@ -4,7 +4,7 @@ Addax-VWP runs
 Each row is one recorded run. Slack is at the slow corner in ps, hold at the fast
 corner after repair where the run has a clock tree. The record of each run gives the
 tool's lines, the diagnosis and what followed. The file ``signoff.csv`` beside this
-one is written by ``signoff run --record`` and holds the main figures of run R2, which
+one is written by ``signoff run --record`` and holds the main figures of run R6, which
 later sign-off runs are compared with.
 
 .. list-table::
@@ -100,3 +100,43 @@ later sign-off runs are compared with.
      - 964, not converging
      - not written
      - Run R4: first timing ECO on the routed database
+   * - R5
+     - 8d094de
+     - clean checkout, stopped after the tree stage (18 ps hold margin)
+     - +29.2 (flow)
+     - 0
+     - +17.9 (flow)
+     - not routed
+     - not routed
+     - not measured
+     - Runs R5 and R6: closure flow from a clean checkout
+   * - R6
+     - 1c12acf
+     - clean checkout, GDS and the whole sign-off run
+     - +7.1
+     - 0
+     - -0.36 (shift, FF)
+     - 0
+     - 0
+     - 6,992 / 25,793
+     - Runs R5 and R6: closure flow from a clean checkout
+   * - R7
+     - this record's commit
+     - timing ECO on the layout of R6, 24 nets rerouted, the whole sign-off run
+     - +7.1
+     - 0
+     - +1.3 (shift, FF)
+     - 0
+     - 0
+     - 6,995 / 25,793
+     - Run R7: timing ECO on the routed database of run R6
+   * - T1
+     - this record's commit
+     - IR ECO and hand-off views on the layout of R2
+     - +23.0 (sign-off, unchanged)
+     - 0
+     - +1.1 (func, FF)
+     - n/a
+     - 0
+     - 7,234 / 25,793
+     - Trial T1: IR ECO and hand-off views on the layout of run R2

@@ -1,0 +1,121 @@
+# Detailed routing of an ECO's changed nets on a routed database
+#
+# Shared by the timing ECO and the IR ECO: placement of the changed cells alone, and routing of the changed nets
+# alone. The caller takes the wires off the nets to route and ends the incremental global route; every other net
+# keeps its wires, and the detailed router leaves them in place.
+
+# Note each cell's master, before a repair
+proc eco_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalize only the cells that are new or resized since eco_masters, and return their names
+# Unchanged cells are LOCKED around detailed placement and PLACED again after it.
+proc eco_place_changed {masters} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      lappend changed $name
+    }
+  }
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  return $changed
+}
+
+proc eco_destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Route the nets of reroute (a dict of name and net), and return the dict, the routing runs and the nets added
+# Read back from a routed database, the vias and patches at a clock net's pins, which were routed as taper, are
+# checked at the tree's double spacing rule, and the router reported nearly a thousand spacing violations there that
+# it did not repair (run R4). The rule keeps the default width, so it is taken off the untouched clock nets while
+# routing, and their wires stay as they are. On a routed block the router can stop with DRT-1231 on an untouched net
+# whose pin has no access point left: that net's wires are destroyed too, with its rule back, and routing runs again.
+proc eco_detailed_route {reroute report label} {
+  set block [ord::get_db_block]
+  set rules {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $reroute [$net getName]]} {
+      dict set rules [$net getName] [list $net [$net getNonDefaultRule]]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "$label: spacing rule off [dict size $rules] untouched clock nets while routing"
+
+  set arguments [list -verbose 1 -output_drc $report -drc_report_iter_step 1]
+  set added 0
+  for {set attempt 1} {[catch {tee -variable route_log [list detailed_route {*}$arguments]} message]} {incr attempt} {
+    if {$message ne "DRT-1231" || $attempt == 5} {
+      error "$label: detailed routing stopped with $message on attempt $attempt"
+    }
+    set blocked {}
+    foreach line [split $route_log "\n"] {
+      if {![string match {*DRT-1231*} $line]} {
+        continue
+      }
+      foreach word [split $line] {
+        set word [string trim $word {.,;:()'"}]
+        set net [$block findNet $word]
+        if {$net eq "NULL" && [set iterm [$block findITerm $word]] ne "NULL"} {
+          set net [$iterm getNet]
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $reroute [$net getName]]} {
+          dict set reroute [$net getName] $net
+          lappend blocked $net
+        }
+      }
+    }
+    if {$blocked eq {}} {
+      error "$label: detailed routing stopped with DRT-1231 on no net that is not already rerouted"
+    }
+    foreach net $blocked {
+      if {[dict exists $rules [$net getName]]} {
+        $net setNonDefaultRule [lindex [dict get $rules [$net getName]] 1]
+        dict unset rules [$net getName]
+      }
+      puts "$label: [$net getName] has a pin without access point, routing it again"
+    }
+    eco_destroy_wires $blocked
+    incr added [llength $blocked]
+  }
+
+  # Give the clock nets their spacing rule back
+  dict for {name rule} $rules {
+    [lindex $rule 0] setNonDefaultRule [lindex $rule 1]
+  }
+
+  # Check that the router finished clean and every rerouted net has wires
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations != 0} {
+    error "$label: $violations routing violations remain"
+  }
+  set unrouted 0
+  dict for {name net} $reroute {
+    if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      puts "$label: $name has no wires after routing"
+      incr unrouted
+    }
+  }
+  if {$unrouted != 0} {
+    error "$label: $unrouted rerouted nets have no wires"
+  }
+  return [list $reroute $attempt $added]
+}

@@ -1,0 +1,48 @@
+# Timing ECO, first session: repair under the functional constraints on extracted wires
+#
+# The routed database is timed on the extracted parasitics of its own sign-off run. Slew and capacitance are
+# repaired to 10% under the limits, and hold to a margin of 6 ps at both corners, one more than the sign-off margin
+# of 5 ps (specification, Closure). Only new and resized cells move. The cells that changed are listed for the
+# second session, which repairs hold under the shift constraints and routes.
+
+set start [clock seconds]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+foreach {corner process} {slow SS fast FF} {
+  set spef $::env(ECO_PARASITICS)/$process.spef
+  if {![file isfile $spef]} {
+    error "timing ECO: no extracted parasitics $spef"
+  }
+  read_spef -corner $corner $spef
+}
+puts "Timing ECO: functional constraints, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Note each cell's master before the repair
+source [file join [file dirname [info script]] eco_route.tcl]
+set masters [eco_masters]
+
+# Take the fill out of the rows, so that new cells find room
+remove_fillers
+
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Move only new and resized cells
+set changed [eco_place_changed $masters]
+puts "Timing ECO: [llength $changed] new or resized cells under the functional constraints"
+puts "Timing ECO: functional constraints, after repair (rerouted nets keep their old parasitics until routed)"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+set list [open $::env(RESULTS_DIR)/6_0_changed.txt w]
+puts $list [join $changed "\n"]
+close $list
+orfs_write_db $::env(RESULTS_DIR)/6_0_repaired.odb
+puts [format "Timing ECO: first session %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
