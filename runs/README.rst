@@ -121,7 +121,7 @@ later sign-off runs are compared with.
      - 6,992 / 25,793
      - Runs R5 and R6: closure flow from a clean checkout
    * - R7
-     - this record's commit
+     - 05080b1
      - timing ECO on the layout of R6, 24 nets rerouted, the whole sign-off run
      - +7.1
      - 0
@@ -131,7 +131,7 @@ later sign-off runs are compared with.
      - 6,995 / 25,793
      - Run R7: timing ECO on the routed database of run R6
    * - T1
-     - this record's commit
+     - 05080b1
      - IR ECO and hand-off views on the layout of R2
      - +23.0 (sign-off, unchanged)
      - 0
