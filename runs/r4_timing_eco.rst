@@ -24,11 +24,15 @@ by name. Detailed placement moved the two new cells by at most 2.8 um.
 
 Detailed routing did not converge, and the run was stopped in its second
 optimization pass: 969 violations after the first pass, 964 after the second, 30
-minutes in all. The log shows the cause. The routed database keeps no global
-routing, so the incremental global route gave every net new guides, and the
-detailed router assigned tracks to all 375,000 wire pieces again, on top of the
-wires that were already there, instead of routing the two changed nets. The next
-round of the stage keeps the existing routing as it is: it routes the changed nets
-alone, with the guides of the untouched nets rebuilt from their own wires, or it
-destroys every wire and keeps the new guides. No new database was written, so runs R2 and R3 stand as the
+minutes in all. This record first gave the cause as missing global routing, with
+every net given new guides; a later study showed that to be wrong. The routed
+database already holds guides for all 50,889 nets, and the router leaves the wires of
+untouched nets in place. The stuck violations were M1 and M2 spacing at the pins of
+the 351 clock nets that carry the tree's non-default rule: read back from the
+database, their pin vias and patches, routed at default spacing, are checked at the
+rule's double spacing. A routed copy of the flow's stock example design showed the
+same with no edit at all (4 such violations, 0 with the rule taken off), and on this
+design the first pass fell from 974 to 26 violations with the rule taken off the
+untouched nets. The timing ECO therefore takes the rule off the untouched clock nets
+while routing and puts it back after (run R7). No new database was written, so runs R2 and R3 stand as the
 layout of record, with the slew and hold items still open.

@@ -61,10 +61,31 @@ came out 13 ps better than sign-off's, which run R6's record explains.
 The second session also takes the clock tree's spacing rule off the untouched clock
 nets while routing and puts it back after, since the router checks the taper vias at
 the pins of a routed clock net, read back from the database, at the rule's double
-spacing. That is the proposed cause of the 964 violations of run R4's first round,
-which worked over every net; a trial of the stage on the layout of run R2, which was
-to show it, was stopped in its detailed route to leave memory to run R6, so the cause
-is not confirmed there.
+spacing. That was the cause of the 964 violations of run R4's first round (see its
+corrected record): on the layout of run R2, a single-session version of the stage
+with the rule taken off started at 26 violations instead of 974.
+
+The same stage on the layout of run R2
+--------------------------------------
+
+``make eco ECO_BASE=r2`` with the two sessions (the inline version above) and the
+sign-off parasitics of run R3, at 8 threads, rerouted 13 nets (6 existing, 7 new),
+from 75 to 0 violations in two passes, in 23.8 minutes in all (20.2 GB at the peak).
+Comparing the DEF before and after, taper flags aside, only those 13 nets changed.
+Timed afterwards in a session of its own on the ECO's extracted wires, one corner at
+a time: setup +22.09 ps and hold +20.16 ps at the slow corner, setup +286.56 ps and
+hold +6.70 ps at the fast corner, and no pin over the slew limit (the worst 46.3 ps
+under it at slow, 58.3 ps at fast). The same session on run R2's layout read what
+sign-off read (+22.98 ps, +1.90 ps of fast-corner hold in func, 29 slew violators), so
+the figures are comparable; sign-off was not run on this database. On R2's layout
+the stage's slew repair did split the 92-pin net, where on run R6's layout it missed
+the 64-load net.
+
+A single-session version of the stage, with the shift-mode hold buffer inserted by
+name, did not converge on R2's layout: after two DRT-1231 retries, two M2 shorts
+between the new hold buffer's net and an untouched clock leaf stayed for 60 passes.
+Neither version yet handles a violation on an untouched net that the router cannot
+repair.
 
 Sign-off of run R7
 ------------------
