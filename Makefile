@@ -16,6 +16,8 @@ REPORTS := build/flow/reports/asap7/addax_vwp/$(FLOW_VARIANT)
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := constraints/flow.sdc constraints/core_clock.sdc
 OPENROAD := openroad -no_splash -threads 8 -exit
+VARIANTS := build/flow/results/asap7/addax_vwp
+SIGNOFF_RUNS := build/signoff
 
 .PHONY: synth floorplan place cts route final signoff early model ci test check-floorplan check-fails \
         vt-share units power-sources clean
@@ -82,16 +84,81 @@ units:
 	  shown && /^ +[0-9]+ +[0-9.E+]+ [a-z]/ {sub(/.*\./, "", $$3); printf "  %-18s %8d cells %10.1f um2\n", $$3, $$1, $$2}' \
 	  $(REPORTS)/synth_stat.txt
 
+# Start an ECO variant from a copy of its source variant's routed database
+# $(1) is the source's results folder, $(2) the ECO's, $(3) the ECO's variant name.
+eco_copy = rm -rf $(2) build/flow/logs/asap7/addax_vwp/$(3) build/flow/reports/asap7/addax_vwp/$(3) && mkdir -p $(2) \
+  && cp $(1)/1_2_yosys.v $(2)/ && cp $(1)/6_final.odb $(2)/6_0_routed.odb && cp $(1)/6_final.sdc $(2)/6_0_routed.sdc \
+  && cp $(1)/6_final.sdc $(2)/6_1_fill.sdc
+
+# IR ECO and hand-off views
+include flow/ir_eco.mk flow/views.mk
+
 # Sign-off
-# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
+# make signoff is the release run. From the flow's layout (variant base) it builds the timing ECO (variant closed,
+# the base database) and the IR ECO on that (variant eco), runs sign-off on each, writes the hand-off views of the ECO
+# database, and runs the project's own checks on both signed databases. Each step reruns only when its inputs
+# changed. SIGNOFF_ARGS=--record writes the figures of the two signed runs into runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: final power-sources
-	signoff run signoff/addax_vwp.toml -j 8 -D variant=$(FLOW_VARIANT) --out build/signoff/addax_vwp-$(FLOW_VARIANT) \
-	  $(SIGNOFF_ARGS)
-	$(MAKE) check-floorplan vt-share
+.PHONY: signoff signoff-base signoff-closed signoff-eco own-checks-closed own-checks-eco
+
+signoff: $(SIGNOFF_RUNS)/addax_vwp-closed.status $(SIGNOFF_RUNS)/addax_vwp_eco.status \
+  build/checks/closed/summary.txt build/checks/eco/summary.txt
+	@scripts/release_verdicts.sh $^
+
+signoff-base: $(SIGNOFF_RUNS)/addax_vwp-base.status
+signoff-closed: $(SIGNOFF_RUNS)/addax_vwp-closed.status
+signoff-eco: $(SIGNOFF_RUNS)/addax_vwp_eco.status
+own-checks-closed: build/checks/closed/summary.txt
+own-checks-eco: build/checks/eco/summary.txt
+
+# A sign-off run writes its exit status beside its folder, so that the chain goes on past a failing run and the
+# verdicts are judged at the end. 0 is PASS, OPEN or PARTIAL, 1 FAIL, 2 ERROR.
+signoff_run = signoff run $(1) -j 8 $(2) --out $(SIGNOFF_RUNS)/$(3); echo $$? > $(SIGNOFF_RUNS)/$(3).status
+SIGNOFF_CONFIG := signoff/addax_vwp.limits.toml signoff/addax_vwp.common.toml
+
+# The flow's layout, whose parasitics feed the timing ECO; its figures are not recorded
+$(SIGNOFF_RUNS)/addax_vwp-base.status: $(VARIANTS)/base/6_final.gds $(SIGNOFF_CONFIG) signoff/addax_vwp.toml \
+  | power-sources
+	@if [ "$(FLOW_VARIANT)" != base ]; then echo "signoff: the release chain starts from FLOW_VARIANT=base"; exit 1; fi
+	@mkdir -p $(SIGNOFF_RUNS)
+	$(call signoff_run,signoff/addax_vwp.toml,-D variant=base,addax_vwp-base)
+
+$(SIGNOFF_RUNS)/addax_vwp-closed.status: $(VARIANTS)/closed/6_final.gds $(SIGNOFF_CONFIG) signoff/addax_vwp.toml \
+  signoff/pending | power-sources
+	$(call signoff_run,signoff/addax_vwp.toml,-D variant=closed $(SIGNOFF_ARGS),addax_vwp-closed)
+
+$(SIGNOFF_RUNS)/addax_vwp_eco.status: $(VARIANTS)/eco/6_final.gds $(VIEWS_ABSTRACT) $(VIEWS_LIB) $(SIGNOFF_CONFIG) \
+  signoff/addax_vwp_eco.toml signoff/pending | power-sources
+	$(call signoff_run,signoff/addax_vwp_eco.toml,$(SIGNOFF_ARGS),addax_vwp_eco)
+
+# Show that the verdicts fail on a FAIL run, an own check that failed, and a summary without its count
+# Each spoiled input must be named in the output, so that a failure for another reason does not count.
+.PHONY: release-verdicts-fail-on-bad-input
+release-verdicts-fail-on-bad-input:
+	@rm -rf build/checks/spoiled_release && mkdir -p build/checks/spoiled_release/run build/checks/spoiled_release/own
+	@echo 1 > build/checks/spoiled_release/run.status
+	@echo '{"verdict": "FAIL"}' > build/checks/spoiled_release/run/report.json
+	@printf 'PASS skew\nFAIL scan-sim (spoiled)\nOWN CHECKS spoiled: 1 failed\n' > build/checks/spoiled_release/own/summary.txt
+	@mkdir -p build/checks/spoiled_release/cut && printf 'PASS skew\n' > build/checks/spoiled_release/cut/summary.txt
+	@scripts/release_verdicts.sh build/checks/spoiled_release/run.status build/checks/spoiled_release/own/summary.txt \
+	  build/checks/spoiled_release/cut/summary.txt | tee build/checks/spoiled_release/verdicts.log; \
+	if [ $${PIPESTATUS[0]} -ne 1 ] || ! grep -q '^RELEASE: run: SIGNOFF FAIL (exit status 1)$$' build/checks/spoiled_release/verdicts.log \
+	  || ! grep -q '^  FAIL scan-sim (spoiled)$$' build/checks/spoiled_release/verdicts.log \
+	  || ! grep -q 'cut/summary.txt ends without a count of failed checks$$' build/checks/spoiled_release/verdicts.log; then \
+	  echo "release verdicts did not fail on each spoiled input"; exit 1; \
+	fi; \
+	echo "release verdicts failed on each spoiled input, as they must"
+
+# The project's own checks on a signed database, after its sign-off run, whose parasitics they read
+build/checks/closed/summary.txt: $(SIGNOFF_RUNS)/addax_vwp-closed.status
+	scripts/own_checks.sh closed $(SIGNOFF_RUNS)/addax_vwp-closed signoff/addax_vwp.toml
+
+build/checks/eco/summary.txt: $(SIGNOFF_RUNS)/addax_vwp_eco.status
+	scripts/own_checks.sh eco $(SIGNOFF_RUNS)/addax_vwp_eco signoff/addax_vwp_eco.toml \
+	  $(SIGNOFF_RUNS)/addax_vwp-closed
 
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/addax_vwp.toml -j 8 --early $(RESULTS)/3_place.odb --out build/signoff/addax_vwp.early
+	signoff run signoff/addax_vwp.toml -j 8 -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff/addax_vwp.early
 
 # Write the bump feed points into the sign-off configuration
 power-sources: $(RESULTS)/2_floorplan.odb
@@ -101,8 +168,9 @@ model:
 	protocol/run_models.sh
 
 # Project checks
+FLOORPLAN_ODB ?= $(RESULTS)/3_place.odb
 check-floorplan: $(RESULTS)/3_place.odb
-	CHECK_ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_ODB=$(FLOORPLAN_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Show that both checks fail on a spoiled copy of the placed database
 check-fails: $(RESULTS)/3_place.odb
@@ -114,8 +182,9 @@ check-fails: $(RESULTS)/3_place.odb
 	  echo "$$check failed on the spoiled database, as it must"; \
 	done
 
+VT_ODB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb))
 vt-share: $(RESULTS)/3_place.odb
-	CHECK_ODB=$(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb)) $(OPENROAD) scripts/vt_share.tcl
+	CHECK_ODB=$(VT_ODB) $(OPENROAD) scripts/vt_share.tcl
 
 # Simulate the scan chains and the reset
 .PHONY: scan-sim reset-sim checks-fail-on-bad-input-sim
@@ -198,10 +267,12 @@ workload-power-fails-on-bad-input:
 
 # Draw the static IR maps of a sign-off run
 IR_RUN ?= build/signoff/addax_vwp-$(FLOW_VARIANT)
+IR_CONFIG ?= signoff/addax_vwp.toml
+IR_PICTURES ?= build/ir
 .PHONY: ir-maps ir-maps-fails-on-bad-input
 
 ir-maps:
-	python3 scripts/ir_maps.py $(IR_RUN) --config signoff/addax_vwp.toml --pictures build/ir
+	python3 scripts/ir_maps.py $(IR_RUN) --config $(IR_CONFIG) --pictures $(IR_PICTURES) $(IR_MAPS_ARGS)
 
 # Show that the maps fail on a left-out or corrupted rail file
 ir-maps-fails-on-bad-input:
@@ -219,39 +290,45 @@ ir-maps-fails-on-bad-input:
 
 # Timing ECO on the routed database
 # Two sessions on the source variant's routed database and the extracted parasitics of its sign-off run: the first
-# repairs slew, capacitance and hold under the functional constraints, the second repairs hold under the shift
+# balances the clock tree's branches and repairs slew, capacitance, setup and hold under the functional constraints, the second repairs hold under the shift
 # constraints, with the fast corner alone and sign-off's reference register, and routes only the nets of the cells
-# that either session added or resized. It writes the eco variant, which sign-off judges with -D variant=eco. It never
-# rebuilds the source variant, so a routed layout kept under another variant name can serve (ECO_BASE=r2).
-ECO_BASE ?= base
-ECO_SOURCE = build/flow/results/asap7/addax_vwp/$(ECO_BASE)
-ECO_RESULTS := build/flow/results/asap7/addax_vwp/eco
-ECO_PARASITICS ?= build/signoff/addax_vwp-$(ECO_BASE)/parasitics
-ECO_HOLD_MARGIN ?= 6
-.PHONY: eco
-eco:
+# that either session added or resized. It writes the closed variant, the base database. make timing-eco
+# TIMING_ECO_BASE=r2 TIMING_ECO_PARASITICS=... serves a layout kept under another variant name.
+TIMING_ECO_BASE ?= base
+TIMING_ECO_SOURCE = $(VARIANTS)/$(TIMING_ECO_BASE)
+TIMING_ECO_RESULTS := $(VARIANTS)/closed
+TIMING_ECO_PARASITICS ?= $(SIGNOFF_RUNS)/addax_vwp-$(TIMING_ECO_BASE)/parasitics
+TIMING_ECO_HOLD_MARGIN ?= 6
+TIMING_ECO_SETUP_MARGIN ?= 20
+# Skew target of the branch balance, in ps of late arrival at the slow corner (sign-off limit 80 ps, margin 10 ps)
+TIMING_ECO_SKEW_TARGET ?= 50
+TIMING_ECO_INPUTS := flow/timing_eco_repair.tcl flow/timing_eco_route.tcl flow/eco_route.tcl flow/skew_balance.tcl flow/slew_split.tcl \
+  constraints/shift.sdc
+.PHONY: timing-eco
+timing-eco: $(TIMING_ECO_RESULTS)/6_final.gds
+
+# In the release chain the source is the flow's layout and its sign-off run
+$(TIMING_ECO_RESULTS)/6_final.gds: $(STAMPS)/timing_eco.md5 \
+  $(if $(filter base,$(TIMING_ECO_BASE)),$(SIGNOFF_RUNS)/addax_vwp-base.status)
 	@for file in 6_final.odb 6_final.sdc 1_2_yosys.v; do \
-	  if [ ! -f $(ECO_SOURCE)/$$file ]; then \
-	    echo "eco: no $(ECO_SOURCE)/$$file. Route the $(ECO_BASE) variant, or name another with ECO_BASE."; exit 1; \
+	  if [ ! -f $(TIMING_ECO_SOURCE)/$$file ]; then \
+	    echo "timing-eco: no $(TIMING_ECO_SOURCE)/$$file. Route the $(TIMING_ECO_BASE) variant, or name another with TIMING_ECO_BASE."; exit 1; \
 	  fi; \
 	done
 	@for file in SS.spef FF.spef ../timing/shift/FF/effective.sdc; do \
-	  if [ ! -f $(ECO_PARASITICS)/$$file ]; then \
-	    echo "eco: no $(ECO_PARASITICS)/$$file. Name a sign-off run's parasitics with ECO_PARASITICS."; exit 1; \
+	  if [ ! -f $(TIMING_ECO_PARASITICS)/$$file ]; then \
+	    echo "timing-eco: no $(TIMING_ECO_PARASITICS)/$$file. Name a sign-off run's parasitics with TIMING_ECO_PARASITICS."; exit 1; \
 	  fi; \
 	done
-	rm -rf $(ECO_RESULTS) build/flow/logs/asap7/addax_vwp/eco build/flow/reports/asap7/addax_vwp/eco
-	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/
-	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
-	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
-	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/timing_eco_repair.tcl RUN_LOG_NAME_STEM=6_0_timing_eco_repair \
-	  ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/timing_eco_route.tcl RUN_LOG_NAME_STEM=6_0_timing_eco_route \
-	  ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CORNERS=fast \
+	$(call eco_copy,$(TIMING_ECO_SOURCE),$(TIMING_ECO_RESULTS),closed)
+	$(ORFS) FLOW_VARIANT=closed run RUN_SCRIPT=$(CURDIR)/flow/timing_eco_repair.tcl RUN_LOG_NAME_STEM=6_0_timing_eco_repair \
+	  ECO_PARASITICS=$(CURDIR)/$(TIMING_ECO_PARASITICS) ECO_HOLD_MARGIN=$(TIMING_ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(TIMING_ECO_SETUP_MARGIN) ECO_SKEW_TARGET=$(TIMING_ECO_SKEW_TARGET)
+	$(ORFS) FLOW_VARIANT=closed run RUN_SCRIPT=$(CURDIR)/flow/timing_eco_route.tcl RUN_LOG_NAME_STEM=6_0_timing_eco_route \
+	  ECO_PARASITICS=$(CURDIR)/$(TIMING_ECO_PARASITICS) ECO_HOLD_MARGIN=$(TIMING_ECO_HOLD_MARGIN) CORNERS=fast \
 	  ECO_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=closed do-6_report do-gds
+	cp $(TIMING_ECO_RESULTS)/6_1_fill.sdc $(TIMING_ECO_RESULTS)/6_final.sdc
 
 # List the nets nearest the slew limit at each corner, on a sign-off run's extracted wires
 .PHONY: slew-nearest hold-buffers
@@ -271,9 +348,6 @@ HOLD_ODB ?= $(firstword $(shell ls -t $(RESULTS)/6_final.odb $(RESULTS)/4_cts.od
 
 hold-buffers:
 	HOLD_ODB='$(HOLD_ODB)' openroad -no_splash -threads 4 -exit scripts/hold_buffers.tcl
-
-# IR ECO and hand-off views
-include flow/ir_eco.mk flow/views.mk
 
 # Continuous integration
 ci:

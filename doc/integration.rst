@@ -10,10 +10,11 @@ Addax-VWP interface, and the design in the Addax-VWP specification.
 Outline and pins
 ----------------
 
-The block is a rectangle of 1.5:1 with its long edges west and east. At the current
-netlist the die is 130.84 um by 196.56 um (run P1 of the Addax-VWP runs). The
-outline is fixed at RTL freeze, and the LEF handed over with the GDS is the
-reference.
+The block is a rectangle of 1.5:1 with its long edges west and east. The die is
+131.220 um by 196.560 um (25,793 um²) with the core at (1.296, 2.160) to
+(129.924, 194.400) um, fixed in the flow since RTL freeze (the Addax-VWP
+specification, section Area and outline). The LEF abstract among the hand-off views
+is the reference.
 
 Each link has its pins on the edge that faces its partner.
 

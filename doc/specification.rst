@@ -907,6 +907,36 @@ gate whose test enable is held at 1, so with ``scan_en`` held every register beh
 a clock gate would be unclocked there, and the mean arrival of ``scan_clk``, and with
 it every port budget, would come out 20 ps later than sign-off's (run R6).
 
+The IR ECO and its targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing ECO on the flow's routed layout gives the base database. The IR ECO
+starts from it and gives the ECO database, which is handed over. It adds supply
+straps and vias where the virus drop maps of the base database show drop: a second
+M8 strap beside each existing one, so that each rail has M8 straps every 25 um, M8
+straps of both rails across the wave table and the gap around it in the south
+centre, and M7 straps with their vias over the gap. It routes again only the signal
+nets that the new shapes displace. It keeps the ports, the pins and their order,
+the outline and the logic of the base database, which the ECO database's sign-off
+holds it to.
+
+The ECO database must meet, at sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - Target
+   * - Static drop at virus power
+     - under 2.4% of the supply on each rail (3% at 1.25 times virus power)
+   * - Setup and hold slack
+     - 0 or more in every mode at SS and FF
+   * - Clock skew
+     - 80 ps or less at SS and FF
+   * - Every other sign-off check
+     - as for the base database, with no pending row
+
 
 RTL freeze
 ----------

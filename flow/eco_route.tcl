@@ -14,22 +14,23 @@ proc eco_masters {} {
 }
 
 # Legalize only the cells that are new or resized since eco_masters, and return their names
-# Unchanged cells are LOCKED around detailed placement and PLACED again after it.
+# Unchanged cells are LOCKED around detailed placement and get their own status back after it, so that the macros
+# stay FIRM.
 proc eco_place_changed {masters} {
   set changed {}
+  set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      lappend locked $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     } else {
       lappend changed $name
     }
   }
   detailed_placement
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
   }
   check_placement -verbose
   return $changed

@@ -1,9 +1,11 @@
 # Timing ECO, first session: repair under the functional constraints on extracted wires
 #
-# The routed database is timed on the extracted parasitics of its own sign-off run. Slew and capacitance are
-# repaired to 10% under the limits, and hold to a margin of 6 ps at both corners, one more than the sign-off margin
-# of 5 ps (specification, Closure). Only new and resized cells move. The cells that changed are listed for the
-# second session, which repairs hold under the shift constraints and routes.
+# The routed database is timed on the extracted parasitics of its own sign-off run. The clock tree's branches are
+# balanced to a target skew (flow/skew_balance.tcl). Slew and capacitance are then repaired to 10% under the limits,
+# setup to a margin above the sign-off margin of 15 ps, and hold to a margin of 6 ps at both corners, one more than
+# the sign-off margin of 5 ps (specification, Closure). Only new and resized cells move. The cells that changed, and
+# those whose clock input net changed, are listed for the second session, which repairs hold under the shift
+# constraints and routes.
 
 set start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -30,11 +32,20 @@ set masters [eco_masters]
 # Take the fill out of the rows, so that new cells find room
 remove_fillers
 
+# Balance the tree's branches first, since hold and setup follow the clock arrivals
+source [file join [file dirname [info script]] skew_balance.tcl]
+set skew_cells [skew_balance $::env(ECO_SKEW_TARGET)]
+
+# Split the nets whose extracted wires give a load more than 5% under the slew limit's 320 ps
+source [file join [file dirname [info script]] slew_split.tcl]
+lappend skew_cells {*}[slew_split 320 5 16 BUFx4f_ASAP7_75t_L]
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Move only new and resized cells
-set changed [eco_place_changed $masters]
+set changed [lsort -unique [concat [eco_place_changed $masters] $skew_cells]]
 puts "Timing ECO: [llength $changed] new or resized cells under the functional constraints"
 puts "Timing ECO: functional constraints, after repair (rerouted nets keep their old parasitics until routed)"
 report_worst_slack -max

@@ -103,3 +103,12 @@ views-fail-on-bad-input: $(VIEWS_OUT)/lib/addax_vwp_SS.lib $(VIEWS_OUT)/check/po
 	  echo "views check did not fail on the shifted setup arc of idx_valid"; exit 1; \
 	fi; \
 	echo "views check failed on the shifted setup arc of idx_valid, as it must"
+
+# Copy the views that the repository keeps
+# Sign-off of the ECO database holds the committed copies to a fresh build ([[rebuilt]]), so run this after a change
+# of the ECO database and commit the result.
+.PHONY: views-commit
+views-commit: $(VIEWS_OUT)/addax_vwp.lef $(VIEWS_OUT)/addax_vwp_pins.csv $(VIEWS_LIB)
+	@if [ "$(VIEWS_VARIANT)" != eco ]; then echo "views-commit: the repository keeps the views of variant eco"; exit 1; fi
+	mkdir -p views
+	cp $(VIEWS_OUT)/addax_vwp.lef $(VIEWS_OUT)/addax_vwp_pins.csv $(VIEWS_LIB) views/

@@ -22,6 +22,7 @@ step() {
 }
 
 step function signoff run signoff/addax_vwp.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step eco-config signoff run signoff/addax_vwp_eco.toml -j 8 --only lock --out build/signoff/ci_eco_lock
 step place make place
 step early make early
 step floorplan make check-floorplan
@@ -30,6 +31,7 @@ step vt-share make vt-share
 step scan-sim make scan-sim
 step reset-sim make reset-sim
 step sims-fail-on-bad-input make checks-fail-on-bad-input-sim
+step verdicts-fail-on-bad-input make release-verdicts-fail-on-bad-input
 
 # Summarize
 for name in "${failures[@]}"; do

@@ -64,7 +64,21 @@ def read_feed_points(config_path):
             config = tomllib.load(file)
     except tomllib.TOMLDecodeError as error:
         raise Broken(f"{config_path} does not parse ({error})")
-    sources = config.get("power", {}).get("sources", {})
+    # Feed points may stand in an included file, whose path counts from the project's root
+    sources = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        if not os.path.exists(path):
+            raise Broken(f"{config_path} includes {path}, which does not exist")
+        with open(path, "rb") as file:
+            try:
+                extra = tomllib.load(file).get("power", {}).get("sources", {})
+            except tomllib.TOMLDecodeError as error:
+                raise Broken(f"{path} does not parse ({error})")
+        for rail, points in extra.items():
+            if rail in sources:
+                raise Broken(f"{config_path} and {path} both give feed points of {rail}")
+            sources[rail] = points
     feed_points = {}
     for rail in RAILS:
         points = []
@@ -268,7 +282,7 @@ def level_colour(level):
 
 
 # Write one rail's map as a picture
-def draw_map(picture, rail, run, die, macros, feed_points, straps, grid, worst, summary):
+def draw_map(picture, rail, run, die, macros, feed_points, straps, grid, worst, summary, scale_mv=None):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("ir_map")
@@ -284,7 +298,8 @@ def draw_map(picture, rail, run, die, macros, feed_points, straps, grid, worst, 
         top.shapes(layer).insert(label)
 
     # Fill the squares by drop level
-    top_drop = worst if worst > 0 else 1.0
+    # A fixed scale lets maps of two runs be compared; drops above it take the top colour
+    top_drop = scale_mv if scale_mv else (worst if worst > 0 else 1.0)
     filled = grid > -numpy.inf
     levels = numpy.full(grid.shape, -1)
     levels[filled] = numpy.clip((grid[filled] / top_drop * LEVELS).astype(int), 0, LEVELS - 1)
@@ -387,6 +402,7 @@ def main():
     parser.add_argument("--config", default=os.path.join("signoff", "addax_vwp.toml"))
     parser.add_argument("--pictures", default=os.path.join("build", "ir"))
     parser.add_argument("--spoil", choices=("drop", "corrupt"))
+    parser.add_argument("--scale-mv", type=float, help="top of the colour scale in mV, the same for both rails")
     arguments = parser.parse_args()
 
     # Read the run and its configuration
@@ -436,6 +452,13 @@ def main():
         worst_cell = int(numpy.flatnonzero(cells)[numpy.argmax(drop[cells])]) if cells.any() else worst
         say(f"{rail}: {len(drop)} pins, worst standard cell {drop[worst_cell] * 1000.0:.2f} mV at "
             f"({pins['x'][worst_cell]:.2f}, {pins['y'][worst_cell]:.2f}) um, {pins['instance'][worst_cell]}")
+        for macro in sorted(macro_names):
+            at_macro = numpy.flatnonzero(numpy.array(pins["instance"]) == macro)
+            if at_macro.size == 0:
+                raise Broken(f"{rail}: no pin of macro {macro} in the solver's output")
+            worst_pin = int(at_macro[numpy.argmax(drop[at_macro])])
+            say(f"{rail}: macro {macro} worst {drop[worst_pin] * 1000.0:.2f} mV "
+                f"({drop[worst_pin] / supply * 100.0:.2f}%) at ({pins['x'][worst_pin]:.2f}, {pins['y'][worst_pin]:.2f}) um")
 
         # Summarise the segment currents
         largest = int(numpy.argmax(numpy.abs(segments["current"])))
@@ -450,7 +473,8 @@ def main():
                   if layer == segments["layer1"][index] and layer in feed_layers]
         grid = squares(die, pins["x"], pins["y"], drop * 1000.0)
         picture = os.path.join(arguments.pictures, f"{rail}.png")
-        draw_map(picture, rail, run, die, macros, feed_points[rail], straps, grid, summary["drop_mv"], summary)
+        draw_map(picture, rail, run, die, macros, feed_points[rail], straps, grid, summary["drop_mv"], summary,
+                 arguments.scale_mv)
         say(f"{rail}: wrote {picture}")
         table.append((rail, summary, len(feed_points[rail])))
 

@@ -63,7 +63,7 @@ foreach rail {VDD VSS} {
 }
 
 # Replace the feed points in the sign-off configuration
-set path signoff/addax_vwp.toml
+set path signoff/addax_vwp.common.toml
 set handle [open $path]
 set text [read $handle]
 close $handle
@@ -75,9 +75,14 @@ if {$first < 0 || $last < $first} {
   puts "POWER SOURCES FAIL: $path has no block of bump feed points to replace"
   exit 1
 }
-set text "[string range $text 0 [expr {$first - 1}]]$begin$lines(VDD)\n$lines(VSS)\n$end[string range $text [expr {$last + [string length $end]}] end]"
+set new_text "[string range $text 0 [expr {$first - 1}]]$begin$lines(VDD)\n$lines(VSS)\n$end[string range $text [expr {$last + [string length $end]}] end]"
+# An unchanged file keeps its date, so that the sign-off runs that depend on it do not rerun
+if {$new_text eq $text} {
+  puts "POWER SOURCES unchanged in $path"
+  exit 0
+}
 set handle [open $path w]
-puts -nonewline $handle $text
+puts -nonewline $handle $new_text
 close $handle
 puts "POWER SOURCES written to $path"
 exit 0

@@ -1,0 +1,312 @@
+# Skew balance of the built clock tree, on the routed database
+#
+# The tree builder balances the clock gates' branches against the ungated register tree coarsely: it delays the
+# whole ungated tree by a chain of buffers at its root, and some gated branches still arrive about 60 ps before its
+# latest registers (run R6: 88.6 ps of skew at SS). skew_balance measures the late clock arrival of every register
+# and macro clock pin at the loaded slow corner, groups the pins by the clock gate above them (or by macro, or as the
+# ungated registers), and then
+# - takes buffers out of the single-fanout chain at the root of the ungated tree, as long as that lowers the latest
+#   arrival, and
+# - puts buffers of the same master in front of the clock pin of each gate or macro whose earliest pin lies more than
+#   the target below the latest arrival, as many as keep its latest pin at or under the latest arrival.
+# It returns the names of the new buffers and of the cells whose clock input net changed, so that their nets are
+# routed again. Hold and setup are repaired after it, in the same session.
+
+# Late rising arrival of clk at a pin, in ps
+proc skew_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ clk \^ \(clock prop\)} [$path tag]]} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# The timing pin of a database pin
+proc skew_sta_pin {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    error "skew balance: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+
+# The driving instance of a net, or NULL
+proc skew_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc skew_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc skew_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The group of a clock pin: the clock gate above it, the macro itself, or the ungated registers
+proc skew_group {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return [list macro [$iterm getInst]]
+  }
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return [list none ""]
+    }
+    set inst [skew_driver $net]
+    if {$inst eq "NULL"} {
+      return [list none ""]
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [list gate $inst]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [list ungated ""]
+    }
+    set iterm [skew_input $inst]
+  }
+}
+
+# Arrivals of every register and macro clock pin, by group
+# Returns a dict: group key -> {kind owner pin arrivals}, where pin is the clock input that a buffer in front of the
+# group would drive: the gate's CLK or the macro's clock pin.
+proc skew_groups {} {
+  sta::find_timing
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [skew_arrival $pin]
+    if {$arrival eq ""} {
+      error "skew balance: [get_full_name $pin] gets no propagated rising edge of clk"
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [get_name [$pin port]]]
+    lassign [skew_group $iterm] kind owner
+    if {$kind eq "none"} {
+      error "skew balance: the clock of [get_full_name $pin] comes from no buffer, gate or mux"
+    }
+    set key [expr {$owner eq "" ? $kind : "$kind [$owner getName]"}]
+    if {![dict exists $groups $key]} {
+      set input ""
+      if {$kind eq "gate"} {
+        set input [$owner findITerm CLK]
+      } elseif {$kind eq "macro"} {
+        set input $iterm
+      }
+      dict set groups $key [list $kind $owner $input {}]
+    }
+    set entry [dict get $groups $key]
+    lset entry 3 [concat [lindex $entry 3] [list $arrival]]
+    dict set groups $key $entry
+  }
+  return $groups
+}
+
+proc skew_range {groups} {
+  set low 1e9
+  set high -1e9
+  dict for {key entry} $groups {
+    foreach arrival [lindex $entry 3] {
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    }
+  }
+  return [list $low $high]
+}
+
+# The single-fanout buffer chain between the clock mux and the ungated tree's first branch
+proc skew_root_chain {mux_output_net} {
+  set chain {}
+  foreach iterm [$mux_output_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set candidate {}
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend candidate $inst
+      set net [[skew_output $inst] getNet]
+      set loads {}
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+    }
+    # The chain that leads to ungated registers is the one whose last buffer is no clock gate's
+    if {[llength $candidate] > [llength $chain]} {
+      set chain $candidate
+    }
+  }
+  return $chain
+}
+
+# Take a buffer out: its loads move to its input net, which is routed again
+proc skew_remove_buffer {inst} {
+  set block [ord::get_db_block]
+  set input_net [[skew_input $inst] getNet]
+  set output_net [[skew_output $inst] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  return [lmap iterm $loads {[$iterm getInst] getName}]
+}
+
+# Put a buffer in front of one clock input pin, placed at the pin, and return its name
+proc skew_insert_buffer {master iterm index} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set name "skewbuf_${index}"
+  set buffer [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block "${name}_net"]
+  $new_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $new_net
+  [skew_input $buffer] connect $net
+  [skew_output $buffer] connect $new_net
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $name
+}
+
+proc skew_balance {target_ps} {
+  set block [ord::get_db_block]
+  set groups [skew_groups]
+  lassign [skew_range $groups] low high
+  puts [format "Skew balance: %.1f ps at the slow corner before, from %.1f to %.1f ps (late arrival)" \
+    [expr {$high - $low}] $low $high]
+  set touched {}
+
+  # The root chain of the ungated tree, below the clock mux
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {[string match u_clock_mux/* [$inst getName]] && [skew_output $inst] ne "NULL" \
+        && [[skew_output $inst] getNet] ne "NULL"} {
+      set net [[skew_output $inst] getNet]
+      set candidate [skew_root_chain $net]
+      if {[llength $candidate] > [llength $chain]} {
+        set chain $candidate
+      }
+    }
+  }
+  if {[llength $chain] < 2} {
+    error "skew balance: no buffer chain at the root of the ungated tree"
+  }
+  set master [[lindex $chain 0] getMaster]
+  # Delay of one chain buffer: the arrival difference across the last one
+  set last [lindex $chain end-1]
+  set step [expr {[skew_arrival [skew_sta_pin [skew_output $last]]] - [skew_arrival [skew_sta_pin [skew_input $last]]]}]
+  puts [format "Skew balance: root chain of %d buffers (%s), %.1f ps each" [llength $chain] [$master getName] $step]
+
+  # The latest arrival of each kind
+  set ungated_high -1e9
+  set other_high -1e9
+  dict for {key entry} $groups {
+    lassign $entry kind owner pin arrivals
+    foreach arrival $arrivals {
+      if {$kind eq "ungated" || $kind eq "macro"} {
+        set ungated_high [expr {max($ungated_high, $arrival)}]
+      } else {
+        set other_high [expr {max($other_high, $arrival)}]
+      }
+    }
+  }
+  # Take out chain buffers while the ungated tree stays the later side by at least half a step
+  set removable [expr {[llength $chain] - 1}]
+  set removed 0
+  while {$removed < $removable && $ungated_high - ($removed + 1) * $step >= $other_high - $step / 2} {
+    incr removed
+  }
+  # The buffers whose driver and load lie closest together go first, so that the joined wires stay short
+  set spans {}
+  foreach inst [lrange $chain 0 end-1] {
+    set driver [skew_driver [[skew_input $inst] getNet]]
+    set load [lindex [lmap iterm [[[skew_output $inst] getNet] getITerms] {
+      expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}
+    }] 0]
+    lassign [$driver getLocation] x0 y0
+    lassign [$load getLocation] x1 y1
+    lappend spans [list $inst [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  }
+  foreach span [lrange [lsort -integer -index 1 $spans] 0 [expr {$removed - 1}]] {
+    set inst [lindex $span 0]
+    puts [format "Skew balance: taking %s out of the root chain (driver to load %.1f um)" [$inst getName] \
+      [expr {[lindex $span 1] / double([$block getDbUnitsPerMicron])}]]
+    lappend touched {*}[skew_remove_buffer $inst]
+  }
+  if {$removed > 0} {
+    set groups [skew_groups]
+    lassign [skew_range $groups] low high
+    puts [format "Skew balance: %.1f ps after the root chain, from %.1f to %.1f ps" [expr {$high - $low}] $low $high]
+  }
+
+  # Delay each early gate or macro, keeping its latest pin at or under the latest arrival
+  set floor [expr {$high - $target_ps}]
+  set index 0
+  dict for {key entry} $groups {
+    lassign $entry kind owner pin arrivals
+    if {$kind ni {gate macro}} {
+      continue
+    }
+    set arrivals [lsort -real $arrivals]
+    set early [lindex $arrivals 0]
+    set late [lindex $arrivals end]
+    if {$early >= $floor} {
+      continue
+    }
+    set count [expr {int(ceil(($floor - $early) / $step))}]
+    set room [expr {int(floor(($high - $late) / $step))}]
+    set count [expr {min($count, $room)}]
+    if {$count <= 0} {
+      puts [format "Skew balance: %s from %.1f to %.1f ps, no room to delay it" $key $early $late]
+      continue
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      lappend touched [skew_insert_buffer $master $pin $index]
+      incr index
+    }
+    puts [format "Skew balance: %s from %.1f to %.1f ps, %d buffers in front of it" $key $early $late $count]
+  }
+  set groups [skew_groups]
+  lassign [skew_range $groups] low high
+  puts [format "Skew balance: %.1f ps at the slow corner after, from %.1f to %.1f ps, %d buffers out, %d in\
+    (placement estimate on new nets)" [expr {$high - $low}] $low $high $removed $index]
+  return [lsort -unique $touched]
+}

@@ -1,0 +1,34 @@
+# Addax-VWP sign-off configuration of the ECO database
+# The IR ECO (make eco) adds supply straps and vias to the timing-closed base database (variant closed) and writes
+# variant eco. Its targets stand in the specification's Closure section: the virus drop under the limit on each rail,
+# setup and hold met in every mode at SS and FF, and clock skew within the limit at both corners.
+
+include = ["signoff/addax_vwp.limits.toml", "signoff/addax_vwp.common.toml"]
+
+# Flow variant whose results are judged
+[vars]
+variant = "eco"
+
+[files]
+synth = "build/flow/results/asap7/addax_vwp/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/addax_vwp/$variant/6_final.odb"
+gds = "build/flow/results/asap7/addax_vwp/$variant/6_final.gds"
+
+# What the ECO keeps from the base database
+[frozen]
+start = "build/flow/results/asap7/addax_vwp/closed/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
+reason = "the IR ECO adds only supply shapes and reroutes the signal nets that they displace, so ports, pins, pin order, outline and logic stay as the base database has them"
+
+# Hand-off views, committed and held to a fresh build of the ECO database
+[[rebuilt]]
+committed = "views/addax_vwp.lef"
+built = "build/views/eco/addax_vwp.lef"
+
+[[rebuilt]]
+committed = "views/addax_vwp_pins.csv"
+built = "build/views/eco/addax_vwp_pins.csv"
+
+[[rebuilt]]
+committed = "views/addax_vwp_*.lib"
+built = "build/views/eco/lib/addax_vwp_*.lib"

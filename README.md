@@ -96,15 +96,16 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python modu
 | `make test` | What CI runs: sign-off of lock, design, bench, coverage and mutants, synthesis, placement, early sign-off on the placed database, the floorplan check, the Vt count, the scan shift and four-state reset simulations, and the proof that these own checks fail on spoiled inputs |
 | `make model` | Runs the Murphi models (outside CI, about 4 minutes) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages; each reruns only when its inputs change |
-| `make signoff` | Builds to GDS and runs the whole sign-off (`FLOW_VARIANT` selects the build, default `base`) |
+| `make signoff` | The release run: builds the flow's layout to GDS (variant `base`), runs sign-off on it, the timing ECO (variant `closed`, the base database) and its sign-off, the IR ECO (variant `eco`, the ECO database), the hand-off views and the ECO database's sign-off, then the own checks on both signed databases, and prints each verdict (`scripts/release_verdicts.sh`); `SIGNOFF_ARGS=--record` records the two signed runs |
 | `make skew` | Clock skew and insertion delay over every register and macro clock pin at both corners; `SKEW_PARASITICS` names a sign-off run's extracted parasitics |
 | `make scan-sim`, `make reset-sim` | Scan shift simulation of every chain and four-state reset simulation, on the newest netlist |
 | `make vt-share` | SLVT share of the final cells |
 | `make workload-power` | Standard-cell power of the virus and sustained runs on the final netlist, with extracted parasitics |
 | `make ir-maps` | Static IR maps of each rail from a sign-off run, with the bump feed points |
-| `make eco` | Timing ECO on the routed database (`ECO_BASE`, default `base`) with the extracted parasitics of its sign-off run: slew, capacitance and hold under the functional constraints, hold under the shift constraints, and a route of the changed nets alone, into the `eco` variant |
-| `make ir-eco` | IR ECO on a routed database (`IR_ECO_BASE`): supply straps and vias where the virus drop maps show drop, into the `ireco` variant; `make ir-eco-maps` draws the maps before and after |
-| `make views`, `make views-check` | Hand-off views of a routed variant (`VIEWS_VARIANT`) into `build/views/`: GDS, LEF, netlists, SPEF and a Liberty model per corner, an SDC per mode and corner, the pin order; the check compares each model with the block's own timing |
+| `make timing-eco` | Timing ECO on the routed database (`TIMING_ECO_BASE`, default `base`) with the extracted parasitics of its sign-off run: branch balance of the clock tree, splitting of nets over the slew limit, slew, capacitance, setup and hold repair under the functional constraints, hold under the shift constraints, and a route of the changed nets alone, into the `closed` variant |
+| `make eco` | IR ECO on the base database (`IR_ECO_BASE`, default `closed`): supply straps and vias where the virus drop maps show drop, into the `eco` variant; `make ir-eco-maps` draws the maps before and after on one scale |
+| `make views`, `make views-check`, `make views-commit` | Hand-off views of a routed variant (`VIEWS_VARIANT`, default `eco`) into `build/views/`: GDS, LEF, netlists, SPEF and a Liberty model per corner, an SDC per mode and corner, the pin order; the check compares each model with the block's own timing; `views-commit` copies the LEF, the Liberty models and the pin order into `views/` |
+| `scripts/own_checks.sh VARIANT RUN CONFIG` | The own checks on one signed database (floorplan, SLVT share, skew, scan shift, reset, workload power, IR maps, and for the ECO database the maps before and after and the views check), with a summary in `build/checks/VARIANT/` |
 | `make slew-nearest`, `make hold-buffers` | Listings for the run records: the ten nets nearest the slew limit at each corner on a sign-off run's extracted wires, and the hold cells by the pins they delay with the scan steps between clock leaves |
 
 Each own check has a target that shows it failing on a spoiled input, named
