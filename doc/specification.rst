@@ -907,6 +907,32 @@ gate whose test enable is held at 1, so with ``scan_en`` held every register beh
 a clock gate would be unclocked there, and the mean arrival of ``scan_clk``, and with
 it every port budget, would come out 20 ps later than sign-off's (run R6).
 
+Skew and clock slew
+~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances the clock gates' branches against the ungated register
+tree coarsely. In run R7 the ungated registers sat behind a chain of six
+single-fanout buffers at the tree's root and arrived from 360 to 401 ps at SS, while
+the branches of the stage gate in the allocator and of the output gates of the wave
+output and retire units arrived from 312 to 326 ps: 88.6 ps of skew, of which the
+ungated tree's own spread was 41 ps. One register of the allocator's first header
+gate hung on a trunk net of 16 loads and read 68 ps of clock slew at TT.
+
+The timing ECO therefore balances the built tree before it repairs anything, since
+hold and setup follow the clock arrivals. It puts a buffer of the tree's own master
+in front of each register clock pin with more than 55 ps of clock slew at the slow
+corner (the limit is 60 ps at TT, where slews are lower), takes buffers out of the
+root chain while the ungated tree stays the later side, and puts buffers in front of
+the clock pin of each gate or macro whose earliest pin lies more than 50 ps below
+the latest arrival, as many as keep its latest pin at or under that arrival. On run
+R7's layout this took the late-arrival spread at SS from 92.9 ps to 51.0 ps, with one
+buffer out and 31 in. The tree stage itself does not yet balance the branches.
+
+The ECO's repair_design estimates each net's wires itself and left the 64-load net
+of run R7 over the slew limit on its extracted wires. The ECO therefore first splits
+every net with a load within 5% of the limit on the extracted wires into groups of at
+most 16 loads, each with a buffer at its centre.
+
 The IR ECO and its targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

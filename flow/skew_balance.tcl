@@ -5,6 +5,7 @@
 # latest registers (run R6: 88.6 ps of skew at SS). skew_balance measures the late clock arrival of every register
 # and macro clock pin at the loaded slow corner, groups the pins by the clock gate above them (or by macro, or as the
 # ungated registers), and then
+# - puts a buffer in front of each register clock pin whose clock slew exceeds a bound,
 # - takes buffers out of the single-fanout chain at the root of the ungated tree, as long as that lowers the latest
 #   arrival, and
 # - puts buffers of the same master in front of the clock pin of each gate or macro whose earliest pin lies more than
@@ -206,7 +207,31 @@ proc skew_insert_buffer {master iterm index} {
   return $name
 }
 
-proc skew_balance {target_ps} {
+# Put a buffer of the tree's master in front of each register clock pin whose slew at the loaded corners exceeds
+# bound_ps. Such a pin hangs on a trunk net of the tree, far from its driver (run R7: one register on a 16-load net
+# of its gate's tree, 68 ps at TT against the limit of 60 ps, and the earliest pin of its branch).
+proc skew_buffer_slow_pins {bound_ps master first_index} {
+  set names {}
+  set index $first_index
+  sta::find_timing
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew <= $bound_ps} {
+      continue
+    }
+    set iterm [$inst findITerm [get_name [$pin port]]]
+    lappend names [skew_insert_buffer $master $iterm $index]
+    incr index
+    puts [format "Skew balance: %s had %.1f ps of clock slew, a buffer in front of it" [get_full_name $pin] $slew]
+  }
+  return $names
+}
+
+proc skew_balance {target_ps {slew_bound_ps 55}} {
   set block [ord::get_db_block]
   set groups [skew_groups]
   lassign [skew_range $groups] low high
@@ -234,6 +259,17 @@ proc skew_balance {target_ps} {
   set last [lindex $chain end-1]
   set step [expr {[skew_arrival [skew_sta_pin [skew_output $last]]] - [skew_arrival [skew_sta_pin [skew_input $last]]]}]
   puts [format "Skew balance: root chain of %d buffers (%s), %.1f ps each" [llength $chain] [$master getName] $step]
+
+  # Register clock pins with too much slew get a buffer of their own first, which also delays them
+  set index 1000
+  set slow_pins [skew_buffer_slow_pins $slew_bound_ps $master $index]
+  lappend touched {*}$slow_pins
+  if {[llength $slow_pins]} {
+    set groups [skew_groups]
+    lassign [skew_range $groups] low high
+    puts [format "Skew balance: %.1f ps after buffering %d pins, from %.1f to %.1f ps" [expr {$high - $low}] \
+      [llength $slow_pins] $low $high]
+  }
 
   # The latest arrival of each kind
   set ungated_high -1e9
@@ -306,7 +342,8 @@ proc skew_balance {target_ps} {
   }
   set groups [skew_groups]
   lassign [skew_range $groups] low high
-  puts [format "Skew balance: %.1f ps at the slow corner after, from %.1f to %.1f ps, %d buffers out, %d in\
-    (placement estimate on new nets)" [expr {$high - $low}] $low $high $removed $index]
+  puts [format "Skew balance: %.1f ps at the slow corner after, from %.1f to %.1f ps, %d buffers out, %d in front of\
+    gates and macros, %d in front of register pins (new nets unextracted)" [expr {$high - $low}] $low $high $removed \
+    $index [llength $slow_pins]]
   return [lsort -unique $touched]
 }
