@@ -298,7 +298,7 @@ TIMING_ECO_BASE ?= base
 TIMING_ECO_SOURCE = $(VARIANTS)/$(TIMING_ECO_BASE)
 TIMING_ECO_RESULTS := $(VARIANTS)/closed
 TIMING_ECO_PARASITICS ?= $(SIGNOFF_RUNS)/addax_vwp-$(TIMING_ECO_BASE)/parasitics
-TIMING_ECO_HOLD_MARGIN ?= 6
+TIMING_ECO_HOLD_MARGIN ?= 12
 TIMING_ECO_SETUP_MARGIN ?= 20
 # Skew target of the branch balance, in ps of late arrival at the slow corner (sign-off limit 80 ps, margin 10 ps)
 TIMING_ECO_SKEW_TARGET ?= 50

@@ -174,9 +174,40 @@ the block until that flop is first written, and it toggles with that flop. Leave
 Hand-off views
 --------------
 
-The block is handed over as GDS, LEF, a Liberty timing model for each corner, the
-netlist, SPEF, the SDC of each mode and the IR maps before and after the IR ECO.
-None of these has been released yet, because the block is not signed off. The
-Liberty models will be written in one session for each corner, from an SDC without
-a driving cell on the clock port, so that the fast model does not carry the slow
-clock-to-output delay.
+``make views`` writes the views of the ECO database into ``build/views/eco``; the
+LEF abstract, the three Liberty models and the pin order are also kept in the
+repository under ``views/``, and the ECO database's sign-off holds those copies to a
+fresh build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - View
+     - What it is
+   * - ``addax_vwp.gds``
+     - The layout, streamed by the flow with the kit's cells and the macros
+   * - ``views/addax_vwp.lef``
+     - Abstract: outline, signal pins, the M8 and M9 supply straps as pins, and
+       obstructions on M1 to M9
+   * - ``views/addax_vwp_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C, each
+       written in a session with only its corner loaded, from the functional
+       constraints without ``set_driving_cell`` and ``set_load``, on the block's
+       extracted wires. They carry no derates and count from the clock port at zero
+       slew.
+   * - ``addax_vwp.v``, ``addax_vwp.pg.v``
+     - The netlist, without and with supply pins
+   * - ``spef/addax_vwp_SS.spef``, ``_TT``, ``_FF``
+     - Parasitics of each corner, extracted with the kit's rules
+   * - ``sdc/addax_vwp_MODE_CORNER.sdc``
+     - The constraints of each mode (``func``, ``shift``, ``bist``) at each corner,
+       with the port budgets written as numbers from the clock arrival at the
+       block's registers, and no path into any tool's installation
+   * - ``views/addax_vwp_pins.csv``
+     - Pin order read from the database: pin, direction, use, edge, order, layer,
+       centre and size of each pin
+
+``make views-check`` times the block at each corner under the model's own
+conditions and compares each model's setup, hold and clock-to-output figures at the
+port registers with it, within 5 ps.

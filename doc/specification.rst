@@ -933,6 +933,11 @@ of run R7 over the slew limit on its extracted wires. The ECO therefore first sp
 every net with a load within 5% of the limit on the extracted wires into groups of at
 most 16 loads, each with a buffer at its centre.
 
+It then repairs setup to 20 ps and hold to 12 ps. A trial on run R7's layout with a
+hold margin of 6 ps signed off with 25.0 ps of setup at SS and 1.1 ps of hold at FF,
+since the balance's new clock nets are timed there without extracted wires, and with
+47.6 ps of skew at SS and 34.7 ps at FF on the extracted wires.
+
 The IR ECO and its targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

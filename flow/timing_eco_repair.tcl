@@ -2,8 +2,9 @@
 #
 # The routed database is timed on the extracted parasitics of its own sign-off run. The clock tree's branches are
 # balanced to a target skew (flow/skew_balance.tcl). Slew and capacitance are then repaired to 10% under the limits,
-# setup to a margin above the sign-off margin of 15 ps, and hold to a margin of 6 ps at both corners, one more than
-# the sign-off margin of 5 ps (specification, Closure). Only new and resized cells move. The cells that changed, and
+# setup to a margin above the sign-off margin of 15 ps, and hold to a margin above the sign-off margin of 5 ps at both
+# corners (specification, Closure): on run R7's layout a margin of 6 ps left 1.1 ps at sign-off, since the new clock
+# nets of the branch balance are timed unextracted here. Only new and resized cells move. The cells that changed, and
 # those whose clock input net changed, are listed for the second session, which repairs hold under the shift
 # constraints and routes.
 
