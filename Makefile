@@ -94,10 +94,11 @@ eco_copy = rm -rf $(2) build/flow/logs/asap7/addax_vwp/$(3) build/flow/reports/a
 include flow/ir_eco.mk flow/views.mk
 
 # Sign-off
-# make signoff is the release run. From the flow's layout (variant base) it builds the timing ECO (variant closed,
-# the base database) and the IR ECO on that (variant eco), runs sign-off on each, writes the hand-off views of the ECO
-# database, and runs the project's own checks on both signed databases. Each step reruns only when its inputs
-# changed. SIGNOFF_ARGS=--record writes the figures of the two signed runs into runs/signoff.csv.
+# make signoff is the release run. From the flow's layout (variant base) and the timing checks of sign-off on it, it
+# builds the timing ECO (variant closed, the base database) and the IR ECO on that (variant eco), runs sign-off on
+# each, writes the hand-off views of the ECO database, and runs the project's own checks on both signed databases.
+# Each step reruns only when its inputs changed. SIGNOFF_ARGS=--record writes the figures of the two signed runs into
+# runs/signoff.csv. make -j2 signoff runs the own checks of the base database beside the IR ECO.
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-base signoff-closed signoff-eco own-checks-closed own-checks-eco
 
@@ -116,12 +117,12 @@ own-checks-eco: build/checks/eco/summary.txt
 signoff_run = signoff run $(1) -j 8 $(2) --out $(SIGNOFF_RUNS)/$(3); echo $$? > $(SIGNOFF_RUNS)/$(3).status
 SIGNOFF_CONFIG := signoff/addax_vwp.limits.toml signoff/addax_vwp.common.toml
 
-# The flow's layout, whose parasitics feed the timing ECO; its figures are not recorded
+# The timing checks of the flow's layout, whose parasitics feed the timing ECO; its figures are not recorded
 $(SIGNOFF_RUNS)/addax_vwp-base.status: $(VARIANTS)/base/6_final.gds $(SIGNOFF_CONFIG) signoff/addax_vwp.toml \
   | power-sources
 	@if [ "$(FLOW_VARIANT)" != base ]; then echo "signoff: the release chain starts from FLOW_VARIANT=base"; exit 1; fi
 	@mkdir -p $(SIGNOFF_RUNS)
-	$(call signoff_run,signoff/addax_vwp.toml,-D variant=base,addax_vwp-base)
+	$(call signoff_run,signoff/addax_vwp.toml,-D variant=base --only timing,addax_vwp-base)
 
 $(SIGNOFF_RUNS)/addax_vwp-closed.status: $(VARIANTS)/closed/6_final.gds $(SIGNOFF_CONFIG) signoff/addax_vwp.toml \
   signoff/pending | power-sources
