@@ -44,12 +44,44 @@ proc eco_destroy_wires {nets} {
   }
 }
 
+# The signal nets of the cells within distance um of the cells of net
+proc eco_neighbour_nets {net distance} {
+  set block [ord::get_db_block]
+  set margin [expr {round($distance * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other ne "NULL" && ![$other isSpecial] && [$other getSigType] ni {POWER GROUND}} {
+          dict set nets [$other getName] $other
+        }
+      }
+      break
+    }
+  }
+  return [dict values $nets]
+}
+
 # Route the nets of reroute (a dict of name and net), and return the dict, the routing runs and the nets added
 # Read back from a routed database, the vias and patches at a clock net's pins, which were routed as taper, are
 # checked at the tree's double spacing rule, and the router reported nearly a thousand spacing violations there that
 # it did not repair (run R4). The rule keeps the default width, so it is taken off the untouched clock nets while
 # routing, and their wires stay as they are. On a routed block the router can stop with DRT-1231 on an untouched net
 # whose pin has no access point left: that net's wires are destroyed too, with its rule back, and routing runs again.
+# It can also leave a rerouted net in two pieces and stop with DRT-0206 (the timing ECO of the release run, two nets
+# of resized cells): then the nets of the cells next to that net's cells are routed again too.
 proc eco_detailed_route {reroute report label} {
   set block [ord::get_db_block]
   set rules {}
@@ -64,10 +96,49 @@ proc eco_detailed_route {reroute report label} {
   set arguments [list -verbose 1 -output_drc $report -drc_report_iter_step 1]
   set added 0
   for {set attempt 1} {[catch {tee -variable route_log [list detailed_route {*}$arguments]} message]} {incr attempt} {
-    if {$message ne "DRT-1231" || $attempt == 5} {
+    if {$message ni {DRT-1231 DRT-0206} || $attempt == 5} {
       error "$label: detailed routing stopped with $message on attempt $attempt"
     }
     set blocked {}
+    if {$message eq "DRT-0206"} {
+      # A net whose route the router left in two pieces: the wires of every cell next to its cells are taken off
+      # too, so that the router finds room at the pin that it could not reach
+      # The router prints the broken nets past the logger, so they are read from the session's log as well
+      set text $route_log
+      if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
+        set path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+        if {[file exists $path]} {
+          set channel [open $path]
+          append text "\n" [read $channel]
+          close $channel
+        }
+      }
+      set broken {}
+      foreach line [split $text "\n"] {
+        if {[regexp {checkConnectivity break, net (\S+)} $line -> name] && $name ni $broken \
+            && [$block findNet $name] ne "NULL"} {
+          lappend broken $name
+        }
+      }
+      if {$broken eq {}} {
+        error "$label: detailed routing stopped with DRT-0206 and named no broken net"
+      }
+      foreach name $broken {
+        puts "$label: $name was left in pieces, routing the nets of its cells' neighbours again"
+        foreach net [eco_neighbour_nets [$block findNet $name] 1.5] {
+          if {![dict exists $reroute [$net getName]]} {
+            dict set reroute [$net getName] $net
+            lappend blocked $net
+          }
+        }
+      }
+      if {$blocked eq {}} {
+        error "$label: detailed routing stopped with DRT-0206 on nets whose neighbours are already rerouted"
+      }
+      eco_destroy_wires [concat $blocked [lmap name $broken {$block findNet $name}]]
+      incr added [llength $blocked]
+      continue
+    }
     foreach line [split $route_log "\n"] {
       if {![string match {*DRT-1231*} $line]} {
         continue
