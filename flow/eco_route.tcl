@@ -81,7 +81,8 @@ proc eco_neighbour_nets {net distance} {
 # routing, and their wires stay as they are. On a routed block the router can stop with DRT-1231 on an untouched net
 # whose pin has no access point left: that net's wires are destroyed too, with its rule back, and routing runs again.
 # It can also leave a rerouted net in two pieces and stop with DRT-0206 (the timing ECO of the release run, two nets
-# of resized cells): then the nets of the cells next to that net's cells are routed again too.
+# of resized cells): then the nets of the cells next to that net's cells are routed again too. Violations that stay
+# (6 in that run, on M2, M3 and V3 near the same cells) are taken up the same way, from the router's report.
 proc eco_detailed_route {reroute report label} {
   set block [ord::get_db_block]
   set rules {}
@@ -93,7 +94,7 @@ proc eco_detailed_route {reroute report label} {
   }
   puts "$label: spacing rule off [dict size $rules] untouched clock nets while routing"
 
-  set arguments [list -verbose 1 -output_drc $report -drc_report_iter_step 1]
+  set arguments [list -verbose 1 -output_drc $report -drc_report_iter_step 1 -droute_end_iter 24]
   set added 0
   for {set attempt 1} {[catch {tee -variable route_log [list detailed_route {*}$arguments]} message]} {incr attempt} {
     if {$message ni {DRT-1231 DRT-0206} || $attempt == 5} {
@@ -169,13 +170,53 @@ proc eco_detailed_route {reroute report label} {
     incr added [llength $blocked]
   }
 
+  # Where violations remain, the nets that the router's report names, and the nets of their cells' neighbours, are
+  # routed again, up to three times. The routed wires of the other nets stay.
+  set violations [drt::detailed_route_num_drvs]
+  for {set round 1} {$violations != 0 && $round <= 3} {incr round} {
+    set named {}
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set named $name $net
+          }
+        }
+      }
+    }
+    close $channel
+    if {[dict size $named] == 0} {
+      error "$label: $violations routing violations remain, and the report names no signal net"
+    }
+    set again {}
+    dict for {name net} $named {
+      dict set again $name $net
+      foreach other [eco_neighbour_nets $net 1.0] {
+        dict set again [$other getName] $other
+      }
+    }
+    dict for {name net} $again {
+      dict set reroute $name $net
+      if {[dict exists $rules $name]} {
+        $net setNonDefaultRule [lindex [dict get $rules $name] 1]
+        dict unset rules $name
+      }
+    }
+    puts "$label: $violations routing violations remain on [dict size $named] nets; routing them and\
+      [expr {[dict size $again] - [dict size $named]}] nets of their neighbours again (round $round)"
+    eco_destroy_wires [dict values $again]
+    incr added [dict size $again]
+    tee -variable route_log [list detailed_route {*}$arguments]
+    incr attempt
+    set violations [drt::detailed_route_num_drvs]
+  }
   # Give the clock nets their spacing rule back
   dict for {name rule} $rules {
     [lindex $rule 0] setNonDefaultRule [lindex $rule 1]
   }
 
-  # Check that the router finished clean and every rerouted net has wires
-  set violations [drt::detailed_route_num_drvs]
   if {$violations != 0} {
     error "$label: $violations routing violations remain"
   }
