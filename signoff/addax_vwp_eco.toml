@@ -8,6 +8,8 @@ include = ["signoff/addax_vwp.limits.toml", "signoff/addax_vwp.common.toml"]
 # Flow variant whose results are judged
 [vars]
 variant = "eco"
+# The ECO's start, the base database
+start = "closed"
 
 [files]
 synth = "build/flow/results/asap7/addax_vwp/$variant/1_2_yosys.v"
@@ -16,7 +18,7 @@ gds = "build/flow/results/asap7/addax_vwp/$variant/6_final.gds"
 
 # What the ECO keeps from the base database
 [frozen]
-start = "build/flow/results/asap7/addax_vwp/closed/6_final.odb"
+start = "build/flow/results/asap7/addax_vwp/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
 reason = "the IR ECO adds only supply shapes and reroutes the signal nets that they displace, so ports, pins, pin order, outline and logic stay as the base database has them"
 
