@@ -94,22 +94,22 @@ eco_copy = rm -rf $(2) build/flow/logs/asap7/addax_vwp/$(3) build/flow/reports/a
 include flow/ir_eco.mk flow/views.mk
 
 # Sign-off
-# make signoff is the release run. From the flow's layout (variant base) and the timing checks of sign-off on it, it
-# builds the timing ECO (variant closed, the base database) and the IR ECO on that (variant eco), runs sign-off on
-# each, writes the hand-off views of the ECO database, and runs the project's own checks on both signed databases.
-# Each step reruns only when its inputs changed. SIGNOFF_ARGS=--record writes the figures of the two signed runs into
-# runs/signoff.csv. make -j2 signoff runs the own checks of the base database beside the IR ECO.
+# make signoff is the release run. It builds the flow's layout (variant base), which is the base database, and the IR
+# ECO on it (variant eco, the ECO database), runs sign-off on each, writes the hand-off views of the ECO database, and
+# runs the project's own checks on both signed databases. Each step reruns only when its inputs changed.
+# SIGNOFF_ARGS=--record writes the figures of the two runs into runs/signoff.csv. make -j2 signoff runs the own checks
+# of the base database beside the IR ECO. The timing ECO (make timing-eco, variant closed) is not part of the chain:
+# in the release run its route ended with 6 violations that it could not remove.
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-base signoff-closed signoff-eco own-checks-closed own-checks-eco
+.PHONY: signoff signoff-base signoff-eco own-checks-base own-checks-eco
 
-signoff: $(SIGNOFF_RUNS)/addax_vwp-closed.status $(SIGNOFF_RUNS)/addax_vwp_eco.status \
-  build/checks/closed/summary.txt build/checks/eco/summary.txt
+signoff: $(SIGNOFF_RUNS)/addax_vwp-base.status $(SIGNOFF_RUNS)/addax_vwp_eco.status \
+  build/checks/base/summary.txt build/checks/eco/summary.txt
 	@scripts/release_verdicts.sh $^
 
 signoff-base: $(SIGNOFF_RUNS)/addax_vwp-base.status
-signoff-closed: $(SIGNOFF_RUNS)/addax_vwp-closed.status
 signoff-eco: $(SIGNOFF_RUNS)/addax_vwp_eco.status
-own-checks-closed: build/checks/closed/summary.txt
+own-checks-base: build/checks/base/summary.txt
 own-checks-eco: build/checks/eco/summary.txt
 
 # A sign-off run writes its exit status beside its folder, so that the chain goes on past a failing run and the
@@ -117,16 +117,11 @@ own-checks-eco: build/checks/eco/summary.txt
 signoff_run = signoff run $(1) -j 8 $(2) --out $(SIGNOFF_RUNS)/$(3); echo $$? > $(SIGNOFF_RUNS)/$(3).status
 SIGNOFF_CONFIG := signoff/addax_vwp.limits.toml signoff/addax_vwp.common.toml
 
-# The timing checks of the flow's layout, whose parasitics feed the timing ECO; its figures are not recorded
 $(SIGNOFF_RUNS)/addax_vwp-base.status: $(VARIANTS)/base/6_final.gds $(SIGNOFF_CONFIG) signoff/addax_vwp.toml \
-  | power-sources
+  signoff/pending | power-sources
 	@if [ "$(FLOW_VARIANT)" != base ]; then echo "signoff: the release chain starts from FLOW_VARIANT=base"; exit 1; fi
 	@mkdir -p $(SIGNOFF_RUNS)
-	$(call signoff_run,signoff/addax_vwp.toml,-D variant=base --only timing,addax_vwp-base)
-
-$(SIGNOFF_RUNS)/addax_vwp-closed.status: $(VARIANTS)/closed/6_final.gds $(SIGNOFF_CONFIG) signoff/addax_vwp.toml \
-  signoff/pending | power-sources
-	$(call signoff_run,signoff/addax_vwp.toml,-D variant=closed $(SIGNOFF_ARGS),addax_vwp-closed)
+	$(call signoff_run,signoff/addax_vwp.toml,-D variant=base $(SIGNOFF_ARGS),addax_vwp-base)
 
 $(SIGNOFF_RUNS)/addax_vwp_eco.status: $(VARIANTS)/eco/6_final.gds $(VIEWS_ABSTRACT) $(VIEWS_LIB) $(SIGNOFF_CONFIG) \
   signoff/addax_vwp_eco.toml signoff/pending | power-sources
@@ -151,12 +146,11 @@ release-verdicts-fail-on-bad-input:
 	echo "release verdicts failed on each spoiled input, as they must"
 
 # The project's own checks on a signed database, after its sign-off run, whose parasitics they read
-build/checks/closed/summary.txt: $(SIGNOFF_RUNS)/addax_vwp-closed.status
-	scripts/own_checks.sh closed $(SIGNOFF_RUNS)/addax_vwp-closed signoff/addax_vwp.toml
+build/checks/base/summary.txt: $(SIGNOFF_RUNS)/addax_vwp-base.status
+	scripts/own_checks.sh base $(SIGNOFF_RUNS)/addax_vwp-base signoff/addax_vwp.toml
 
 build/checks/eco/summary.txt: $(SIGNOFF_RUNS)/addax_vwp_eco.status
-	scripts/own_checks.sh eco $(SIGNOFF_RUNS)/addax_vwp_eco signoff/addax_vwp_eco.toml \
-	  $(SIGNOFF_RUNS)/addax_vwp-closed
+	scripts/own_checks.sh eco $(SIGNOFF_RUNS)/addax_vwp_eco signoff/addax_vwp_eco.toml $(SIGNOFF_RUNS)/addax_vwp-base
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/addax_vwp.toml -j 8 -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff/addax_vwp.early
@@ -308,7 +302,7 @@ TIMING_ECO_INPUTS := flow/timing_eco_repair.tcl flow/timing_eco_route.tcl flow/e
 .PHONY: timing-eco
 timing-eco: $(TIMING_ECO_RESULTS)/6_final.gds
 
-# In the release chain the source is the flow's layout and its sign-off run
+# From the flow's layout, the ECO reads the parasitics of its sign-off run
 $(TIMING_ECO_RESULTS)/6_final.gds: $(STAMPS)/timing_eco.md5 \
   $(if $(filter base,$(TIMING_ECO_BASE)),$(SIGNOFF_RUNS)/addax_vwp-base.status)
 	@for file in 6_final.odb 6_final.sdc 1_2_yosys.v; do \

@@ -941,8 +941,10 @@ since the balance's new clock nets are timed there without extracted wires, and 
 The IR ECO and its targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timing ECO on the flow's routed layout gives the base database. The IR ECO
-starts from it and gives the ECO database, which is handed over. It adds supply
+The base database is the flow's routed layout. The IR ECO starts from it and gives
+the ECO database, which is handed over. The timing ECO of the section above is not
+part of that chain: in run R8 its route ended with six violations that it could not
+remove. It adds supply
 straps and vias where the virus drop maps of the base database show drop: a second
 M8 strap beside each existing one, so that each rail has M8 straps every 25 um, M8
 straps of both rails across the wave table and the gap around it in the south

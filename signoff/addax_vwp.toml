@@ -1,12 +1,11 @@
 # Addax-VWP sign-off configuration of the base database
-# The base database is the flow's routed layout after the timing ECO (variant closed); -D variant=base judges the
-# flow's layout before it.
+# The base database is the flow's routed layout (variant base); -D variant=closed judges the timing ECO on it.
 
 include = ["signoff/addax_vwp.limits.toml", "signoff/addax_vwp.common.toml"]
 
 # Flow variant whose results are judged
 [vars]
-variant = "closed"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/addax_vwp/$variant/1_2_yosys.v"

@@ -1,7 +1,7 @@
 # Addax-VWP sign-off configuration of the ECO database
-# The IR ECO (make eco) adds supply straps and vias to the timing-closed base database (variant closed) and writes
-# variant eco. Its targets stand in the specification's Closure section: the virus drop under the limit on each rail,
-# setup and hold met in every mode at SS and FF, and clock skew within the limit at both corners.
+# The IR ECO (make eco) adds supply straps and vias to the base database, the flow's routed layout (variant base),
+# and writes variant eco. Its targets stand in the specification's Closure section: the virus drop under the limit
+# on each rail, setup and hold met in every mode at SS and FF, and clock skew within the limit at both corners.
 
 include = ["signoff/addax_vwp.limits.toml", "signoff/addax_vwp.common.toml"]
 
@@ -9,7 +9,7 @@ include = ["signoff/addax_vwp.limits.toml", "signoff/addax_vwp.common.toml"]
 [vars]
 variant = "eco"
 # The ECO's start, the base database
-start = "closed"
+start = "base"
 
 [files]
 synth = "build/flow/results/asap7/addax_vwp/$variant/1_2_yosys.v"
