@@ -1,10 +1,11 @@
 # Scan order repair on the routed database
 #
-# A flop whose data input is the previous flop's output (the reset synchronizer's two stages) must follow it in its
-# chain, so that the first stage feeds one flop of its own clock and nothing else. When both stages hang on one clock
+# A flop whose data input is the previous flop's output, directly or through one inverter (the reset synchronizer's
+# two stages), must follow it in its chain, so that the first stage feeds one flop of its own clock and nothing else. When both stages hang on one clock
 # leaf, the regrouping of the chains after the tree could run their group backwards and put the second stage first
 # (run R8: u_reset_sync/capture then fed scan_out[4], and sign-off's crossings check failed). eco_scan_pairs finds each
-# such pair that the chain runs in reverse and swaps the two flops in the chain. It returns the nets that it changed.
+# such pair on one clock leaf that the chain runs in reverse and swaps the two flops in the chain. It returns the nets
+# that it changed.
 
 # The scan input pins that a net reaches through buffers, with the nets on the way
 proc eco_scan_loads {net} {
@@ -26,6 +27,34 @@ proc eco_scan_loads {net} {
   return $found
 }
 
+# The scan flop whose data input a load pin is, directly or behind one inverter or buffer, or NULL
+proc eco_scan_data_flop {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    return [expr {[[$iterm getMTerm] getName] eq "D" ? $inst : "NULL"}]
+  }
+  if {![regexp {^(INV|BUF)} $master]} {
+    return NULL
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return NULL
+  }
+  set flops {}
+  foreach load [$output getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set load_inst [$load getInst]
+    if {![string match SDFH* [[$load_inst getMaster] getName]] || [[$load getMTerm] getName] ne "D"} {
+      return NULL
+    }
+    lappend flops $load_inst
+  }
+  return [expr {[llength $flops] == 1 ? [lindex $flops 0] : "NULL"}]
+}
+
 proc eco_scan_pairs {} {
   set block [ord::get_db_block]
   set changed {}
@@ -38,11 +67,16 @@ proc eco_scan_pairs {} {
       continue
     }
     foreach data [$first_output getITerms] {
-      if {[$data isOutputSignal] || [[$data getMTerm] getName] ne "D"} {
+      if {[$data isOutputSignal]} {
         continue
       }
-      set second [$data getInst]
-      if {![string match SDFH* [[$second getMaster] getName]] || $second eq $first} {
+      # The second stage's data input, directly or behind one inverter or buffer (the scan flop has only QN)
+      set second [eco_scan_data_flop $data]
+      if {$second eq "NULL" || $second eq $first} {
+        continue
+      }
+      # Only a pair on one clock leaf is swapped, so that neither new scan step crosses the tree
+      if {[[$first findITerm CLK] getNet] ne [[$second findITerm CLK] getNet]} {
         continue
       }
       # Reversed: the second stage's scan output reaches the first stage's scan input
