@@ -131,12 +131,24 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   }
 
   # Keep a flop whose data input is the previous flop's output right after it (the reset synchronizer)
+  # The pair is one unit also when both flops hang on one leaf, and the data input is followed through the inverter
+  # that the flow puts behind each scan flop: in run R8 it was not, the pair fell into one leaf's group as two units,
+  # the group ran backwards, and the second stage came first.
   set units {}
   set previous ""
   foreach inst $order {
     set data [[$inst findITerm D] getNet]
-    if {$previous ne "" && $data ne "NULL" && [scan_driver $data] ne "NULL" \
-        && [[scan_driver $data] getInst] eq $previous && [leaf_net $inst] ne [leaf_net $previous]} {
+    # The data input comes from the previous flop directly or through one inverter or buffer, since the scan flop
+    # has only an inverting output
+    set source NULL
+    if {$data ne "NULL" && [scan_driver $data] ne "NULL"} {
+      set source [[scan_driver $data] getInst]
+      if {[regexp {^(INV|BUF)} [[$source getMaster] getName]]} {
+        set input [[$source findITerm A] getNet]
+        set source [expr {$input ne "NULL" && [scan_driver $input] ne "NULL" ? [[scan_driver $input] getInst] : "NULL"}]
+      }
+    }
+    if {$previous ne "" && $source eq $previous} {
       lset units end [concat [lindex $units end] [list $inst]]
     } else {
       lappend units [list $inst]
