@@ -1,15 +1,15 @@
 name,figure,value
 addax_vwp,bench_indices_per_kcycle,4000
-addax_vwp,cell_area_um2,6992
+addax_vwp,cell_area_um2,7037.14
 addax_vwp,core_area_um2,24727.4
 addax_vwp,die_area_um2,25792.6
 addax_vwp,excepted_endpoints,6
 addax_vwp,exceptions,13
-addax_vwp,hold_slack_ns,-0.000355
+addax_vwp,hold_slack_ns,0.007765
 addax_vwp,max_delays_ns,1.25
 addax_vwp,period_ns,1.25
-addax_vwp,power_mw,72.5207
-addax_vwp,setup_slack_ns,0.007095
-addax_vwp,synth_cells,44561
+addax_vwp,power_mw,72.6239
+addax_vwp,setup_slack_ns,0.01219
+addax_vwp,synth_cells,44563
 addax_vwp,timed_endpoints,54105
-addax_vwp,wire_length_um,404279
+addax_vwp,wire_length_um,380336
