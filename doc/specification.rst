@@ -891,7 +891,11 @@ scan input nets doubled in length (72,677 um of half-perimeter against 37,066 um
 run R2); on the tree of run R2 the order by first place gives 54,732 um. The chains
 keep their members, their lengths of 513
 flops and their ends, and the reset synchronizer's two stages stay next to each
-other. The hold delay cells HB1xp67 to HB4xp67, which the platform's don't-use list
+other, in their order. The flow finds that pair through the inverter that it puts
+behind each scan flop, since the kit's scan flop has only an inverting output; in
+run R8 it did not, both stages hung on one leaf, their group ran backwards, and the
+first stage ended chain 4, which sign-off's crossings check and the floorplan check
+found. The IR ECO puts such a pair back in order on the routed database. The hold delay cells HB1xp67 to HB4xp67, which the platform's don't-use list
 bars with every fractional-drive cell, are freed for the tree stage's hold repair
 alone, since one delay cell replaces two or three buffers on a long hold path; freed
 for the whole flow in run R6, they also became the port buffers.
@@ -926,7 +930,10 @@ root chain while the ungated tree stays the later side, and puts buffers in fron
 the clock pin of each gate or macro whose earliest pin lies more than 50 ps below
 the latest arrival, as many as keep its latest pin at or under that arrival. On run
 R7's layout this took the late-arrival spread at SS from 92.9 ps to 51.0 ps, with one
-buffer out and 31 in. The tree stage itself does not yet balance the branches.
+buffer out and 31 in; on the flow's layout of run R8, from 112.2 ps to 68.3 ps, with
+none out and 70 in, but the ECO's route there ended with six violations (run R8), so
+the release keeps the flow's tree, with 105.9 ps of skew at SS. The tree stage itself
+does not yet balance the branches.
 
 The ECO's repair_design estimates each net's wires itself and left the 64-load net
 of run R7 over the slew limit on its extracted wires. The ECO therefore first splits

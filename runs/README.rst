@@ -4,8 +4,8 @@ Addax-VWP runs
 Each row is one recorded run. Slack is at the slow corner in ps, hold at the fast
 corner after repair where the run has a clock tree. The record of each run gives the
 tool's lines, the diagnosis and what followed. The file ``signoff.csv`` beside this
-one is written by ``signoff run --record`` and holds the main figures of run R6, which
-later sign-off runs are compared with.
+one is written by ``signoff run --record`` and holds the main figures of run R8 (the
+base and the ECO database), which later sign-off runs are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +140,13 @@ later sign-off runs are compared with.
      - 0
      - 7,234 / 25,793
      - Trial T1: IR ECO and hand-off views on the layout of run R2
+   * - R8
+     - 0774f75 (flow), d456c01 (IR ECO)
+     - release run: clean checkout to GDS, the whole sign-off run of the base and the ECO database, views, own checks; the timing ECO stopped on 6 routing violations
+     - +12.2
+     - 0
+     - +7.8 (every mode, FF)
+     - 0
+     - 0
+     - 7,037 / 25,793
+     - Run R8: release run, from a clean checkout to the signed base and ECO databases

@@ -407,8 +407,14 @@ def main():
 
     # Read the run and its configuration
     report, database, ir, total, workload = read_report(arguments.output)
-    run = {"database": database, "total": total, "workload": workload}
     config, feed_points = read_feed_points(arguments.config)
+    # With a frozen start among the inputs, the judged database is the one that the configuration's files name
+    named = config.get("files", {}).get("odb", "")
+    for key, value in config.get("vars", {}).items():
+        named = named.replace(f"${key}", str(value))
+    if named and named in report.get("inputs", {}):
+        database = named
+    run = {"database": database, "total": total, "workload": workload}
     name = config.get("name", os.path.splitext(os.path.basename(arguments.config))[0])
     if name != report.get("name"):
         raise Broken(f"the run in {arguments.output} is of {report.get('name')}, and {arguments.config} of {name}")
