@@ -57,8 +57,10 @@ written in its commit.
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 95.0% | R8 |
 
 The run table and the run records are in the Addax-VWP runs, in `runs/`. Open
-items and the reason for each stand in `signoff/pending`. `make signoff` repeats the
-release run.
+items and the reason for each stand in `signoff/pending`. `make signoff` runs the
+release chain from a clean checkout in one go; run R8 ran it in steps, and the scan
+regrouping of the flow has been fixed since, so a new run would rebuild the flow from
+the tree on.
 
 ## What is closed and what is open
 
