@@ -14,5 +14,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 15
 
+# Target skew of the tree stage's branch balance, in ps at SS on estimated wires
+# The specification's limit is 80 ps and the margin for the IR ECO 10 ps. In run R8 the tree stage's estimate of the
+# mean register arrival lay 21 ps above the extracted one; the target leaves 20 ps for such errors.
+export CTS_SKEW_TARGET = 50
+
 # Scan chain order by clock leaf, applied once the tree is built
 export SCAN_ORDER_TCL = flow/scan_restitch.tcl

@@ -162,6 +162,18 @@ for {set index 0} {$index < $macro_leaves} {incr index} {
   puts [format "Clock tree: %s clocked at %.1f ps, %.1f ps before %d steps up" [$inst getName] $latency $start $steps]
 }
 
+# Balance the clock gates' branches and the macros against the ungated register tree
+# The tree builder delays the ungated tree by a chain of buffers at its root and leaves gated branches up to 100 ps
+# earlier than its latest registers (run R8: 105.9 ps of skew at SS on the extracted wires). The balance of
+# flow/skew_balance.tcl delays each early gate or macro by buffers in front of its clock pin, before hold and setup are
+# repaired, so that the repairs see the balanced arrivals and the new buffers are routed with the rest of the tree.
+set ::skew_buffer_prefix clkbuf_balance
+source [file join [file dirname [info script]] skew_balance.tcl]
+set balanced [skew_balance $::env(CTS_SKEW_TARGET)]
+puts "Clock tree: balance touched [llength $balanced] cells"
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup and hold on the tree
 # The platform bars every fractional-drive (xp) cell, and with it the hold delay cells HB1xp67 to HB4xp67. They are
 # freed for this repair alone: on one placement they gave hold repair 1,135 cells of 116 um2 where plain buffers took

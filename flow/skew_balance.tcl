@@ -13,6 +13,11 @@
 # It returns the names of the new buffers and of the cells whose clock input net changed, so that their nets are
 # routed again. Hold and setup are repaired after it, in the same session.
 
+# Name of the new buffers: the tree stage and the timing ECO each balance, and their buffers keep apart
+if {![info exists ::skew_buffer_prefix]} {
+  set ::skew_buffer_prefix skewbuf
+}
+
 # Late rising arrival of clk at a pin, in ps
 proc skew_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -188,7 +193,7 @@ proc skew_remove_buffer {inst} {
 proc skew_insert_buffer {master iterm index} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
-  set name "skewbuf_${index}"
+  set name "${::skew_buffer_prefix}_${index}"
   set buffer [odb::dbInst_create $block $master $name]
   set new_net [odb::dbNet_create $block "${name}_net"]
   $new_net setSigType CLOCK
