@@ -8,7 +8,7 @@ SHELL := /bin/bash
 # DFFHQx4 has no scan twin, so synthesis must not use it. ICG cells stay usable for the instantiated clock gates.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow \
+ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow \
         FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 WINDOW_DEPTH=$(WINDOW_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
 RESULTS := build/flow/results/asap7/addax_vwp/$(FLOW_VARIANT)

@@ -9,7 +9,9 @@
 # - takes buffers out of the single-fanout chain at the root of the ungated tree, as long as that lowers the latest
 #   arrival, and
 # - puts buffers of the same master in front of the clock pin of each gate or macro whose earliest pin lies more than
-#   the target below the latest arrival, as many as keep its latest pin at or under the latest arrival.
+#   the target below the latest arrival, as many as keep its latest pin at or under the latest arrival, and
+# - does the same, with the arrivals measured again, for each leaf net of registers, in front of its driving buffer,
+#   and for each register on a net of the tree's trunk, in front of its clock pin.
 # It returns the names of the new buffers and of the cells whose clock input net changed, so that their nets are
 # routed again. Hold and setup are repaired after it, in the same session.
 
@@ -123,6 +125,51 @@ proc skew_groups {} {
   return $groups
 }
 
+# Late arrivals of the register clock pins on each leaf net
+# Returns a dict: key -> {iterms arrivals}, where iterms are the inputs that a buffer in front of the leaf would drive.
+# A leaf net that drives only registers is delayed at its driving buffer's input. The registers on a net that also
+# drives buffers of the tree, one level above the leaves, form a leaf of their own and are delayed at their clock pins.
+proc skew_leaves {} {
+  sta::find_timing
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_name [$pin port]]]
+    set net [$iterm getNet]
+    set driver [skew_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set trunk 0
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal] && [regexp {^(BUF|INV|ICG)} [[[$load getInst] getMaster] getName]]} {
+        set trunk 1
+        break
+      }
+    }
+    if {$trunk} {
+      set key "registers on [$net getName]"
+      set input $iterm
+    } else {
+      set key "leaf [$driver getName]"
+      set input [skew_input $driver]
+    }
+    if {![dict exists $leaves $key]} {
+      dict set leaves $key [list {} {}]
+    }
+    set entry [dict get $leaves $key]
+    if {$input ni [lindex $entry 0]} {
+      lset entry 0 [concat [lindex $entry 0] [list $input]]
+    }
+    lset entry 1 [concat [lindex $entry 1] [list [skew_arrival $pin]]]
+    dict set leaves $key $entry
+  }
+  return $leaves
+}
+
 proc skew_range {groups} {
   set low 1e9
   set high -1e9
@@ -189,25 +236,32 @@ proc skew_remove_buffer {inst} {
   return [lmap iterm $loads {[$iterm getInst] getName}]
 }
 
-# Put a buffer in front of one clock input pin, placed at the pin, and return its name
-proc skew_insert_buffer {master iterm index} {
+# Put a buffer in front of one clock input pin, or of several pins on one net, placed at their centre, and return
+# its name
+proc skew_insert_buffer {master iterms index} {
   set block [ord::get_db_block]
-  set net [$iterm getNet]
+  set net [[lindex $iterms 0] getNet]
   set name "${::skew_buffer_prefix}_${index}"
   set buffer [odb::dbInst_create $block $master $name]
   set new_net [odb::dbNet_create $block "${name}_net"]
   $new_net setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $new_net
+  set xs 0
+  set ys 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    incr xs $x
+    incr ys $y
+    $iterm disconnect
+    $iterm connect $new_net
+  }
   [skew_input $buffer] connect $net
   [skew_output $buffer] connect $new_net
-  set box [[$iterm getInst] getBBox]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set x [$box xMin]
-    set y [$box yMin]
-  }
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]
   $buffer setPlacementStatus PLACED
   return $name
 }
@@ -229,7 +283,7 @@ proc skew_buffer_slow_pins {bound_ps master first_index} {
       continue
     }
     set iterm [$inst findITerm [get_name [$pin port]]]
-    lappend names [skew_insert_buffer $master $iterm $index]
+    lappend names [skew_insert_buffer $master [list $iterm] $index]
     incr index
     puts [format "Skew balance: %s had %.1f ps of clock slew, a buffer in front of it" [get_full_name $pin] $slew]
   }
@@ -340,15 +394,45 @@ proc skew_balance {target_ps {slew_bound_ps 55}} {
       continue
     }
     for {set i 0} {$i < $count} {incr i} {
-      lappend touched [skew_insert_buffer $master $pin $index]
+      lappend touched [skew_insert_buffer $master [list $pin] $index]
       incr index
     }
     puts [format "Skew balance: %s from %.1f to %.1f ps, %d buffers in front of it" $key $early $late $count]
   }
+  set gate_buffers $index
+
+  # Delay each early leaf the same way, by buffers in front of its driving buffer
+  # A gate's own tree can be unbalanced: in run R8's tree stage one register of the descriptor gate's branch, hung on
+  # a net of 10 buffers one level above the branch's leaves, arrived 18 ps before the rest of the branch.
+  set groups [skew_groups]
+  lassign [skew_range $groups] low high
+  set floor [expr {$high - $target_ps}]
+  set leaf_buffers 0
+  dict for {key entry} [skew_leaves] {
+    lassign $entry inputs arrivals
+    set arrivals [lsort -real $arrivals]
+    set early [lindex $arrivals 0]
+    set late [lindex $arrivals end]
+    if {$early >= $floor} {
+      continue
+    }
+    # A leaf less than half a buffer under the floor stays as it is
+    set count [expr {min(int(round(($floor - $early) / $step)), int(floor(($high - $late) / $step)))}]
+    if {$count <= 0} {
+      continue
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      lappend touched [skew_insert_buffer $master $inputs $index]
+      incr index
+      incr leaf_buffers
+    }
+    puts [format "Skew balance: %s from %.1f to %.1f ps, %d buffers in front of it" $key $early $late $count]
+  }
+
   set groups [skew_groups]
   lassign [skew_range $groups] low high
   puts [format "Skew balance: %.1f ps at the slow corner after, from %.1f to %.1f ps, %d buffers out, %d in front of\
-    gates and macros, %d in front of register pins (new nets unextracted)" [expr {$high - $low}] $low $high $removed \
-    $index [llength $slow_pins]]
+    gates and macros, %d in front of leaves, %d in front of register pins (new nets unextracted)" \
+    [expr {$high - $low}] $low $high $removed $gate_buffers $leaf_buffers [llength $slow_pins]]
   return [lsort -unique $touched]
 }
