@@ -10,8 +10,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # 25 ps and 10 ps and signed off with 23.0 ps of setup and 1.0 ps of hold at FF, so detailed routing and extraction
 # cost up to 9 ps of hold against the flow's estimate, and 15 ps leaves about 6 ps. A scan step within one clock leaf
 # has 15 to 20 ps of hold slack by itself at FF: run R5 repaired with 18 ps and buffered 4,760 endpoints at the tree
-# stage, most of them such steps, so the margin stays at 15 ps. The setup margin of 25 ps left 23 ps in run R2.
-export SETUP_SLACK_MARGIN = 25
+# stage, most of them such steps, so the margin stays at 15 ps. The setup margin of 25 ps left 23 ps in run R2, but
+# 12.2 ps in run R8, whose worst paths end at the enables of the reuse unit's clock gates and lost 13 ps from global
+# route (25.1 ps) to sign-off: 30 ps leaves 17 ps after such a loss.
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 15
 
 # Target skew of the tree stage's branch balance, in ps at SS on estimated wires
