@@ -846,10 +846,13 @@ is therefore closed with margins at sign-off:
      - Estimate. A spread clock buffer changes its leaf's arrival by a few ps;
        10 ps covers one move on the launch side and one on the capture side.
 
-The flow repairs with a setup margin of 25 ps and a hold margin of 15 ps. Run R2
+The flow repairs with a setup margin of 30 ps and a hold margin of 15 ps. Run R2
 repaired with 25 ps and 10 ps and signed off with 23.0 ps of setup and 1.0 ps of
 hold at FF, so routing and extraction cost up to 9 ps of hold against the flow's
-estimate, and 15 ps leaves about 6 ps. A larger hold margin is no cheaper way to the
+estimate, and 15 ps leaves about 6 ps. Run R8 repaired setup with 25 ps and signed
+off with 12.2 ps: its worst paths end at the enables of the reuse unit's clock gates
+and lost 13 ps from global routing (25.1 ps) to sign-off, and 30 ps leaves 17 ps
+after such a loss. A larger hold margin is no cheaper way to the
 5 ps: a scan step between two flops of one clock leaf has 15 to 20 ps of hold slack
 by itself at FF, and run R5, repaired with 18 ps, buffered 4,760 endpoints at the
 tree stage, most of them such steps. The tree of run R2
@@ -922,18 +925,34 @@ output and retire units arrived from 312 to 326 ps: 88.6 ps of skew, of which th
 ungated tree's own spread was 41 ps. One register of the allocator's first header
 gate hung on a trunk net of 16 loads and read 68 ps of clock slew at TT.
 
-The timing ECO therefore balances the built tree before it repairs anything, since
-hold and setup follow the clock arrivals. It puts a buffer of the tree's own master
-in front of each register clock pin with more than 55 ps of clock slew at the slow
-corner (the limit is 60 ps at TT, where slews are lower), takes buffers out of the
-root chain while the ungated tree stays the later side, and puts buffers in front of
-the clock pin of each gate or macro whose earliest pin lies more than 50 ps below
-the latest arrival, as many as keep its latest pin at or under that arrival. On run
-R7's layout this took the late-arrival spread at SS from 92.9 ps to 51.0 ps, with one
-buffer out and 31 in; on the flow's layout of run R8, from 112.2 ps to 68.3 ps, with
-none out and 70 in, but the ECO's route there ended with six violations (run R8), so
-the release keeps the flow's tree, with 105.9 ps of skew at SS. The tree stage itself
-does not yet balance the branches.
+The tree stage therefore balances the built tree before it repairs anything, since
+hold and setup follow the clock arrivals (``flow/skew_balance.tcl``, called from the
+tree stage's completion script). On the estimated wires at SS it
+
+- puts a buffer of the tree's own master in front of each register clock pin with
+  more than 55 ps of clock slew (the limit is 60 ps at TT; in run R8 a leaf of the
+  reuse unit read 55.8 ps at TT on its extracted wires);
+- takes buffers out of the root chain while the ungated tree stays the later side;
+- puts buffers in front of the clock pin of each gate or macro whose earliest pin lies
+  more than the target of 50 ps below the latest arrival, as many as keep its latest
+  pin at or under that arrival;
+- does the same, with the arrivals measured again, for each leaf net of registers, in
+  front of its driving buffer, and for the registers that the tree builder hung on a
+  net of its trunk, in front of their clock pins. Such a register lay 18 ps before the
+  rest of the descriptor gate's branch in run R8. A leaf less than half a buffer below
+  the floor is left as it is.
+
+The new buffers are then placed and legalized with the tree, repaired with it and
+routed with it. On the tree stage's database of run R8 this takes the late-arrival
+spread at SS from 115.8 ps to 63.8 ps, with one buffer out of the root chain, 17 in
+front of gates and macros, one in front of a trunk net's registers and two in front
+of slow pins. Run R9 is the first flow run with it.
+
+Before, the timing ECO balanced the routed tree the same way (without the leaf step):
+on run R7's layout it took the late-arrival spread at SS from 92.9 ps to 51.0 ps, and
+on the flow's layout of run R8 from 112.2 ps to 68.3 ps with 70 buffers, but the
+ECO's route there ended with six violations (run R8), so that release kept the
+flow's tree, with 105.9 ps of skew at SS.
 
 The ECO's repair_design estimates each net's wires itself and left the 64-load net
 of run R7 over the slew limit on its extracted wires. The ECO therefore first splits
