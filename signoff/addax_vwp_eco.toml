@@ -20,16 +20,15 @@ gds = "build/flow/results/asap7/addax_vwp/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/addax_vwp/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
-# The scan inputs that the scan order repair reconnects: the reset synchronizer's two stages and two pipeline pairs
-# of the retire and triangle units, each on one clock leaf, which the base database's chains ran backwards, with the
-# flop or port that followed each pair. Only scan inputs and scan_out[4] change; the functional logic does not.
+# The scan inputs that the scan order repair reconnects: two pipeline pairs of the retire and triangle units, each on
+# one clock leaf, which the base database's chains ran backwards, with the flop that followed each pair. Only scan
+# inputs change; the functional logic does not.
 except = [
-  "scan_out[4]", "u_reset_sync.capture", "u_reset_sync.synchronized",
   "u_retire.deferred_entry[5]", "u_retire.deferred_entry[9]",
   "u_triangles.close1_entry[5]", "u_triangles.close1_entry[8]", "u_triangles.close1_entry[9]",
   "u_triangles.word_pointer[4]",
 ]
-reason = "the IR ECO adds only supply shapes, reroutes the signal nets that they displace, and puts the reset synchronizer's stages back in order in their scan chain (with the two other pairs that chains ran backwards), so ports, pins, pin order, outline and the functional logic stay as the base database has them"
+reason = "the IR ECO adds only supply shapes, reroutes the signal nets that they displace, and puts two pipeline pairs that the chains ran backwards in order in their scan chains, so ports, pins, pin order, outline and the functional logic stay as the base database has them"
 
 # Hand-off views, committed and held to a fresh build of the ECO database
 [[rebuilt]]
