@@ -70,7 +70,7 @@ clock mux.
 Every port budget counts from the mean clock arrival at the block's registers. In
 the ECO database the block's own tree takes ``clk`` from the pin to its register and
 macro clock pins in 338 ps on average at SS and 194 ps at FF (own skew
-script on extracted wires, run R8), and the timing models count from the pin, so
+script on extracted wires, run R9), and the timing models count from the pin, so
 they include it; the chip's tree balances to the pin with the models' arcs. The
 constraint views write each budget as a number against the clock at the pin. The
 budgets assume that a BUFx2 drives each input and that each output sees 10 fF, so a
@@ -133,7 +133,7 @@ straps over that macro; they lie inside the block and need nothing from the chip
 The block's own static drop at 1.25 times the power-virus power must stay within 3%
 per rail, measured with the bumps above it as the supply. That share covers the
 block's grid from the bumps down. In the ECO database the drop at virus power is
-1.40% on VDD and 1.61% on VSS (sign-off, run R8), so 1.76% and
+1.40% on VDD and 1.61% on VSS (sign-off, run R9), so 1.76% and
 2.01% at 1.25 times virus power; the figures count the specification's macro
 power on top of each macro's Liberty power, about 23 mW of macro current twice. The
 drop in the package and the bump array outside the block comes on top and is the
@@ -230,14 +230,11 @@ port registers with it, within 5 ps.
 Open items
 ----------
 
-- Clock skew is 105.9 ps at SS and 69.1 ps at FF on the ECO database,
-  against 80 ps (own skew script, run R8). The tree stage balances the clock gates'
-  branches coarsely. The timing ECO's branch balance (the Addax-VWP specification,
-  section Skew and clock slew) took the late-arrival spread of the flow's layout from
-  112.2 ps to 68.3 ps at SS, but its route ended with six violations that it could
-  not remove, so the hand-off views come from the flow's own tree.
-- Setup slack is +12.1 ps at SS against the 15 ps that the specification's
-  Closure section asks for the IR ECO.
+- The input ``done_wave[5]`` reaches its port buffer over 132 um of wire inside the
+  block (the buffer stands next to its loads in the south, the pin on the north edge),
+  and the slew at that buffer is 317.8 ps at SS against the kit's 320 ps with the
+  BUFx2 driver that the budgets assume (run R9). A weaker driver at the chip breaks
+  the limit there; ``done_wave[4]`` has the same shape.
 - Short consecutive draws do not share a wave (the Addax-VWP specification, section
   Open items).
 - The drop figures count the macro power twice, as above.

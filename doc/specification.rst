@@ -898,7 +898,9 @@ other, in their order. The flow finds that pair through the inverter that it put
 behind each scan flop, since the kit's scan flop has only an inverting output; in
 run R8 it did not, both stages hung on one leaf, their group ran backwards, and the
 first stage ended chain 4, which sign-off's crossings check and the floorplan check
-found. The IR ECO puts such a pair back in order on the routed database. The hold delay cells HB1xp67 to HB4xp67, which the platform's don't-use list
+found. The regrouping now follows that inverter, and run R9's base database has the
+stages in order. The IR ECO puts any pair that a chain runs backwards back in order on
+the routed database (two pipeline pairs of the retire and triangle units in run R9). The hold delay cells HB1xp67 to HB4xp67, which the platform's don't-use list
 bars with every fractional-drive cell, are freed for the tree stage's hold repair
 alone, since one delay cell replaces two or three buffers on a long hold path; freed
 for the whole flow in run R6, they also became the port buffers.
@@ -946,13 +948,16 @@ The new buffers are then placed and legalized with the tree, repaired with it an
 routed with it. On the tree stage's database of run R8 this takes the late-arrival
 spread at SS from 115.8 ps to 63.8 ps, with one buffer out of the root chain, 17 in
 front of gates and macros, one in front of a trunk net's registers and two in front
-of slow pins. Run R9 is the first flow run with it.
+of slow pins. Run R9, the first flow run with it, gave the same figures in its tree
+stage, and its base database read 65.1 ps of skew at SS and 42.5 ps at FF on the
+extracted wires (own skew script), inside the 70 ps of the margin; run R8's had
+105.9 ps and 69.1 ps.
 
 Before, the timing ECO balanced the routed tree the same way (without the leaf step):
 on run R7's layout it took the late-arrival spread at SS from 92.9 ps to 51.0 ps, and
 on the flow's layout of run R8 from 112.2 ps to 68.3 ps with 70 buffers, but the
-ECO's route there ended with six violations (run R8), so that release kept the
-flow's tree, with 105.9 ps of skew at SS.
+ECO's route there ended with six violations (run R8). The timing ECO is not part of
+the release chain.
 
 The ECO's repair_design estimates each net's wires itself and left the 64-load net
 of run R7 over the slew limit on its extracted wires. The ECO therefore first splits

@@ -4,7 +4,7 @@ Addax-VWP runs
 Each row is one recorded run. Slack is at the slow corner in ps, hold at the fast
 corner after repair where the run has a clock tree. The record of each run gives the
 tool's lines, the diagnosis and what followed. The file ``signoff.csv`` beside this
-one is written by ``signoff run --record`` and holds the main figures of run R8 (the
+one is written by ``signoff run --record`` and holds the main figures of run R9 (the
 base and the ECO database), which later sign-off runs are compared with.
 
 .. list-table::
@@ -150,3 +150,13 @@ base and the ECO database), which later sign-off runs are compared with.
      - 0
      - 7,037 / 25,793
      - Run R8: release run, from a clean checkout to the signed base and ECO databases
+   * - R9
+     - d876df3 (flow), 961c0de (sign-off runs)
+     - release run: clean checkout to GDS with the tree stage's skew balance, the whole sign-off run of the base and the ECO database, views, own checks
+     - +22.0
+     - 0
+     - +8.5 (shift, FF)
+     - 0
+     - 0
+     - 7,048 / 25,793
+     - Run R9: release run with the tree stage's skew balance

@@ -219,8 +219,9 @@ do was not needed. An earlier IR ECO of this run, without the scan order repair
    * - Nets rerouted
      - 
      - 9 by the ECO; 357 nets' wires differ from the base database (sign-off's
-       figure), the router having moved neighbours of the nine while it cleared
-       its five violations
+       figure). The cause of the difference was not examined; run R9's record
+       relates it to the 348 clock nets whose spacing rule the ECO takes off while
+       it routes
    * - Cells added, removed, resized, moved
      - 
      - 0, 0, 0, 0 (sign-off's frozen figures)

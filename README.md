@@ -9,23 +9,20 @@ them to primitive assembly in API order once the dispatcher reports the wave don
 The block is hardened flat as `addax_vwp` in ASAP7 at 800 MHz with ten SRAM macros,
 and the chip instantiates it four times.
 
-<img src="runs/images/r8_eco_routed.png" width="200" alt="Addax-VWP ECO database (run R8), the flow's report picture of all layers: pending-batch macros in the north row, return-map macros in the south row, descriptor store on the west edge, wave table in the south centre, M8 and M9 supply straps over the whole block">
+<img src="runs/images/r9_eco_routed.png" width="200" alt="Addax-VWP ECO database (run R9), the flow's report picture of all layers: pending-batch macros in the north row, return-map macros in the south row, descriptor store on the west edge, wave table in the south centre, M8 and M9 supply straps over the whole block">
 
 **Release 1.0.** The ECO database, which is handed over, is signed off:
 `signoff run signoff/addax_vwp_eco.toml` ends in SIGNOFF PASS with 30 checks passed,
-and with `--release` in SIGNOFF PASS with 31 (run R8). The base database, the flow's
-routed layout, ends in SIGNOFF OPEN with 26 checks passed and two rows pending in
-`signoff/pending`: its static drop (3.48% on VDD), which the IR ECO brings to 1.40%,
-and its reset crossing (a scan chain that ran the reset synchronizer's stages
-backwards), which the IR ECO puts in order. Both databases meet setup and hold in
-every mode at every corner, and the slew, capacitance and clock-slew limits. Two
-targets are missed, and are open: clock skew is 105.9 ps at SS against 80 ps (the
-project's own skew script), and setup slack is +12.2 ps against the 15 ps margin
-that the specification's Closure section asks for. The timing ECO that balances the
-tree (`make timing-eco`) took the skew estimate to 68.3 ps, but its route ended with
-six violations, so it is not part of this release. All figures come from run R8: the
-flow at commit 0774f75, the IR ECO at commit d456c01, the ECO database's sign-off at
-commit 242a85b; its record says how the run went in steps.
+and with `--release` in SIGNOFF PASS with 31 (run R9). The base database, the flow's
+routed layout, ends in SIGNOFF OPEN with 27 checks passed and one row pending in
+`signoff/pending`: its static drop (3.48% on VDD), which the IR ECO brings to 1.40%.
+Both databases meet setup (+22.0 ps at SS) and hold (+8.1 ps at FF on the ECO
+database) in every mode at every corner, the slew, capacitance and clock-slew limits,
+and clock skew (64.9 ps at SS and 42.5 ps at FF on the ECO database, own script),
+with the margins that the specification's Closure section asks for the IR ECO. Every
+own check passes on both databases. All figures come from run R9: the flow at commit
+d876df3, the sign-off runs and own checks at commit 961c0de; its record says how the
+run went.
 
 **RTL freeze.** The RTL is frozen at commit fb87b21, the RTL of run R2. From
 freeze on, an RTL change needs a reason from a report, a review or a failing test,
@@ -35,32 +32,32 @@ written in its commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.25 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +12.2 ps (base database) and +12.1 ps (ECO database) of setup slack at SS in `func` and `bist` (sign-off); the 15 ps margin for the IR ECO is not met | R8 |
-| Hold | met at FF, 8 ps uncertainty | +7.8 ps at FF in every mode on both databases (sign-off); the 5 ps margin is met | R8 |
-| Clock skew | 80 ps | 105.9 ps at SS, 69.1 ps at FF on both databases (own script, extracted; open); the timing ECO's branch balance took the estimate to 68.3 ps but did not route clean | R8 |
-| Clock slew | 60 ps at TT (sign-off) | 55.8 ps worst of 8,208 clock pins | R8 |
-| Sustained rate | 4 indices a cycle (4,000 per 1,000 cycles) | 4,000 | R8 |
-| Last index to first wave beat | 8 cycles without backpressure | 5, and 8 for a double close (bench assertion, every run, RTL and both netlists) | R8 |
-| Outline | rectangle 1.5:1, long edges west and east; die area goal 25,530 to 25,800 um² | 131.22 x 196.56 um (1.498), 25,793 um², frozen in the flow | R8 |
-| Utilization | 56% | 56.0% at the start (synthesized cells with scan twins, and the macros; R2's netlist), 58.3% after the tree and repair | R8 |
-| Placed cells | about 50,000 | 47,525 (sign-off's count, base database) | R8 |
-| Hold cells | few | 1,408 cells, 142.7 um² (R6: 1,111, 113.4 um²; R2: 5,279, 384.8 um²) | R8 |
-| SLVT share | at most 35% of cells | 20.2% of the final cells | R8 |
-| Routing layers | signals M1 to M7, supply up to M9 | signals on M2 to M7, 380,336 um, 0 router violations | R8 |
-| Slew and capacitance | 320 ps (kit) | 0 pins over at any corner; worst 316.6 ps at SS, on the port net of `done_wave[5]` | R8 |
-| Scan | full scan, 16 chains | 16 chains of 513 flops, ordered by clock leaf, each flushed in a shift simulation of the final netlist; chain 4 of the base database ends on the reset synchronizer's first stage (repaired in the ECO database) | R8 |
-| Reset | no control output unknown after reset | none unknown from reset cycle 3 on, elaborated RTL and final netlist | R8 |
-| Memory BIST | all ten macros, shown on the final netlist | passes on RTL and on both netlists (sign-off gate simulation of `test=bist`) | R8 |
-| Virus power | virus draws more than sustained | 19.54 mW against 8.43 mW in the standard cells at TT (base database); 72.62 mW in all with the macros (sign-off) | R8 |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | base database 3.48% VDD, 2.86% VSS at the wave table macro (open, by design); ECO database 1.40% VDD (at a return-map macro), 1.61% VSS (at the wave table), so 1.76% and 2.01% at 1.25 x virus power | R8 |
-| Coverage | 90% of lines and branches | 99.76% and 99.72%, no exclusions | R8 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 95.0% | R8 |
+| Core clock | 1.25 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +22.0 ps of setup slack at SS in `func` and `bist` on both databases (sign-off); the 15 ps margin for the IR ECO is met (R8: +12.2 ps) | R9 |
+| Hold | met at FF, 8 ps uncertainty | +8.5 ps (base database) and +8.1 ps (ECO database) at FF in `shift`, +11.6 and +11.2 ps in `func` and `bist` (sign-off); the 5 ps margin is met | R9 |
+| Clock skew | 80 ps | 65.1 ps at SS, 42.5 ps at FF (base database) and 64.9 ps, 42.5 ps (ECO database), own script on extracted wires; the 70 ps margin is met (R8: 105.9 ps) | R9 |
+| Clock slew | 60 ps at TT (sign-off) | 51.4 ps worst of 8,208 clock pins | R9 |
+| Sustained rate | 4 indices a cycle (4,000 per 1,000 cycles) | 4,000 | R9 |
+| Last index to first wave beat | 8 cycles without backpressure | 5, and 8 for a double close (bench assertion, every run, RTL and both netlists) | R9 |
+| Outline | rectangle 1.5:1, long edges west and east; die area goal 25,530 to 25,800 um² | 131.22 x 196.56 um (1.498), 25,793 um², frozen in the flow | R9 |
+| Utilization | 56% | 56.0% at the start (synthesized cells with scan twins, and the macros; R2's netlist), 58.3% after the tree and repair | R9 |
+| Placed cells | about 50,000 | 47,585 (sign-off's count, both databases) | R9 |
+| Hold cells | few | 1,441 cells, 146.3 um² (R8: 1,408, 142.7 um²; R6: 1,111, 113.4 um²; R2: 5,279, 384.8 um²) | R9 |
+| SLVT share | at most 35% of cells | 20.4% of the final cells | R9 |
+| Routing layers | signals M1 to M7, supply up to M9 | signals on M2 to M7, 380,426 um, 0 router violations | R9 |
+| Slew and capacitance | 320 ps (kit) | 0 pins over at any corner; worst 317.8 ps at SS, on the port net of `done_wave[5]` (2.2 ps under; open, see below) | R9 |
+| Scan | full scan, 16 chains | 16 chains of 513 flops, ordered by clock leaf with the reset synchronizer's stages in order, each flushed in a shift simulation of both final netlists | R9 |
+| Reset | no control output unknown after reset | none unknown from reset cycle 3 on, elaborated RTL and final netlist | R9 |
+| Memory BIST | all ten macros, shown on the final netlist | passes on RTL and on both netlists (sign-off gate simulation of `test=bist`) | R9 |
+| Virus power | virus draws more than sustained | 19.66 mW against 8.52 mW in the standard cells at TT (both databases); 72.74 mW in all with the macros (sign-off) | R9 |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | base database 3.48% VDD, 2.86% VSS at the wave table macro (open, by design); ECO database 1.40% VDD (at a return-map macro), 1.61% VSS (at the wave table), so 1.76% and 2.01% at 1.25 x virus power | R9 |
+| Coverage | 90% of lines and branches | 99.76% and 99.72%, no exclusions | R9 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 95.0% | R9 |
 
 The run table and the run records are in the Addax-VWP runs, in `runs/`. Open
 items and the reason for each stand in `signoff/pending`. `make signoff` runs the
-release chain from a clean checkout in one go; run R8 ran it in steps, and the scan
-regrouping of the flow has been fixed since, so a new run would rebuild the flow from
-the tree on.
+release chain from a clean checkout in one go; in run R9 it was started again after
+the views were committed and two sign-off settings were corrected, with the routed
+databases kept (its record says so).
 
 ## What is closed and what is open
 
@@ -70,21 +67,22 @@ its reference model (12 runs, all passing on the RTL and on the synthesized and
 final netlists), constraints for the three modes, the designed floorplan with its
 power grid to M9 and the bump pattern, the outline frozen at RTL freeze, scan
 insertion with a shift simulation of every chain and the chains ordered by clock
-leaf, the clock tree with the macros on the register tree, routing to GDS with
-timing, slew and clock slew met at sign-off, the IR ECO with the static drop under
+leaf, the clock tree with the macros on the register tree and its branches and leaves
+balanced to 65 ps of skew, routing to GDS with timing, slew and clock slew met at
+sign-off with the margins for the IR ECO, the IR ECO with the static drop under
 its limit, the hand-off views with their check, and the four-state reset simulation.
 
-Open: clock skew over 80 ps at SS on both databases, and setup under its 15 ps
-margin; the timing ECO that addresses both ends its route with six violations
-(run R8). The base database's own static drop and reset crossing stay open, since
-the IR ECO is their fix. Short consecutive draws do not share a wave (see the
-specification, section Open items); one mutant survives the bench, an always-enabled
-pending bank pair whose extra reads no output uses. The macro power that sign-off
-adds to each macro's Liberty power makes the drop figures pessimistic (see run R2).
-The own floorplan check fails on the base database for the same reversed synchronizer
-(it passes on the ECO database); the regrouping of the chains is fixed in the flow
-but no full run has used the fix. The port net of `done_wave[5]` sits 3.4 ps under
-the slew limit at SS.
+Open: the base database's own static drop stays open, since the IR ECO is its fix.
+The port net of `done_wave[5]` sits 2.2 ps under the slew limit at SS: its port
+buffer stands 132 um from the pin, next to its loads (run R9); placing port buffers
+at their pins is a flow change that no run has made. The hold cells (1,441) did not
+fall when the skew was halved, and their rise from run R6 is not explained. The
+timing ECO (`make timing-eco`) ended its route with six violations in run R8 and is
+not part of the release; the tree stage now does its balance. Short consecutive draws
+do not share a wave (see the specification, section Open items); one mutant survives
+the bench, an always-enabled pending bank pair whose extra reads no output uses. The
+macro power that sign-off adds to each macro's Liberty power makes the drop figures
+pessimistic (see run R2).
 
 ## Tools
 
@@ -106,7 +104,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python modu
 | `make vt-share` | SLVT share of the final cells |
 | `make workload-power` | Standard-cell power of the virus and sustained runs on the final netlist, with extracted parasitics |
 | `make ir-maps` | Static IR maps of each rail from a sign-off run, with the bump feed points |
-| `make timing-eco` | Timing ECO on the routed database (`TIMING_ECO_BASE`, default `base`) with the extracted parasitics of its sign-off run: branch balance of the clock tree, splitting of nets over the slew limit, slew, capacitance, setup and hold repair under the functional constraints, hold under the shift constraints, and a route of the changed nets alone, into the `closed` variant; not part of the release, since its route did not end clean in run R8 |
+| `make timing-eco` | Timing ECO on the routed database (`TIMING_ECO_BASE`, default `base`) with the extracted parasitics of its sign-off run: branch balance of the clock tree, splitting of nets over the slew limit, slew, capacitance, setup and hold repair under the functional constraints, hold under the shift constraints, and a route of the changed nets alone, into the `closed` variant; not part of the release, since its route did not end clean in run R8; the tree stage does the branch balance since run R9 |
 | `make eco` | IR ECO on the base database (`IR_ECO_BASE`, default `base`): supply straps and vias where the virus drop maps show drop, into the `eco` variant; `make ir-eco-maps` draws the maps before and after on one scale |
 | `make views`, `make views-check`, `make views-commit` | Hand-off views of a routed variant (`VIEWS_VARIANT`, default `eco`) into `build/views/`: GDS, LEF, netlists, SPEF and a Liberty model per corner, an SDC per mode and corner, the pin order; the check compares each model with the block's own timing; `views-commit` copies the LEF, the Liberty models and the pin order into `views/` |
 | `scripts/own_checks.sh VARIANT RUN CONFIG` | The own checks on one signed database (floorplan, SLVT share, skew, scan shift, reset, workload power, IR maps, and for the ECO database the maps before and after and the views check), with a summary in `build/checks/VARIANT/` |
