@@ -58,7 +58,9 @@ if [ "$failed" -eq 0 ]; then
   check ir-maps python3 scripts/ir_maps.py "$run" --config "$config" --pictures "$work/ir"
   if [ -n "$before" ]; then
     check ir-eco-maps make --no-print-directory ir-eco-maps IR_ECO_BEFORE="$before" IR_ECO_AFTER="$run"
-    check views-check make --no-print-directory views-check VIEWS_VARIANT="$variant"
+    # The signed database is taken as it is (-o): with a flow stage out of date, make would otherwise rebuild the
+    # flow up to it first (run R9, where a deleted tree stage database made it start the base variant again)
+    check views-check make --no-print-directory -o "$results/6_final.odb" views-check VIEWS_VARIANT="$variant"
   fi
   # Listings for the run record, which judge nothing
   make --no-print-directory slew-nearest SLEW_ODB="$results/6_final.odb" SLEW_PARASITICS="$run/parasitics" \
