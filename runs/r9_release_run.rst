@@ -185,6 +185,48 @@ synchronizer needed no repair: its stages are in order in the base database.
 
 At the other macros the drop after the ECO is 0.95 to 1.50% on either rail.
 
+.. list-table:: Worst setup and hold slack in each mode and corner, in ps (sign-off's figures), before and after the ECO
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, base
+     - Hold, base
+     - Setup, ECO
+     - Hold, ECO
+   * - ``func`` and ``bist``, SS
+     - +22.0
+     - +21.1
+     - +22.0
+     - +21.0
+   * - ``func`` and ``bist``, TT
+     - +232.8
+     - +14.8
+     - +232.6
+     - +14.7
+   * - ``func`` and ``bist``, FF
+     - +323.2
+     - +11.6
+     - +322.7
+     - +11.2
+   * - ``shift``, SS
+     - +1196.9
+     - +16.6
+     - +1196.9
+     - +16.5
+   * - ``shift``, TT
+     - +1213.3
+     - +11.3
+     - +1213.3
+     - +11.2
+   * - ``shift``, FF
+     - +1221.6
+     - +8.5
+     - +1221.6
+     - +8.1
+
+Clock skew in ``func`` (own script, extracted): 65.1 ps at SS and 42.5 ps at FF
+before, 64.9 ps and 42.5 ps after.
+
 .. image:: images/r9_ir_before_VDD.png
    :width: 300
 
@@ -348,7 +390,9 @@ What went wrong in the run
   both variants were not touched: their dates and the sign-off runs on them stand. The
   own checks of the ECO database were then run by hand with the four routed databases
   marked old for make (``MAKEFLAGS=-o ...``), and ``make signoff`` likewise, which
-  found every step done and printed the verdicts above.
+  found every step done and printed the verdicts above. The own checks now call the
+  views check with the signed database marked old, so that it cannot rebuild the
+  flow.
 
 None of these changes a database that the sign-off runs judged. A single
 uninterrupted ``make signoff`` from a clean checkout, at the commit that this record

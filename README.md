@@ -32,26 +32,26 @@ written in its commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.25 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +22.0 ps of setup slack at SS in `func` and `bist` on both databases (sign-off); the 15 ps margin for the IR ECO is met (R8: +12.2 ps) | R9 |
-| Hold | met at FF, 8 ps uncertainty | +8.5 ps (base database) and +8.1 ps (ECO database) at FF in `shift`, +11.6 and +11.2 ps in `func` and `bist` (sign-off); the 5 ps margin is met | R9 |
-| Clock skew | 80 ps | 65.1 ps at SS, 42.5 ps at FF (base database) and 64.9 ps, 42.5 ps (ECO database), own script on extracted wires; the 70 ps margin is met (R8: 105.9 ps) | R9 |
-| Clock slew | 60 ps at TT (sign-off) | 51.4 ps worst of 8,208 clock pins | R9 |
-| Sustained rate | 4 indices a cycle (4,000 per 1,000 cycles) | 4,000 | R9 |
-| Last index to first wave beat | 8 cycles without backpressure | 5, and 8 for a double close (bench assertion, every run, RTL and both netlists) | R9 |
-| Outline | rectangle 1.5:1, long edges west and east; die area goal 25,530 to 25,800 um² | 131.22 x 196.56 um (1.498), 25,793 um², frozen in the flow | R9 |
-| Utilization | 56% | 56.0% at the start (synthesized cells with scan twins, and the macros; R2's netlist), 58.3% after the tree and repair | R9 |
-| Placed cells | about 50,000 | 47,585 (sign-off's count, both databases) | R9 |
-| Hold cells | few | 1,441 cells, 146.3 um² (R8: 1,408, 142.7 um²; R6: 1,111, 113.4 um²; R2: 5,279, 384.8 um²) | R9 |
-| SLVT share | at most 35% of cells | 20.4% of the final cells | R9 |
-| Routing layers | signals M1 to M7, supply up to M9 | signals on M2 to M7, 380,426 um, 0 router violations | R9 |
-| Slew and capacitance | 320 ps (kit) | 0 pins over at any corner; worst 317.8 ps at SS, on the port net of `done_wave[5]` (2.2 ps under; open, see below) | R9 |
-| Scan | full scan, 16 chains | 16 chains of 513 flops, ordered by clock leaf with the reset synchronizer's stages in order, each flushed in a shift simulation of both final netlists | R9 |
-| Reset | no control output unknown after reset | none unknown from reset cycle 3 on, elaborated RTL and final netlist | R9 |
-| Memory BIST | all ten macros, shown on the final netlist | passes on RTL and on both netlists (sign-off gate simulation of `test=bist`) | R9 |
-| Virus power | virus draws more than sustained | 19.66 mW against 8.52 mW in the standard cells at TT (both databases); 72.74 mW in all with the macros (sign-off) | R9 |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | base database 3.48% VDD, 2.86% VSS at the wave table macro (open, by design); ECO database 1.40% VDD (at a return-map macro), 1.61% VSS (at the wave table), so 1.76% and 2.01% at 1.25 x virus power | R9 |
-| Coverage | 90% of lines and branches | 99.76% and 99.72%, no exclusions | R9 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 95.0% | R9 |
+| Core clock | 1.25 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +22.0 ps of setup slack at SS in `func` and `bist` on both databases (sign-off); the 15 ps margin for the IR ECO is met (R8: +12.2 ps) | R9 (d876df3, 961c0de) |
+| Hold | met at FF, 8 ps uncertainty | +8.5 ps (base database) and +8.1 ps (ECO database) at FF in `shift`, +11.6 and +11.2 ps in `func` and `bist` (sign-off); the 5 ps margin is met | R9 (d876df3, 961c0de) |
+| Clock skew | 80 ps | 65.1 ps at SS, 42.5 ps at FF (base database) and 64.9 ps, 42.5 ps (ECO database), own script on extracted wires; the 70 ps margin is met (R8: 105.9 ps) | R9 (d876df3, 961c0de) |
+| Clock slew | 60 ps at TT (sign-off) | 51.4 ps worst of 8,208 clock pins | R9 (d876df3, 961c0de) |
+| Sustained rate | 4 indices a cycle (4,000 per 1,000 cycles) | 4,000 | R9 (d876df3, 961c0de) |
+| Last index to first wave beat | 8 cycles without backpressure | 5, and 8 for a double close (bench assertion, every run, RTL and both netlists) | R9 (d876df3, 961c0de) |
+| Outline | rectangle 1.5:1, long edges west and east; die area goal 25,530 to 25,800 um² | 131.22 x 196.56 um (1.498), 25,793 um², frozen in the flow | R9 (d876df3, 961c0de) |
+| Utilization | 56% | 56.0% at the start (synthesized cells with scan twins, and the macros; R2's netlist), 58.3% after the tree and repair | R9 (d876df3, 961c0de) |
+| Placed cells | about 50,000 | 47,585 (sign-off's count, both databases) | R9 (d876df3, 961c0de) |
+| Hold cells | few | 1,441 cells, 146.3 um² (R8: 1,408, 142.7 um²; R6: 1,111, 113.4 um²; R2: 5,279, 384.8 um²) | R9 (d876df3, 961c0de) |
+| SLVT share | at most 35% of cells | 20.4% of the final cells | R9 (d876df3, 961c0de) |
+| Routing layers | signals M1 to M7, supply up to M9 | signals on M2 to M7, 380,426 um, 0 router violations | R9 (d876df3, 961c0de) |
+| Slew and capacitance | 320 ps (kit) | 0 pins over at any corner; worst 317.8 ps at SS, on the port net of `done_wave[5]` (2.2 ps under; open, see below) | R9 (d876df3, 961c0de) |
+| Scan | full scan, 16 chains | 16 chains of 513 flops, ordered by clock leaf with the reset synchronizer's stages in order, each flushed in a shift simulation of both final netlists | R9 (d876df3, 961c0de) |
+| Reset | no control output unknown after reset | none unknown from reset cycle 3 on, elaborated RTL and final netlist | R9 (d876df3, 961c0de) |
+| Memory BIST | all ten macros, shown on the final netlist | passes on RTL and on both netlists (sign-off gate simulation of `test=bist`) | R9 (d876df3, 961c0de) |
+| Virus power | virus draws more than sustained | 19.66 mW against 8.52 mW in the standard cells at TT (both databases); 72.74 mW in all with the macros (sign-off) | R9 (d876df3, 961c0de) |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | base database 3.48% VDD, 2.86% VSS at the wave table macro (open, by design); ECO database 1.40% VDD (at a return-map macro), 1.61% VSS (at the wave table), so 1.76% and 2.01% at 1.25 x virus power | R9 (d876df3, 961c0de) |
+| Coverage | 90% of lines and branches | 99.76% and 99.72%, no exclusions | R9 (d876df3, 961c0de) |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 95.0% | R9 (d876df3, 961c0de) |
 
 The run table and the run records are in the Addax-VWP runs, in `runs/`. Open
 items and the reason for each stand in `signoff/pending`. `make signoff` runs the
