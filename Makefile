@@ -344,6 +344,14 @@ HOLD_ODB ?= $(firstword $(shell ls -t $(RESULTS)/6_final.odb $(RESULTS)/4_cts.od
 hold-buffers:
 	HOLD_ODB='$(HOLD_ODB)' openroad -no_splash -threads 4 -exit scripts/hold_buffers.tcl
 
+# Count the scan steps by their clock skew and by the clock term of their hold check at FF, against the hold cells
+# on them, on a sign-off run's extracted wires
+.PHONY: scan-step-skew
+scan-step-skew:
+	STEP_CORNER=FF STEP_ODB='$(SLEW_ODB)' STEP_PARASITICS='$(SLEW_PARASITICS)' \
+	  openroad -no_splash -threads 4 -exit scripts/scan_step_skew.tcl 2>&1 | grep -v '^\[WARNING'; \
+	  exit $${PIPESTATUS[0]}
+
 # Continuous integration
 ci:
 	scripts/ci_steps.sh
