@@ -70,7 +70,7 @@ clock mux.
 Every port budget counts from the mean clock arrival at the block's registers. In
 the ECO database the block's own tree takes ``clk`` from the pin to its register and
 macro clock pins in 338 ps on average at SS and 194 ps at FF (own skew
-script on extracted wires, run R9), and the timing models count from the pin, so
+script on extracted wires, runs R9 and R10), and the timing models count from the pin, so
 they include it; the chip's tree balances to the pin with the models' arcs. The
 constraint views write each budget as a number against the clock at the pin. The
 budgets assume that a BUFx2 drives each input and that each output sees 10 fF, so a
@@ -133,7 +133,7 @@ straps over that macro; they lie inside the block and need nothing from the chip
 The block's own static drop at 1.25 times the power-virus power must stay within 3%
 per rail, measured with the bumps above it as the supply. That share covers the
 block's grid from the bumps down. In the ECO database the drop at virus power is
-1.40% on VDD and 1.61% on VSS (sign-off, run R9), so 1.76% and
+1.40% on VDD and 1.61% on VSS (sign-off, runs R9 and R10), so 1.76% and
 2.01% at 1.25 times virus power; the figures count the specification's macro
 power on top of each macro's Liberty power, about 23 mW of macro current twice. The
 drop in the package and the bump array outside the block comes on top and is the
@@ -233,8 +233,12 @@ Open items
 - The input ``done_wave[5]`` reaches its port buffer over 132 um of wire inside the
   block (the buffer stands next to its loads in the south, the pin on the north edge),
   and the slew at that buffer is 317.8 ps at SS against the kit's 320 ps with the
-  BUFx2 driver that the budgets assume (run R9). A weaker driver at the chip breaks
+  BUFx2 driver that the budgets assume (runs R9 and R10). A weaker driver at the chip breaks
   the limit there; ``done_wave[4]`` has the same shape.
+- The block holds 1,441 hold cells (146.3 um²), 1,022 of them on scan steps between
+  clock leaves, where the derates on the parted part of the two clock paths need them
+  (run R10). A chain order that spares them is not made; each is paid for at every
+  instance of the block.
 - Short consecutive draws do not share a wave (the Addax-VWP specification, section
   Open items).
 - The drop figures count the macro power twice, as above.

@@ -4,8 +4,8 @@ Addax-VWP runs
 Each row is one recorded run. Slack is at the slow corner in ps, hold at the fast
 corner after repair where the run has a clock tree. The record of each run gives the
 tool's lines, the diagnosis and what followed. The file ``signoff.csv`` beside this
-one is written by ``signoff run --record`` and holds the main figures of run R9 (the
-base and the ECO database), which later sign-off runs are compared with.
+one is written by ``signoff run --record`` and holds the main figures of runs R9 and R10 (the
+base and the ECO database; the two runs gave the same), which later sign-off runs are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +160,13 @@ base and the ECO database), which later sign-off runs are compared with.
      - 0
      - 7,048 / 25,793
      - Run R9: release run with the tree stage's skew balance
+   * - R10
+     - 34fdd2d
+     - release run without a stop: clean checkout to GDS, the whole sign-off run of the base and the ECO database, views, own checks, verdicts
+     - +22.0
+     - 0
+     - +8.5 (shift, FF)
+     - 0
+     - 0
+     - 7,048 / 25,793
+     - Run R10: uninterrupted release run

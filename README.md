@@ -9,20 +9,23 @@ them to primitive assembly in API order once the dispatcher reports the wave don
 The block is hardened flat as `addax_vwp` in ASAP7 at 800 MHz with ten SRAM macros,
 and the chip instantiates it four times.
 
-<img src="runs/images/r9_eco_routed.png" width="200" alt="Addax-VWP ECO database (run R9), the flow's report picture of all layers: pending-batch macros in the north row, return-map macros in the south row, descriptor store on the west edge, wave table in the south centre, M8 and M9 supply straps over the whole block">
+<img src="runs/images/r10_eco_routed.png" width="200" alt="Addax-VWP ECO database (run R10), the flow's report picture of all layers: pending-batch macros in the north row, return-map macros in the south row, descriptor store on the west edge, wave table in the south centre, M8 and M9 supply straps over the whole block">
 
 **Release 1.0.** The ECO database, which is handed over, is signed off:
 `signoff run signoff/addax_vwp_eco.toml` ends in SIGNOFF PASS with 30 checks passed,
-and with `--release` in SIGNOFF PASS with 31 (run R9). The base database, the flow's
-routed layout, ends in SIGNOFF OPEN with 27 checks passed and one row pending in
+and with `--release` in SIGNOFF PASS with 31 (run R10). The base database, the flow's
+routed layout, ends in SIGNOFF OPEN with 26 checks passed and one row pending in
 `signoff/pending`: its static drop (3.48% on VDD), which the IR ECO brings to 1.40%.
 Both databases meet setup (+22.0 ps at SS) and hold (+8.1 ps at FF on the ECO
 database) in every mode at every corner, the slew, capacitance and clock-slew limits,
 and clock skew (64.9 ps at SS and 42.5 ps at FF on the ECO database, own script),
 with the margins that the specification's Closure section asks for the IR ECO. Every
-own check passes on both databases. All figures come from run R9: the flow at commit
-d876df3, the sign-off runs and own checks at commit 961c0de; its record says how the
-run went.
+own check passes on both databases. All figures come from run R10, the release run:
+one `make -j2 signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 34fdd2d
+with an empty build folder, which ran to its verdicts without a stop. In that run the
+base sign-off found no lock folder beside the checkout and judged the lock check not
+applicable; the lock check of the base configuration ran on its own afterwards and
+passed, and the ECO sign-off compared the lock in the chain. Its record says so.
 
 **RTL freeze.** The RTL is frozen at commit fb87b21, the RTL of run R2. From
 freeze on, an RTL change needs a reason from a report, a review or a failing test,
@@ -32,32 +35,30 @@ written in its commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.25 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +22.0 ps of setup slack at SS in `func` and `bist` on both databases (sign-off); the 15 ps margin for the IR ECO is met (R8: +12.2 ps) | R9 (d876df3, 961c0de) |
-| Hold | met at FF, 8 ps uncertainty | +8.5 ps (base database) and +8.1 ps (ECO database) at FF in `shift`, +11.6 and +11.2 ps in `func` and `bist` (sign-off); the 5 ps margin is met | R9 (d876df3, 961c0de) |
-| Clock skew | 80 ps | 65.1 ps at SS, 42.5 ps at FF (base database) and 64.9 ps, 42.5 ps (ECO database), own script on extracted wires; the 70 ps margin is met (R8: 105.9 ps) | R9 (d876df3, 961c0de) |
-| Clock slew | 60 ps at TT (sign-off) | 51.4 ps worst of 8,208 clock pins | R9 (d876df3, 961c0de) |
-| Sustained rate | 4 indices a cycle (4,000 per 1,000 cycles) | 4,000 | R9 (d876df3, 961c0de) |
-| Last index to first wave beat | 8 cycles without backpressure | 5, and 8 for a double close (bench assertion, every run, RTL and both netlists) | R9 (d876df3, 961c0de) |
-| Outline | rectangle 1.5:1, long edges west and east; die area goal 25,530 to 25,800 um² | 131.22 x 196.56 um (1.498), 25,793 um², frozen in the flow | R9 (d876df3, 961c0de) |
-| Utilization | 56% | 56.0% at the start (synthesized cells with scan twins, and the macros; R2's netlist), 58.3% after the tree and repair | R9 (d876df3, 961c0de) |
-| Placed cells | about 50,000 | 47,585 (sign-off's count, both databases) | R9 (d876df3, 961c0de) |
-| Hold cells | few | 1,441 cells, 146.3 um² (R8: 1,408, 142.7 um²; R6: 1,111, 113.4 um²; R2: 5,279, 384.8 um²) | R9 (d876df3, 961c0de) |
-| SLVT share | at most 35% of cells | 20.4% of the final cells | R9 (d876df3, 961c0de) |
-| Routing layers | signals M1 to M7, supply up to M9 | signals on M2 to M7, 380,426 um, 0 router violations | R9 (d876df3, 961c0de) |
-| Slew and capacitance | 320 ps (kit) | 0 pins over at any corner; worst 317.8 ps at SS, on the port net of `done_wave[5]` (2.2 ps under; open, see below) | R9 (d876df3, 961c0de) |
-| Scan | full scan, 16 chains | 16 chains of 513 flops, ordered by clock leaf with the reset synchronizer's stages in order, each flushed in a shift simulation of both final netlists | R9 (d876df3, 961c0de) |
-| Reset | no control output unknown after reset | none unknown from reset cycle 3 on, elaborated RTL and final netlist | R9 (d876df3, 961c0de) |
-| Memory BIST | all ten macros, shown on the final netlist | passes on RTL and on both netlists (sign-off gate simulation of `test=bist`) | R9 (d876df3, 961c0de) |
-| Virus power | virus draws more than sustained | 19.66 mW against 8.52 mW in the standard cells at TT (both databases); 72.74 mW in all with the macros (sign-off) | R9 (d876df3, 961c0de) |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | base database 3.48% VDD, 2.86% VSS at the wave table macro (open, by design); ECO database 1.40% VDD (at a return-map macro), 1.61% VSS (at the wave table), so 1.76% and 2.01% at 1.25 x virus power | R9 (d876df3, 961c0de) |
-| Coverage | 90% of lines and branches | 99.76% and 99.72%, no exclusions | R9 (d876df3, 961c0de) |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 95.0% | R9 (d876df3, 961c0de) |
+| Core clock | 1.25 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +22.0 ps of setup slack at SS in `func` and `bist` on both databases (sign-off); the 15 ps margin for the IR ECO is met (R8: +12.2 ps) | R10 (34fdd2d) |
+| Hold | met at FF, 8 ps uncertainty | +8.5 ps (base database) and +8.1 ps (ECO database) at FF in `shift`, +11.6 and +11.2 ps in `func` and `bist` (sign-off); the 5 ps margin is met | R10 (34fdd2d) |
+| Clock skew | 80 ps | 65.1 ps at SS, 42.5 ps at FF (base database) and 64.9 ps, 42.5 ps (ECO database), own script on extracted wires; the 70 ps margin is met (R8: 105.9 ps) | R10 (34fdd2d) |
+| Clock slew | 60 ps at TT (sign-off) | 51.4 ps worst of 8,208 clock pins | R10 (34fdd2d) |
+| Sustained rate | 4 indices a cycle (4,000 per 1,000 cycles) | 4,000 | R10 (34fdd2d) |
+| Last index to first wave beat | 8 cycles without backpressure | 5, and 8 for a double close (bench assertion, every run, RTL and both netlists) | R10 (34fdd2d) |
+| Outline | rectangle 1.5:1, long edges west and east; die area goal 25,530 to 25,800 um² | 131.22 x 196.56 um (1.498), 25,793 um², frozen in the flow | R10 (34fdd2d) |
+| Utilization | 56% | 56.0% at the start (synthesized cells with scan twins, and the macros; R2's netlist), 58.3% after the tree and repair | R10 (34fdd2d) |
+| Placed cells | about 50,000 | 47,585 (sign-off's count, both databases) | R10 (34fdd2d) |
+| Hold cells | few | 1,441 cells, 146.3 um², 1,022 of them on scan steps between clock leaves (R8: 1,408, 142.7 um²; R6: 1,111, 113.4 um²; R2: 5,279, 384.8 um²) | R10 (34fdd2d) |
+| SLVT share | at most 35% of cells | 20.4% of the final cells | R10 (34fdd2d) |
+| Routing layers | signals M1 to M7, supply up to M9 | signals on M2 to M7, 380,426 um, 0 router violations | R10 (34fdd2d) |
+| Slew and capacitance | 320 ps (kit) | 0 pins over at any corner; worst 317.8 ps at SS, on the port net of `done_wave[5]` (2.2 ps under; open, see below) | R10 (34fdd2d) |
+| Scan | full scan, 16 chains | 16 chains of 513 flops, ordered by clock leaf with the reset synchronizer's stages in order, each flushed in a shift simulation of both final netlists | R10 (34fdd2d) |
+| Reset | no control output unknown after reset | none unknown from reset cycle 3 on, elaborated RTL and final netlist | R10 (34fdd2d) |
+| Memory BIST | all ten macros, shown on the final netlist | passes on RTL and on both netlists (sign-off gate simulation of `test=bist`) | R10 (34fdd2d) |
+| Virus power | virus draws more than sustained | 19.66 mW against 8.52 mW in the standard cells at TT (both databases); 72.74 mW in all with the macros (sign-off) | R10 (34fdd2d) |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | base database 3.48% VDD, 2.86% VSS at the wave table macro (open, by design); ECO database 1.40% VDD (at a return-map macro), 1.61% VSS (at the wave table), so 1.76% and 2.01% at 1.25 x virus power | R10 (34fdd2d) |
+| Coverage | 90% of lines and branches | 99.76% and 99.72%, no exclusions | R10 (34fdd2d) |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 95.0% | R10 (34fdd2d) |
 
 The run table and the run records are in the Addax-VWP runs, in `runs/`. Open
 items and the reason for each stand in `signoff/pending`. `make signoff` runs the
-release chain from a clean checkout in one go; in run R9 it was started again after
-the views were committed and two sign-off settings were corrected, with the routed
-databases kept (its record says so).
+release chain from a clean checkout in one go, as it did in run R10.
 
 ## What is closed and what is open
 
@@ -74,9 +75,13 @@ its limit, the hand-off views with their check, and the four-state reset simulat
 
 Open: the base database's own static drop stays open, since the IR ECO is its fix.
 The port net of `done_wave[5]` sits 2.2 ps under the slew limit at SS: its port
-buffer stands 132 um from the pin, next to its loads (run R9); placing port buffers
-at their pins is a flow change that no run has made. The hold cells (1,441) did not
-fall when the skew was halved, and their rise from run R6 is not explained. The
+buffer stands 132 um from the pin, next to its loads (runs R9 and R10); an experiment
+that placed the port buffers at their pins was run to global route only and is not in
+the flow (run R10). The hold cells (1,441, 1,022 of them on scan steps between clock
+leaves) follow the derates on the part of the two clock paths of a step below the
+point where they part, not the skew, so halving the skew did not lower them; a chain
+order that spares them is not made, and their rise from run R6 is not measured
+(run R10). The
 timing ECO (`make timing-eco`) ended its route with six violations in run R8 and is
 not part of the release; the tree stage now does its balance. Short consecutive draws
 do not share a wave (see the specification, section Open items); one mutant survives
@@ -108,7 +113,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python modu
 | `make eco` | IR ECO on the base database (`IR_ECO_BASE`, default `base`): supply straps and vias where the virus drop maps show drop, into the `eco` variant; `make ir-eco-maps` draws the maps before and after on one scale |
 | `make views`, `make views-check`, `make views-commit` | Hand-off views of a routed variant (`VIEWS_VARIANT`, default `eco`) into `build/views/`: GDS, LEF, netlists, SPEF and a Liberty model per corner, an SDC per mode and corner, the pin order; the check compares each model with the block's own timing; `views-commit` copies the LEF, the Liberty models and the pin order into `views/` |
 | `scripts/own_checks.sh VARIANT RUN CONFIG` | The own checks on one signed database (floorplan, SLVT share, skew, scan shift, reset, workload power, IR maps, and for the ECO database the maps before and after and the views check), with a summary in `build/checks/VARIANT/` |
-| `make slew-nearest`, `make hold-buffers` | Listings for the run records: the ten nets nearest the slew limit at each corner on a sign-off run's extracted wires, and the hold cells by the pins they delay with the scan steps between clock leaves |
+| `make slew-nearest`, `make hold-buffers`, `make scan-step-skew` | Listings for the run records: the ten nets nearest the slew limit at each corner on a sign-off run's extracted wires, the hold cells by the pins they delay with the scan steps between clock leaves, and the scan steps by clock skew and by the clock term of their hold check at FF |
 
 Each own check has a target that shows it failing on a spoiled input, named
 `*-fails-on-bad-input`, `check-fails` or `views-fail-on-bad-input`. CI runs the checks up to placement; the
