@@ -237,8 +237,8 @@ Open items
   the limit there; ``done_wave[4]`` has the same shape.
 - The block holds 1,441 hold cells (146.3 um²), 1,022 of them on scan steps between
   clock leaves, where the derates on the parted part of the two clock paths need them
-  (run R10). A chain order that spares them is not made; each is paid for at every
-  instance of the block.
+  (run R10). A chain order that spares them is not in the flow; each is paid for at
+  every instance of the block.
 - Short consecutive draws do not share a wave (the Addax-VWP specification, section
   Open items).
 - The drop figures count the macro power twice, as above.

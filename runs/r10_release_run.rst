@@ -135,7 +135,11 @@ Own checks on the ECO database, in the chain:
 
 The views that the chain wrote (the LEF abstract, the three Liberty models, the pin
 order) came out the same as the committed ones: the clone had no change after the
-run, and sign-off's ``rebuilt`` check passed.
+run, and sign-off's ``rebuilt`` check passed. After the chain, ``make views`` in the same clone
+(with the routed databases marked old for make) wrote the rest of the views of the
+ECO database: the GDS, the netlists, SPEF at each corner and the nine constraint views
+(``func``, ``shift`` and ``bist`` at SS, TT and FF), none of which names a path into a
+tool's installation (``grep`` for ``/opt`` and ``/usr``).
 
 The before-and-after tables of run R9's record hold for this run figure by figure,
 compared with this run's sign-off reports (setup and hold of each mode at each corner)
@@ -219,29 +223,79 @@ runs R9 and R10 (1,441) is consistent with the balance buffers of runs R9 and R1
 lengthening the parted part of the clock paths, but run R6's database is not on this
 machine and was not measured.
 
-A chain order that keeps each step between leaves on two leaves that part low in the
-tree, or that runs each chain from late to early leaves by more than the term, would
-spare most of these cells; no run has made it. Of the 1,441 hold cells, 1,028 sit on
-scan steps.
+Of the 1,441 hold cells, 1,028 sit on scan steps.
+
+An experiment on the scan order
+-------------------------------
+
+The scan regrouping (``flow/scan_restitch.tcl``) keeps its leaf groups in the order of
+their first place in the old chain. With ``SCAN_ORDER_TREE_WINDOW`` set (not set in
+the flow), each next group is chosen among the next few groups in that order as the
+one whose leaf parts from the previous group's leaf lowest in the tree. With a window
+of 6, the flow ran again at 8 threads to global route in a clone (its placed database
+came out the same file as this run's, byte for byte), and ``make hold-buffers`` read
+the tree stage's database of both:
+
+.. list-table:: Tree stage and global route, this run against the window of 6
+   :header-rows: 1
+
+   * - Figure
+     - Run R10
+     - Window of 6
+   * - Leaf crossings in the chains
+     - 1,380
+     - 1,379
+   * - Hold cells at the tree stage, area
+     - 1,418, 144.7 um²
+     - 1,209, 123.4 um²
+   * - Steps between leaves behind hold cells
+     - 1,010 of 1,383
+     - 799 of 1,382
+   * - Cells that delay only scan inputs
+     - 987
+     - 781
+   * - Scan input nets, half-perimeter between cell centres
+     - 51,376 um
+     - 56,773 um
+   * - Setup slack at global route, worst path
+     - +30.5 ps, ``group_indices[89]`` to the gate of ``gen_entry[5]``
+     - +23.3 ps, ``group_indices[37]`` to the gate of ``gen_entry[17]``
+   * - Global route wire, overflow
+     - 465,345 um, 0
+     - 469,746 um, 0
+
+The window spares 209 hold cells (15%) for 10% more scan wire, and global route lost
+7.2 ps on the reuse unit's gate enables, the family of paths that lost 8.5 ps from
+global route to sign-off in this run; with that loss the sign-off slack would fall to
+about the 15 ps that the IR ECO needs. Whether the loss comes from the longer scan
+nets or from the chaotic response of these paths to any change was not found. The
+order stays out of the flow; a chain order that runs each chain from late to early
+leaves by more than the term was not tried. With the window unset, the tree stage of the script with
+the window option (in a clone at 8 threads, from the same placed database) wrote a
+database that is the same file as this run's, byte for byte; the later move of its
+tree walk into ``flow/clock_tree_walk.tcl`` adds only a procedure's definition on that
+path.
 
 An experiment on the port buffers
 ---------------------------------
 
 Beside this run, ``flow/experiments/port_buffers.tcl`` moved the 74 port buffers
 that stood more than 20 um from their pins to their pins before placement repair (a
-``PRE_RESIZE_TCL`` hook in a clone of 34fdd2d), and the flow ran to global route at 4
-threads. Global route gave +8.2 ps of setup slack (worst path from
+``PRE_RESIZE_TCL`` hook in a clone of 34fdd2d), and the flow ran to global route,
+once at 4 threads and once at 8. Both gave +8.2 ps of setup slack (worst path from
 ``u_pending/group_indices[56]`` to the clock gate of ``u_reuse/gen_entry[24]``) and
-35.4 ps of slew slack, against +30.5 ps and 40.0 ps in this run at 8 threads. The
-thread counts differ, so the comparison does not isolate the move, and the port net
-of ``done_wave[5]`` itself was not measured; the flow does not use the hook, and the
-net stays 2.2 ps under the slew limit at SS.
+35.4 ps of slew slack at global route, against +30.5 ps and 40.0 ps in this run; the
+tree stage's balance ended at 54.7 ps instead of 63.8 ps. The moved buffers changed
+the placement and the tree, and the reuse unit's gate enables lost 22 ps. The port
+net of ``done_wave[5]`` itself was not measured. The flow does not use the hook, and
+the net stays 2.2 ps under the slew limit at SS.
 
 What stays open
 ---------------
 
 - The port net of ``done_wave[5]``: 317.8 ps of slew at SS against 320 ps.
-- The hold cells on scan steps between leaves (1,022 of 1,441), as above.
+- The hold cells on scan steps between leaves (1,022 of 1,441), as above; the
+  tree-aware order spares 209 of them at the tree stage but is not in the flow.
 - The base database's static drop, whose fix is the IR ECO.
 - The timing ECO (``make timing-eco``), not part of the chain, ended its route with
   six violations in run R8 and was not run again.

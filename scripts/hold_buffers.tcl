@@ -5,7 +5,8 @@
 # inputs (SI, shift paths), data inputs (D), scan enables (SE), macro pins, logic, or ports. Logic stands for
 # register-to-register and port paths through gates. It also counts the scan steps (a flop's output to the next
 # flop's scan input) whose two flops hang on different leaf nets of the clock tree, where the skew between leaves
-# falls on the step's hold.
+# falls on the step's hold, and the half-perimeter of the scan input nets (between cell centres), which the scan
+# order sets.
 
 fconfigure stdout -buffering line
 if {![info exists ::env(HOLD_ODB)] || ![file isfile $::env(HOLD_ODB)]} {
@@ -16,9 +17,7 @@ read_db $::env(HOLD_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc is_hold {inst} {
-  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
-}
+source scripts/scan_steps.tcl
 
 # The kinds of non-hold pin that a net reaches through hold buffers
 proc reached {net} {
@@ -76,19 +75,6 @@ foreach entry [lsort -integer -decreasing -index 1 [lmap {key value} $classes {l
 }
 
 # Scan steps, with hold buffers looked through
-proc source_flop {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      if {[is_hold $inst] || [string match BUF* [[$inst getMaster] getName]]} {
-        set input [[$inst findITerm A] getNet]
-        return [expr {$input eq "NULL" ? "" : [source_flop $input]}]
-      }
-      return [expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : ""}]
-    }
-  }
-  return ""
-}
 set steps 0
 set crossing 0
 set delayed_crossing 0
@@ -101,7 +87,7 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} {
     continue
   }
-  set from [source_flop $net]
+  set from [lindex [scan_source $net] 0]
   if {$from eq ""} {
     continue
   }
@@ -125,4 +111,32 @@ if {$steps == 0} {
 }
 puts [format "Scan steps: %d, %d between leaves (%d behind hold buffers), %d within a leaf (%d behind hold buffers)" \
   $steps $crossing $delayed_crossing [expr {$steps - $crossing}] $delayed_same]
+
+# Half-perimeter of the nets that reach scan inputs, the wire that the scan order costs
+set scan_nets 0
+set scan_hpwl 0.0
+foreach net [$block getNets] {
+  set reaches 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+      set reaches 1
+      break
+    }
+  }
+  if {!$reaches} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  incr scan_nets
+  set scan_hpwl [expr {$scan_hpwl + double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+puts [format "Scan input nets: %d, %.0f um of half-perimeter between cell centres" $scan_nets $scan_hpwl]
 exit 0

@@ -11,6 +11,8 @@
 # the point where they part.
 
 source scripts/views/common.tcl
+source scripts/scan_steps.tcl
+source flow/clock_tree_walk.tcl
 proc stop {message} {
   puts "SCAN STEP SKEW FAIL: $message"
   exit 1
@@ -53,81 +55,26 @@ proc arrivals {pin} {
   return $times
 }
 
-# The tree's cells above a flop, from its leaf driver up to the root
-# A clock gate passes the clock from CLK to GCLK, a buffer or inverter from A to Y. The walk ends at the clock mux
-# behind the clock ports, which every register shares.
-proc ancestors {inst} {
-  set chain {}
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set cell [$driver getInst]
-    lappend chain [list $cell [$driver getMTerm]]
-    set input [$cell findITerm A]
-    if {$input eq "NULL"} {
-      set input [$cell findITerm CLK]
-    }
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return $chain
-}
-
 # The clock term of a step's hold check: late capture arrival less early launch arrival, less the pessimism that
 # the common part of the two clock paths gives back (its late less its early arrival)
 proc hold_clock_term {from to} {
   lassign [arrivals [get_pins [$from getName]/CLK]] launch_early launch_late
   lassign [arrivals [get_pins [$to getName]/CLK]] capture_early capture_late
   set above {}
-  foreach node [ancestors $from] {
-    dict set above [[lindex $node 0] getName] [lindex $node 1]
+  foreach driver [clock_tree_above [[$from findITerm CLK] getNet]] {
+    dict set above [[$driver getInst] getName] 1
   }
   set credit 0.0
-  foreach node [ancestors $to] {
-    set name [[lindex $node 0] getName]
+  foreach driver [clock_tree_above [[$to findITerm CLK] getNet]] {
+    set name [[$driver getInst] getName]
     if {[dict exists $above $name]} {
-      lassign [arrivals [get_pins $name/[[lindex $node 1] getName]]] common_early common_late
+      lassign [arrivals [get_pins $name/[[$driver getMTerm] getName]]] common_early common_late
       set credit [expr {$common_late - $common_early}]
       break
     }
   }
   return [list [expr {($capture_early + $capture_late - $launch_early - $launch_late) / 2}] \
     [expr {$capture_late - $launch_early - $credit}]]
-}
-
-proc is_hold {inst} {
-  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
-}
-
-# The flop that drives a scan input, and the hold cells passed on the way
-proc source_flop {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[is_hold $inst] || [string match BUF* $master]} {
-      set input [[$inst findITerm A] getNet]
-      if {$input eq "NULL"} {
-        return {"" 0}
-      }
-      lassign [source_flop $input] flop holds
-      return [list $flop [expr {$holds + [is_hold $inst]}]]
-    }
-    return [list [expr {[string match SDFH* $master] ? $inst : ""}] 0]
-  }
-  return {"" 0}
 }
 
 # Skew bins in ps, capture less launch
@@ -157,11 +104,12 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} {
     continue
   }
-  lassign [source_flop $net] from holds
+  lassign [scan_source $net] from holds
   if {$from eq ""} {
     continue
   }
-  set leaf [expr {[[$from findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet] ? "within a leaf" : "between leaves"}]
+  set same [expr {[[$from findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]}]
+  set leaf [expr {$same ? "within a leaf" : "between leaves"}]
   lappend steps [list $leaf $holds {*}[hold_clock_term $from $inst]]
 }
 if {![llength $steps]} {

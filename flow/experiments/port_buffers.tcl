@@ -6,12 +6,14 @@
 # 320 ps, driven by the BUFx2 that the budgets assume. Each port buffer more than 20 um from its pin moves to the pin,
 # inside the core, before placement repair, which then buffers the long net on the block's side.
 #
-# The experiment of run R10 sourced it as PRE_RESIZE_TCL from the placement settings, with the file among the
-# placement stage's inputs, and ran the flow to global route at 4 threads: 74 buffers moved, and global route gave
-# +8.2 ps of setup slack and 35.4 ps of slew slack, against +30.5 ps and 40.0 ps for the release run at 8 threads.
-# The thread counts differ, so the comparison does not isolate the move (the worst path of both ends at a reuse
-# entry's clock gate, whose arrival the tree's balance sets). The slew of the port net of done_wave[5] itself was
-# not measured in the experiment. The flow does not use this script.
+# The experiments of run R10 sourced it as PRE_RESIZE_TCL from the placement settings, with the file among the
+# placement stage's inputs, and ran the flow to global route, once at 4 threads and once at 8: 74 buffers moved, and
+# both gave +8.2 ps of setup slack and 35.4 ps of slew slack at global route, against +30.5 ps and 40.0 ps for the
+# release run at 8 threads. The worst path moved from u_pending/group_indices[89] into the clock gate of
+# u_reuse/gen_entry[5] to group_indices[56] into that of gen_entry[24], and the tree stage's balance ended at
+# 54.7 ps instead of 63.8 ps: the moved buffers changed the placement and the tree, and the reuse unit's gate
+# enables lost the slack.
+# The slew of the port net of done_wave[5] itself was not measured. The flow does not use this script.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

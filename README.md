@@ -80,8 +80,9 @@ that placed the port buffers at their pins was run to global route only and is n
 the flow (run R10). The hold cells (1,441, 1,022 of them on scan steps between clock
 leaves) follow the derates on the part of the two clock paths of a step below the
 point where they part, not the skew, so halving the skew did not lower them; a chain
-order that spares them is not made, and their rise from run R6 is not measured
-(run R10). The
+order aware of the tree spared 209 of them at the tree stage in an experiment, lost
+7 ps of setup at global route and is not in the flow, and their rise from run R6 is
+not measured (run R10). The
 timing ECO (`make timing-eco`) ended its route with six violations in run R8 and is
 not part of the release; the tree stage now does its balance. Short consecutive draws
 do not share a wave (see the specification, section Open items); one mutant survives
