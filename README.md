@@ -26,6 +26,8 @@ with an empty build folder, which ran to its verdicts without a stop. In that ru
 base sign-off found no lock folder beside the checkout and judged the lock check not
 applicable; the lock check of the base configuration ran on its own afterwards and
 passed, and the ECO sign-off compared the lock in the chain. Its record says so.
+The commits after 34fdd2d add listings, records and a scan order that the flow does
+not set; with it unset the tree stage writes the same database, byte for byte.
 
 **RTL freeze.** The RTL is frozen at commit fb87b21, the RTL of run R2. From
 freeze on, an RTL change needs a reason from a report, a review or a failing test,
@@ -76,8 +78,8 @@ its limit, the hand-off views with their check, and the four-state reset simulat
 Open: the base database's own static drop stays open, since the IR ECO is its fix.
 The port net of `done_wave[5]` sits 2.2 ps under the slew limit at SS: its port
 buffer stands 132 um from the pin, next to its loads (runs R9 and R10); an experiment
-that placed the port buffers at their pins was run to global route only and is not in
-the flow (run R10). The hold cells (1,441, 1,022 of them on scan steps between clock
+that placed the port buffers at their pins lost 22 ps of setup at global route on the
+reuse unit's gate enables and is not in the flow (run R10). The hold cells (1,441, 1,022 of them on scan steps between clock
 leaves) follow the derates on the part of the two clock paths of a step below the
 point where they part, not the skew, so halving the skew did not lower them; a chain
 order aware of the tree spared 209 of them at the tree stage in an experiment, lost
