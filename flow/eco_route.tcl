@@ -74,21 +74,90 @@ proc eco_neighbour_nets {net distance} {
   return [dict values $nets]
 }
 
+# The shapes of a wire, sorted, without their rule marks
+# Each is a segment by its layer and ends, a via by its name and point, or a patch by its layer and box. The decoder
+# gives a patch's offsets only by reference, which Tcl cannot take, so they are read from the wire's data (a RECT
+# opcode, 14, and three operands). The decoder's opcodes are 0 path, 1 junction, 2 short, 3 virtual wire, 4 point,
+# 5 point with extension, 6 block via, 7 tech via, 8 patch and 12 end.
+proc eco_wire_geometry {wire} {
+  set patches {}
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} {
+    if {([$wire getOpcode $index] & 0x1F) == 14} {
+      lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set point {}
+  while {[set opcode [$decoder next]] != 12} {
+    switch $opcode {
+      0 {
+        set point {}
+      }
+      1 - 2 - 3 {
+        error "eco_wire_geometry: a wire holds a junction, short or virtual path, which it does not read"
+      }
+      4 - 5 {
+        set next [expr {$opcode == 5 ? [$decoder getPoint_ext] : [$decoder getPoint]}]
+        if {$point ne {}} {
+          lappend shapes [list [[$decoder getLayer] getName] {*}[lsort [list $point $next]]]
+        }
+        set point $next
+      }
+      6 {
+        lappend shapes [list [[$decoder getVia] getName] {*}[lrange $point 0 1]]
+      }
+      7 {
+        lappend shapes [list [[$decoder getTechVia] getName] {*}[lrange $point 0 1]]
+      }
+      8 {
+        lassign $point x y
+        lassign [lindex $patches 0] x0 y0 x1 y1
+        set patches [lrange $patches 1 end]
+        lappend shapes [list [[$decoder getLayer] getName] patch [expr {$x + $x0}] [expr {$y + $y0}] \
+          [expr {$x + $x1}] [expr {$y + $y1}]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+# Give a net its rule back and drop the copy of its wires
+proc eco_rule_back {rules_name name} {
+  upvar $rules_name rules
+  lassign [dict get $rules $name] net rule saved
+  $net setNonDefaultRule $rule
+  if {$saved ne "NULL"} {
+    odb::dbWire_destroy $saved
+  }
+  dict unset rules $name
+}
+
 # Route the nets of reroute (a dict of name and net), and return the dict, the routing runs and the nets added
 # Read back from a routed database, the vias and patches at a clock net's pins, which were routed as taper, are
 # checked at the tree's double spacing rule, and the router reported nearly a thousand spacing violations there that
 # it did not repair (run R4). The rule keeps the default width, so it is taken off the untouched clock nets while
-# routing, and their wires stay as they are. On a routed block the router can stop with DRT-1231 on an untouched net
-# whose pin has no access point left: that net's wires are destroyed too, with its rule back, and routing runs again.
-# It can also leave a rerouted net in two pieces and stop with DRT-0206 (the timing ECO of the release run, two nets
-# of resized cells): then the nets of the cells next to that net's cells are routed again too. Violations that stay
-# (6 in that run, on M2, M3 and V3 near the same cells) are taken up the same way, from the router's report.
+# routing. The router writes the wires of every net back when it ends, and marks a segment with the rule only if its
+# net carries one at that moment, so these nets came back with the same shapes and no rule marks (run R10: 5,366
+# marked segments on 346 nets before the IR ECO, none after). A copy of their wires is therefore kept before routing
+# and put back in place of what the router wrote. On a routed block the router can stop with DRT-1231 on an untouched
+# net whose pin has no access point left: that net's wires are destroyed too, with its rule back, and routing runs
+# again. It can also leave a rerouted net in two pieces and stop with DRT-0206 (the timing ECO of the release run,
+# two nets of resized cells): then the nets of the cells next to that net's cells are routed again too. Violations
+# that stay (6 in that run, on M2, M3 and V3 near the same cells) are taken up the same way, from the router's report.
 proc eco_detailed_route {reroute report label} {
   set block [ord::get_db_block]
   set rules {}
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $reroute [$net getName]]} {
-      dict set rules [$net getName] [list $net [$net getNonDefaultRule]]
+      set saved NULL
+      if {[$net getWire] ne "NULL"} {
+        set saved [odb::dbWire_create $block 0]
+        $saved append [$net getWire]
+      }
+      dict set rules [$net getName] [list $net [$net getNonDefaultRule] $saved]
       $net setNonDefaultRule NULL
     }
   }
@@ -161,8 +230,7 @@ proc eco_detailed_route {reroute report label} {
     }
     foreach net $blocked {
       if {[dict exists $rules [$net getName]]} {
-        $net setNonDefaultRule [lindex [dict get $rules [$net getName]] 1]
-        dict unset rules [$net getName]
+        eco_rule_back rules [$net getName]
       }
       puts "$label: [$net getName] has a pin without access point, routing it again"
     }
@@ -200,8 +268,7 @@ proc eco_detailed_route {reroute report label} {
     dict for {name net} $again {
       dict set reroute $name $net
       if {[dict exists $rules $name]} {
-        $net setNonDefaultRule [lindex [dict get $rules $name] 1]
-        dict unset rules $name
+        eco_rule_back rules $name
       }
     }
     puts "$label: $violations routing violations remain on [dict size $named] nets; routing them and\
@@ -212,9 +279,28 @@ proc eco_detailed_route {reroute report label} {
     incr attempt
     set violations [drt::detailed_route_num_drvs]
   }
-  # Give the clock nets their spacing rule back
-  dict for {name rule} $rules {
-    [lindex $rule 0] setNonDefaultRule [lindex $rule 1]
+  # Give the untouched clock nets their rule and their own wires back
+  # A net whose shapes the router changed keeps the router's wires and is named, and the ECO's net comparison fails
+  # on it.
+  set restored 0
+  set moved {}
+  foreach name [dict keys $rules] {
+    lassign [dict get $rules $name] net rule saved
+    if {$saved ne "NULL" && ![dict exists $reroute $name]} {
+      if {[$net getWire] ne "NULL" && [eco_wire_geometry [$net getWire]] eq [eco_wire_geometry $saved]} {
+        odb::dbWire_destroy [$net getWire]
+        $saved attach $net
+        dict set rules $name [list $net $rule NULL]
+        incr restored
+      } else {
+        lappend moved $name
+      }
+    }
+    eco_rule_back rules $name
+  }
+  puts "$label: wires of $restored untouched clock nets put back as they were"
+  if {$moved ne {}} {
+    puts "$label: the router changed the shapes of [llength $moved] untouched clock nets: $moved"
   }
 
   if {$violations != 0} {
@@ -229,6 +315,15 @@ proc eco_detailed_route {reroute report label} {
   }
   if {$unrouted != 0} {
     error "$label: $unrouted rerouted nets have no wires"
+  }
+
+  # List the routed nets for the comparison of the start and ECO databases
+  if {[info exists ::env(ECO_ROUTED_NETS)]} {
+    set channel [open $::env(ECO_ROUTED_NETS) w]
+    foreach name [lsort [dict keys $reroute]] {
+      puts $channel $name
+    }
+    close $channel
   }
   return [list $reroute $attempt $added]
 }

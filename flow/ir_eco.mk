@@ -1,17 +1,22 @@
 # IR drop ECO on the routed database
 # The ECO adds supply straps and vias where the virus drop maps of the base database (variant base) show drop,
 # routes again any signal net that the new shapes displace, and writes the eco variant, which
-# signoff/addax_vwp_eco.toml judges. Like the timing ECO, it never rebuilds its source variant, so
-# make eco IR_ECO_BASE=r2 serves a layout kept under another variant name.
+# signoff/addax_vwp_eco.toml judges. make eco then compares the two databases net by net. Like the timing ECO, it
+# never rebuilds its source variant, so make eco IR_ECO_BASE=r2 serves a layout kept under another variant name.
 IR_ECO_BASE ?= base
 IR_ECO_SOURCE = $(VARIANTS)/$(IR_ECO_BASE)
 IR_ECO_RESULTS := $(VARIANTS)/eco
 IR_ECO_INPUTS := flow/eco.tcl flow/eco_grid.tcl flow/eco_route.tcl flow/eco_scan.tcl
 .PHONY: eco ir-eco-maps
-eco: $(IR_ECO_RESULTS)/6_final.gds
+eco: $(IR_ECO_RESULTS)/6_final.gds eco-net-compare
 
 # Threads of the ECO session
 IR_ECO_CORES := 4
+
+# Nets that the ECO routes again, listed by its route step
+# The list starts empty, since the route step does not run when no net needs it.
+IR_ECO_ROUTED := build/flow/reports/asap7/addax_vwp/eco/6_0_ir_eco_routed.txt
+
 $(IR_ECO_RESULTS)/6_final.gds: $(STAMPS)/ir_eco.md5 $(if $(filter base closed,$(IR_ECO_BASE)),$(VARIANTS)/$(IR_ECO_BASE)/6_final.gds)
 	@for file in 1_2_yosys.v 6_final.odb 6_final.sdc; do \
 	  if [ ! -f $(IR_ECO_SOURCE)/$$file ]; then \
@@ -20,7 +25,9 @@ $(IR_ECO_RESULTS)/6_final.gds: $(STAMPS)/ir_eco.md5 $(if $(filter base closed,$(
 	  fi; \
 	done
 	$(call eco_copy,$(IR_ECO_SOURCE),$(IR_ECO_RESULTS),eco)
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(IR_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_ir_eco
+	mkdir -p $(dir $(IR_ECO_ROUTED)) && : > $(IR_ECO_ROUTED)
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(IR_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_ir_eco \
+	  ECO_ROUTED_NETS=$(CURDIR)/$(IR_ECO_ROUTED)
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(IR_ECO_CORES) do-6_report do-gds
 	cp $(IR_ECO_RESULTS)/6_1_fill.sdc $(IR_ECO_RESULTS)/6_final.sdc
 
@@ -37,3 +44,30 @@ ir-eco-maps:
 	  --scale-mv $(IR_ECO_SCALE_MV)
 	python3 scripts/ir_maps.py $(IR_ECO_AFTER) --config signoff/addax_vwp_eco.toml --pictures build/ir/eco/after \
 	  --scale-mv $(IR_ECO_SCALE_MV)
+
+# Compare the start and ECO databases net by net
+# Only the nets that the ECO's route step lists may change their wires, and no clock net may change its shapes.
+IR_ECO_COMPARE := ECO_COMPARE_START=$(IR_ECO_SOURCE)/6_final.odb ECO_COMPARE_ROUTED=$(IR_ECO_ROUTED) \
+  openroad -no_splash -threads 4 -exit scripts/eco_net_compare.tcl
+.PHONY: eco-net-compare eco-net-compare-fails-on-bad-input
+
+eco-net-compare: $(IR_ECO_RESULTS)/6_final.gds
+	@mkdir -p build/eco
+	@ECO_COMPARE_ECO=$(IR_ECO_RESULTS)/6_final.odb $(IR_ECO_COMPARE) | tee build/eco/net_compare.txt; \
+	exit $${PIPESTATUS[0]}
+
+# Show that the comparison fails on a copy of the ECO database in which one clock net lost its rule marks
+# It must fail on that net's rule marks alone, so that a failure for another reason does not count.
+eco-net-compare-fails-on-bad-input: $(IR_ECO_RESULTS)/6_final.gds
+	@mkdir -p build/eco
+	@rm -f build/eco/spoiled.odb
+	@ECO_COMPARE_ECO=$(IR_ECO_RESULTS)/6_final.odb ECO_COMPARE_SPOIL=build/eco/spoiled.odb $(IR_ECO_COMPARE) \
+	  | tee build/eco/spoil.log; [ $${PIPESTATUS[0]} -eq 0 ]
+	@net=$$(sed -n 's/^Stripping the [0-9]* rule marks of clock net //p' build/eco/spoil.log); \
+	ECO_COMPARE_ECO=build/eco/spoiled.odb $(IR_ECO_COMPARE) | tee build/eco/spoiled.txt; \
+	if [ $${PIPESTATUS[0]} -ne 1 ] || [ -z "$$net" ] || [ $$(grep -c '^ECO NET COMPARE FAIL:' build/eco/spoiled.txt) -ne 1 ] \
+	  || ! grep -q -x -F "ECO NET COMPARE FAIL: nets not routed again that lost or changed rule marks (1): $$net" \
+	  build/eco/spoiled.txt; then \
+	  echo "eco net compare did not fail on the rule marks of $$net"; exit 1; \
+	fi; \
+	echo "eco net compare failed on the rule marks of $$net, as it must"
