@@ -14,7 +14,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 RESULTS := build/flow/results/asap7/addax_vwp/$(FLOW_VARIANT)
 REPORTS := build/flow/reports/asap7/addax_vwp/$(FLOW_VARIANT)
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_SDC := constraints/flow.sdc constraints/core_clock.sdc
+FLOW_SDC := constraints/flow.sdc constraints/core_clock.sdc constraints/core_period.sdc
 OPENROAD := openroad -no_splash -threads 8 -exit
 VARIANTS := build/flow/results/asap7/addax_vwp
 SIGNOFF_RUNS := build/signoff
@@ -38,8 +38,8 @@ final: $(RESULTS)/6_final.gds
 STAMPS := build/flow/stamps/$(FLOW_VARIANT)
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS := $(FLOW_SDC) flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl
-CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/skew_balance.tcl flow/scan_restitch.tcl flow/clock_tree_walk.tcl flow/shift_hold.tcl constraints/shift.sdc
+PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/port_buffers.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/skew_balance.tcl flow/scan_restitch.tcl flow/clock_tree_walk.tcl flow/shift_hold.tcl constraints/shift.sdc constraints/core_period.sdc
 ROUTE_INPUTS := flow/route.mk flow/route.tcl
 FINAL_INPUTS := flow/final_report.tcl
 
@@ -96,38 +96,91 @@ include flow/ir_eco.mk flow/views.mk
 # Sign-off
 # make signoff is the release run. It builds the flow's layout (variant base), which is the base database, and the IR
 # ECO on it (variant eco, the ECO database), runs sign-off on each, writes the hand-off views of the ECO database, and
-# runs the project's own checks on both signed databases. Each step reruns only when its inputs changed.
-# SIGNOFF_ARGS=--record writes the figures of the two runs into runs/signoff.csv. make -j2 signoff runs the own checks
-# of the base database beside the IR ECO. The timing ECO (make timing-eco, variant closed) is not part of the chain:
-# in the release run its route ended with 6 violations that it could not remove.
+# runs the project's own checks on both signed databases. The ECO database is handed over for both speed grades. It
+# is signed off at 800 MHz (signoff/addax_vwp_eco.toml) in one run with --release, which also holds every plain bar,
+# and at 850 MHz (signoff/addax_vwp_850.toml) once plainly and once with --release. The own checks whose result
+# depends on the core clock run again at 850 MHz. Each step reruns only when its inputs changed.
+# SIGNOFF_ARGS=--record writes the figures of the base, ECO and 850 MHz runs into runs/signoff.csv. These three runs
+# wait for each other on a lock, since each rewrites that file; the other runs take no --record and start as soon as
+# their inputs exist, so make -j3 signoff runs up to three steps side by side.
+# The timing ECO (make timing-eco, variant closed) is not part of the chain: in the release run its route ended with
+# 6 violations that it could not remove.
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-base signoff-eco own-checks-base own-checks-eco
+COMMA := ,
+.PHONY: signoff signoff-base signoff-eco signoff-850 signoff-850-power signoff-850-release own-checks-base \
+        own-checks-eco own-checks-850
 
-signoff: $(SIGNOFF_RUNS)/addax_vwp-base.status $(SIGNOFF_RUNS)/addax_vwp_eco.status \
-  build/checks/base/summary.txt build/checks/eco/summary.txt
+signoff: $(SIGNOFF_RUNS)/addax_vwp-base.status build/checks/base/summary.txt \
+  $(SIGNOFF_RUNS)/addax_vwp_eco.status build/checks/eco/summary.txt \
+  $(SIGNOFF_RUNS)/addax_vwp_850.status $(SIGNOFF_RUNS)/addax_vwp_850-release.status \
+  build/checks/addax_vwp_850/summary.txt
 	@scripts/release_verdicts.sh $^
 
 signoff-base: $(SIGNOFF_RUNS)/addax_vwp-base.status
 signoff-eco: $(SIGNOFF_RUNS)/addax_vwp_eco.status
+signoff-850: $(SIGNOFF_RUNS)/addax_vwp_850.status
+signoff-850-release: $(SIGNOFF_RUNS)/addax_vwp_850-release.status
+signoff-850-power: $(SIGNOFF_RUNS)/addax_vwp_850_power.status $(SIGNOFF_RUNS)/addax_vwp_850_power-base.status
 own-checks-base: build/checks/base/summary.txt
 own-checks-eco: build/checks/eco/summary.txt
+own-checks-850: build/checks/addax_vwp_850/summary.txt
 
 # A sign-off run writes its exit status beside its folder, so that the chain goes on past a failing run and the
 # verdicts are judged at the end. 0 is PASS, OPEN or PARTIAL, 1 FAIL, 2 ERROR.
-signoff_run = signoff run $(1) -j 8 $(2) --out $(SIGNOFF_RUNS)/$(3); echo $$? > $(SIGNOFF_RUNS)/$(3).status
-SIGNOFF_CONFIG := signoff/addax_vwp.limits.toml signoff/addax_vwp.common.toml
+signoff_run = mkdir -p $(SIGNOFF_RUNS); signoff run $(1) -j 8 $(2) --out $(SIGNOFF_RUNS)/$(3); \
+  echo $$? > $(SIGNOFF_RUNS)/$(3).status
+signoff_record_run = mkdir -p $(SIGNOFF_RUNS); flock $(SIGNOFF_RUNS)/.lock signoff run $(1) -j 8 $(2) \
+  --out $(SIGNOFF_RUNS)/$(3); echo $$? > $(SIGNOFF_RUNS)/$(3).status
+SIGNOFF_800 := signoff/addax_vwp.limits.toml signoff/addax_vwp.common.toml signoff/addax_vwp.modes.toml
+SIGNOFF_850 := signoff/addax_vwp_850.limits.toml signoff/addax_vwp.common.toml signoff/addax_vwp_850.modes.toml \
+  signoff/addax_vwp.eco_database.toml signoff/addax_vwp_850.toml
+# The 850 MHz release run takes no --record, which would renew the figures that its record check compares with
+RELEASE_ARGS := $(filter-out --record,$(SIGNOFF_ARGS)) --release
 
-$(SIGNOFF_RUNS)/addax_vwp-base.status: $(VARIANTS)/base/6_final.gds $(SIGNOFF_CONFIG) signoff/addax_vwp.toml \
+$(SIGNOFF_RUNS)/addax_vwp-base.status: $(VARIANTS)/base/6_final.gds $(SIGNOFF_800) signoff/addax_vwp.toml \
   signoff/pending | power-sources
 	@if [ "$(FLOW_VARIANT)" != base ]; then echo "signoff: the release chain starts from FLOW_VARIANT=base"; exit 1; fi
-	@mkdir -p $(SIGNOFF_RUNS)
-	$(call signoff_run,signoff/addax_vwp.toml,-D variant=base $(SIGNOFF_ARGS),addax_vwp-base)
+	$(call signoff_record_run,signoff/addax_vwp.toml,-D variant=base $(SIGNOFF_ARGS),addax_vwp-base)
 
-$(SIGNOFF_RUNS)/addax_vwp_eco.status: $(VARIANTS)/eco/6_final.gds $(VIEWS_ABSTRACT) $(VIEWS_LIB) $(SIGNOFF_CONFIG) \
-  signoff/addax_vwp_eco.toml signoff/pending | power-sources
-	$(call signoff_run,signoff/addax_vwp_eco.toml,$(SIGNOFF_ARGS),addax_vwp_eco)
+$(SIGNOFF_RUNS)/addax_vwp_eco.status: $(VARIANTS)/eco/6_final.gds $(VIEWS_ABSTRACT) $(VIEWS_LIB) $(SIGNOFF_800) \
+  signoff/addax_vwp.eco_database.toml signoff/addax_vwp_eco.toml signoff/pending | power-sources
+	$(call signoff_record_run,signoff/addax_vwp_eco.toml,$(SIGNOFF_ARGS) --release,addax_vwp_eco)
 
-# Show that the verdicts fail on a FAIL run, an own check that failed, and a summary without its count
+$(SIGNOFF_RUNS)/addax_vwp_850.status: $(VARIANTS)/eco/6_final.gds $(VIEWS_ABSTRACT) $(VIEWS_LIB) $(SIGNOFF_850) \
+  signoff/pending | power-sources
+	$(call signoff_record_run,signoff/addax_vwp_850.toml,$(SIGNOFF_ARGS),addax_vwp_850)
+
+# Power and drop at 850 MHz, with the bench at the 850 MHz period
+# The locked 850 MHz limits name the power workload without the bench's period argument, so the bench runs its own
+# 1.25 ns clock, and sign-off refuses a workload that is not at the period of its modes (1.176 ns): power and IR of
+# the 850 MHz configuration stay open in signoff/pending. These runs stand in for them. Each runs sign-off's power
+# and IR checks alone, on a copy of the configuration in the build folder whose limits differ from the locked file
+# by that one argument, on the ECO database and, for the maps before the ECO, on the base database. The base
+# database's drop fails, as at 800 MHz, and the IR ECO is its fix, so the verdict of that run is not judged.
+POWER_850 := $(SIGNOFF_RUNS)/config/addax_vwp_850_power.toml
+$(POWER_850): $(SIGNOFF_850)
+	@mkdir -p $(@D)
+	@sed 's/^workload = "test=virus"$$/workload = "test=virus +period_ns=1.176"/' signoff/addax_vwp_850.limits.toml \
+	  > $(@D)/addax_vwp_850_power.limits.toml
+	@if [ "$$(diff signoff/addax_vwp_850.limits.toml $(@D)/addax_vwp_850_power.limits.toml | grep -c '^>')" != 1 ]; then \
+	  echo "power at 850 MHz: the 850 MHz limits no longer name the workload as test=virus"; exit 1; \
+	fi
+	@printf '%s\n' '# Power and IR of the ECO database at 850 MHz, with the bench at the 850 MHz period (written by make)' \
+	  'name = "addax_vwp_850_power"' \
+	  'include = ["$(@D)/addax_vwp_850_power.limits.toml", "signoff/addax_vwp.common.toml",' \
+	  '  "signoff/addax_vwp_850.modes.toml", "signoff/addax_vwp.eco_database.toml"]' > $@
+
+$(SIGNOFF_RUNS)/addax_vwp_850_power.status: $(VARIANTS)/eco/6_final.gds $(POWER_850) | power-sources
+	$(call signoff_run,$(POWER_850),--only power$(COMMA)ir,addax_vwp_850_power)
+
+$(SIGNOFF_RUNS)/addax_vwp_850_power-base.status: $(VARIANTS)/base/6_final.gds $(POWER_850) | power-sources
+	$(call signoff_run,$(POWER_850),-D variant=base --only power$(COMMA)ir,addax_vwp_850_power-base)
+
+$(SIGNOFF_RUNS)/addax_vwp_850-release.status: $(SIGNOFF_RUNS)/addax_vwp_850.status
+	$(call signoff_run,signoff/addax_vwp_850.toml,$(RELEASE_ARGS),addax_vwp_850-release)
+
+# Show that the verdicts fail on a FAIL run, a --release run that is only OPEN, own checks that failed at either
+# speed grade, and a summary without its count
 # Each spoiled input must be named in the output, so that a failure for another reason does not count.
 .PHONY: release-verdicts-fail-on-bad-input
 release-verdicts-fail-on-bad-input:
@@ -136,10 +189,18 @@ release-verdicts-fail-on-bad-input:
 	@echo '{"verdict": "FAIL"}' > build/checks/spoiled_release/run/report.json
 	@printf 'PASS skew\nFAIL scan-sim (spoiled)\nOWN CHECKS spoiled: 1 failed\n' > build/checks/spoiled_release/own/summary.txt
 	@mkdir -p build/checks/spoiled_release/cut && printf 'PASS skew\n' > build/checks/spoiled_release/cut/summary.txt
+	@mkdir -p build/checks/spoiled_release/release && echo 0 > build/checks/spoiled_release/release.status
+	@echo '{"verdict": "OPEN", "release": true}' > build/checks/spoiled_release/release/report.json
+	@mkdir -p build/checks/spoiled_release/clock
+	@printf 'FAIL workload-power (spoiled)\nOWN CHECKS eco with addax_vwp_850: 1 failed\n' > build/checks/spoiled_release/clock/summary.txt
 	@scripts/release_verdicts.sh build/checks/spoiled_release/run.status build/checks/spoiled_release/own/summary.txt \
-	  build/checks/spoiled_release/cut/summary.txt | tee build/checks/spoiled_release/verdicts.log; \
+	  build/checks/spoiled_release/cut/summary.txt build/checks/spoiled_release/release.status \
+	  build/checks/spoiled_release/clock/summary.txt | tee build/checks/spoiled_release/verdicts.log; \
 	if [ $${PIPESTATUS[0]} -ne 1 ] || ! grep -q '^RELEASE: run: SIGNOFF FAIL (exit status 1)$$' build/checks/spoiled_release/verdicts.log \
 	  || ! grep -q '^  FAIL scan-sim (spoiled)$$' build/checks/spoiled_release/verdicts.log \
+	  || ! grep -q '^RELEASE: release: SIGNOFF OPEN with --release (exit status 0)$$' build/checks/spoiled_release/verdicts.log \
+	  || ! grep -q '^RELEASE: OWN CHECKS eco with addax_vwp_850: 1 failed$$' build/checks/spoiled_release/verdicts.log \
+	  || ! grep -q '^  FAIL workload-power (spoiled)$$' build/checks/spoiled_release/verdicts.log \
 	  || ! grep -q 'cut/summary.txt ends without a count of failed checks$$' build/checks/spoiled_release/verdicts.log; then \
 	  echo "release verdicts did not fail on each spoiled input"; exit 1; \
 	fi; \
@@ -151,6 +212,27 @@ build/checks/base/summary.txt: $(SIGNOFF_RUNS)/addax_vwp-base.status
 
 build/checks/eco/summary.txt: $(SIGNOFF_RUNS)/addax_vwp_eco.status
 	scripts/own_checks.sh eco $(SIGNOFF_RUNS)/addax_vwp_eco signoff/addax_vwp_eco.toml $(SIGNOFF_RUNS)/addax_vwp-base
+
+# Show that the own checks fail, before any check runs, on a configuration whose modes give two core clock periods
+.PHONY: own-checks-fail-on-bad-input
+own-checks-fail-on-bad-input:
+	@mkdir -p build/checks
+	@printf 'include = ["signoff/addax_vwp.modes.toml", "signoff/addax_vwp_850.modes.toml"]\n' \
+	  > build/checks/spoiled_period.toml
+	@scripts/own_checks.sh --clock-only eco $(SIGNOFF_RUNS)/addax_vwp_850 build/checks/spoiled_period.toml \
+	  | tee build/checks/spoiled_period.log; \
+	if ! grep -q '^FAIL period (the core clock period of build/checks/spoiled_period.toml cannot be read)$$' \
+	  build/checks/spoiled_period.log || ! grep -q '^OWN CHECKS eco with spoiled_period: 1 failed$$' build/checks/spoiled_period.log \
+	  || grep -q '^PASS ' build/checks/spoiled_period.log; then \
+	  echo "own checks did not fail on the two core clock periods"; exit 1; \
+	fi; \
+	echo "own checks failed on the two core clock periods, as they must"
+
+# At 850 MHz only the checks that depend on the core clock run again, on the same database
+build/checks/addax_vwp_850/summary.txt: $(SIGNOFF_RUNS)/addax_vwp_850_power.status \
+  $(SIGNOFF_RUNS)/addax_vwp_850_power-base.status
+	scripts/own_checks.sh --clock-only eco $(SIGNOFF_RUNS)/addax_vwp_850_power $(POWER_850) \
+	  $(SIGNOFF_RUNS)/addax_vwp_850_power-base
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/addax_vwp.toml -j 8 -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff/addax_vwp.early
@@ -248,7 +330,8 @@ POWER_SPEF ?= $(RESULTS)/6_final.spef
 workload-power:
 	python3 scripts/workload_power.py --odb '$(POWER_ODB)' --spef '$(POWER_SPEF)' --work build/power --threads 4
 
-# Show that the comparison fails when an idle run stands in for the virus run
+# Show that the comparison fails when an idle run stands in for the virus run, and when the bench's clock is not
+# the constraints' period
 # It must fail on the comparison itself, so that a failure for another reason does not count.
 workload-power-fails-on-bad-input:
 	@mkdir -p build/power
@@ -259,6 +342,13 @@ workload-power-fails-on-bad-input:
 	  echo "workload power check did not fail on the idle virus run"; exit 1; \
 	fi; \
 	echo "workload power check failed on the idle virus run, as it must"
+	@CORE_PERIOD_PS=1176 python3 scripts/workload_power.py --odb '$(POWER_ODB)' --spef '$(POWER_SPEF)' --work build/power \
+	  --threads 4 --spoil bench-period | tee build/power/spoiled_period.log; \
+	if [ $${PIPESTATUS[0]} -ne 1 ] || ! grep -q "^WORKLOAD POWER FAIL: the virus run's clock of 1.235 ns is not the constraints' 1176 ps$$" \
+	  build/power/spoiled_period.log; then \
+	  echo "workload power check did not fail on the bench clock 5% off the constraints' period"; exit 1; \
+	fi; \
+	echo "workload power check failed on the bench clock 5% off the constraints' period, as it must"
 
 # Draw the static IR maps of a sign-off run
 IR_RUN ?= build/signoff/addax_vwp-$(FLOW_VARIANT)
@@ -269,7 +359,7 @@ IR_PICTURES ?= build/ir
 ir-maps:
 	python3 scripts/ir_maps.py $(IR_RUN) --config $(IR_CONFIG) --pictures $(IR_PICTURES) $(IR_MAPS_ARGS)
 
-# Show that the maps fail on a left-out or corrupted rail file
+# Show that the maps fail on a left-out or corrupted rail file, and on a configuration that gives a setting twice
 ir-maps-fails-on-bad-input:
 	@mkdir -p build/ir
 	@python3 scripts/ir_maps.py $(IR_RUN) --pictures build/ir/spoiled --spoil drop | tee build/ir/spoil_drop.log; \
@@ -282,6 +372,14 @@ ir-maps-fails-on-bad-input:
 	  echo "ir maps did not fail on the corrupted VDD line"; exit 1; \
 	fi; \
 	echo "ir maps failed on the corrupted VDD line, as they must"
+	@printf 'include = ["$(IR_CONFIG)", "signoff/addax_vwp.common.toml"]\n' > build/ir/spoiled_twice.toml
+	@python3 scripts/ir_maps.py $(IR_RUN) --config build/ir/spoiled_twice.toml --pictures build/ir/spoiled \
+	  | tee build/ir/spoil_twice.log; \
+	if [ $${PIPESTATUS[0]} -ne 1 ] || ! grep -q '^IR MAPS FAIL: signoff/addax_vwp.common.toml gives \(design\|power.sources\) again$$' \
+	  build/ir/spoil_twice.log; then \
+	  echo "ir maps did not fail on the configuration that includes the shared settings twice"; exit 1; \
+	fi; \
+	echo "ir maps failed on the configuration that includes the shared settings twice, as they must"
 
 # Timing ECO on the routed database
 # Two sessions on the source variant's routed database and the extracted parasitics of its sign-off run: the first
@@ -335,6 +433,20 @@ slew-nearest:
 	  SLEW_CORNER=$$corner SLEW_ODB='$(SLEW_ODB)' SLEW_PARASITICS='$(SLEW_PARASITICS)' \
 	    openroad -no_splash -threads 4 -exit scripts/slew_nearest.tcl 2>&1 | grep -v '^\[WARNING' \
 	    | sed -n '/^Corner /,$$p;/^SLEW LISTING FAIL/p'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	done
+
+# List the setup endpoints by class at SS, and the worst three paths, for each mode of the core clock
+# CORE_PERIOD_PS sets the period of the speed grade (constraints/core_period.sdc).
+.PHONY: setup-classes
+CLASSES_ODB ?= $(RESULTS)/6_final.odb
+CLASSES_PARASITICS ?= build/signoff/addax_vwp-$(FLOW_VARIANT)/parasitics
+
+setup-classes:
+	@for mode in func bist; do \
+	  CLASSES_MODE=$$mode CLASSES_PATHS=$$([ $$mode = func ] && echo 1 || echo 0) CLASSES_ODB='$(CLASSES_ODB)' \
+	    CLASSES_PARASITICS='$(CLASSES_PARASITICS)' openroad -no_splash -threads 4 -exit scripts/setup_classes.tcl 2>&1 \
+	    | grep -v '^\[WARNING' | sed -n '/^Mode /,$$p;/^SETUP LISTING FAIL/p'; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
 	done
 

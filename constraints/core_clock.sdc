@@ -1,7 +1,8 @@
 # Core clock and its port budgets
 
 # Core clock
-create_clock -name clk -period 1250 [get_ports clk]
+source constraints/core_period.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -57,6 +58,6 @@ set_output_delay {*}$core_arrival -min 0 $status_outputs
 
 # Reset
 # rst_n is asynchronous and enters the two-flop synchronizer, so it is bounded to one cycle instead of a budget.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves rst_n, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]

@@ -38,6 +38,7 @@ set_output_delay {*}$shift_arrival -min 0 [all_outputs]
 
 # Reset
 # rst_n is asynchronous and enters the two-flop synchronizer, so it is bounded to one core cycle instead of a budget.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+source constraints/core_period.sdc
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves rst_n, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]

@@ -11,8 +11,9 @@ triangles of every wave in flight as triples of lanes, and when the dispatcher
 reports a wave done, it sends that wave's triangles to primitive assembly in API
 order, up to two a cycle.
 
-The block is hardened flat as one level, ``addax_vwp``, in ASAP7 at 800 MHz. The
-chip has four shader engines, and each front end holds its own copy of the block.
+The block is hardened flat as one level, ``addax_vwp``, in ASAP7 at 800 MHz, and
+the same layout also serves an 850 MHz part (see Speed grades). The chip has four
+shader engines, and each front end holds its own copy of the block.
 This specification is the reference for the design. Everything that you can see at
 the ports and registers is given bit by bit in the Addax-VWP interface, and this
 document refers to it rather than repeating it.
@@ -490,6 +491,11 @@ Pins
      - ``tri_valid``, ``tri_data``, ``tri_ready``, in the gap between the
        return-map pairs.
 
+Every signal port has a BUFx2 port buffer, which is placed on the free sites
+nearest its pin and fixed there before global placement. No port net crosses the
+block, so a partner's driver sees only the short net to the buffer, and any long wire
+lies on the block's side, where placement repair buffers it.
+
 Power grid
 ~~~~~~~~~~
 
@@ -622,7 +628,7 @@ Port budgets
 ~~~~~~~~~~~~
 
 The period is 1,250 ps and the setup uncertainty 30 ps. An external delay leaves
-the rest of the period to the block:
+the rest of the period to the block (see Speed grades for the figures at 850 MHz):
 
 .. list-table::
    :header-rows: 1
@@ -1000,6 +1006,71 @@ The ECO database must meet, at sign-off:
      - 80 ps or less at SS and FF
    * - Every other sign-off check
      - as for the base database, with no pending row
+
+
+Speed grades
+------------
+
+The chip comes in two speed grades. The 800 MHz part runs the core clock at a period
+of 1.25 ns, as in the rest of this specification, and the 850 MHz part at 1.176 ns.
+One layout, the ECO database, is handed over for both, and it must sign off at each
+clock against that grade's limits. The flow closes the layout at 1.176 ns, since
+hold and the port budgets do not depend on the period and every setup check has
+74 ps more at 1.25 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Limit
+     - 800 MHz
+     - 850 MHz
+   * - ``clk`` period in ``func`` and ``bist``
+     - 1.25 ns
+     - 1.176 ns
+   * - Bound on ``rst_n`` into its synchronizer, in every mode
+     - 1.25 ns
+     - 1.176 ns
+   * - Macro power for the IR analysis, 256x64, 64x256 and 64x28
+     - 3, 5 and 1 mW
+     - 3.1875, 5.3125 and 1.0625 mW
+
+The macro figures at 850 MHz are those at 800 MHz scaled by 850/800, since each macro
+still takes one access a cycle. Every other limit is the same at both grades: the
+port budgets in ns (500, 560 and 625 ps, and 4 ns against ``scan_clk``), the shift
+clock, the uncertainties, the 80 ps of skew, the drop of 2.4% at virus power, the
+SLVT share, the routing layers, the size and the outline. The partners' own paths do
+not shrink with this block's clock, so the budgets stay in ns, and at 850 MHz the
+time left inside the block is 646 ps for the index/config, completion and status
+ports, 586 ps for the wave link and 521 ps for the triangle link. The targets of the
+section The IR ECO and its targets hold at both grades, and the base database is
+closed with the margins of the section Sign-off margins at 1.176 ns.
+
+Each mode keeps one set of constraints for both grades. The constraints read the core
+clock period in ps from ``CORE_PERIOD_PS`` and take 1250 when it is not given. A
+sign-off configuration gives the period to each of its modes through
+``[[mode]] vars``, the ``shift`` mode too, because its reset bound is one core
+cycle. The 800 MHz configurations of the base and ECO databases give 1250 and keep
+their limits and constraints as they were. The 850 MHz configuration gives 1176 and
+judges the ECO database at every corner and in every mode, with the same frozen
+logic and rebuilt views as the 800 MHz configuration of that database.
+
+The power and IR analysis at 850 MHz must run the power-virus workload at 1.176 ns,
+that is ``test=virus +period_ns=1.176``. The 850 MHz limits name the workload as
+``test=virus``, which runs the testbench at its own 1.25 ns clock, and sign-off does
+not take a workload at another period than its modes'. Power and IR of the 850 MHz
+configuration therefore stay open, and the release run measures them with the
+workload at 1.176 ns on a copy of that configuration whose limits differ in this one
+argument.
+
+At 850 MHz the project's own checks repeat only those whose result depends on the
+clock. The workload power check runs the testbench at the grade's period through its
+``+period_ns`` argument, so that the virus and sustained power are measured at
+850 MHz, and it fails when the testbench's clock and the constraints' period differ
+by more than 1%. The drop maps before and after the IR ECO are drawn at 850 MHz too,
+from the drop analysis above of both databases. The floorplan, SLVT share, skew,
+scan shift, reset and timing model checks do not depend on the period, and their
+results at 800 MHz stand for both grades.
 
 
 RTL freeze

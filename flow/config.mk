@@ -12,6 +12,10 @@ export VERILOG_TOP_PARAMS = WINDOW_DEPTH $(WINDOW_DEPTH)
 export SDC_FILE = constraints/flow.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
+# Core clock period in ps (specification, Speed grades)
+# The one layout that is handed over is closed at the 850 MHz part's period, and signs off at both speed grades.
+export CORE_PERIOD_PS = 1176
+
 # Threshold voltages, LVT first for flops and the clock tree
 export ASAP7_USE_VT = LVT RVT SLVT
 

@@ -184,15 +184,6 @@ set displaced [eco_displaced_nets $signal_shapes $margin \
   [eco_signal_shapes [eco_bounds $signal_shapes $margin]]]
 puts "IR ECO: [llength $displaced] signal nets displaced: [lmap net $displaced { $net getName }]"
 
-# Put each reset synchronizer's stages back in order in their chain
-source [file join [file dirname [info script]] eco_scan.tcl]
-set scan_nets [eco_scan_pairs]
-puts "IR ECO: [llength $scan_nets] scan nets changed: [lmap net $scan_nets { $net getName }]"
-foreach net $scan_nets {
-  if {$net ni $displaced} {
-    lappend displaced $net
-  }
-}
 if {[llength $displaced] > 0} {
   set rerouted [eco_route_nets $displaced $::env(REPORTS_DIR)/6_0_ir_eco_drc.rpt]
   puts "IR ECO: $rerouted signal nets routed again"

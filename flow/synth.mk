@@ -1,6 +1,6 @@
 # Synthesis settings
 
-export ABC_CLOCK_PERIOD_IN_PS = 1250
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
 
 # Adders are mapped from generic gates by ABC, not by the stock full-adder map.
 export ADDER_MAP_FILE =

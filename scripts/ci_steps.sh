@@ -23,6 +23,7 @@ step() {
 
 step function signoff run signoff/addax_vwp.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step eco-config signoff run signoff/addax_vwp_eco.toml -j 8 --only lock,design --out build/signoff/ci_eco_lock
+step config-850 signoff run signoff/addax_vwp_850.toml -j 8 --only lock,design --out build/signoff/ci_850_lock
 step place make place
 step early make early
 step floorplan make check-floorplan

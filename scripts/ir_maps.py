@@ -48,37 +48,48 @@ def read_report(output):
         raise Broken(f"{path} holds no ir check")
     power_items = report.get("checks", {}).get("power", {}).get("items", [])
     totals = [item.get("text", "") for item in power_items if item.get("name") == "total"]
-    workloads = [re.search(r" on the run (\S+),", text) for text in totals]
+    # The workload may carry plusargs after its name, such as a speed grade's +period_ns
+    workloads = [re.search(r" on the run (.+?), mode ", text) for text in totals]
     if not totals or not workloads[0]:
         raise Broken(f"{path} states no power total with its workload")
     return report, databases[0], ir, totals[0], workloads[0].group(1)
 
 
+# Read a configuration with the files that it includes
+# Included files add up as sign-off reads them: tables gather their keys, lists of tables grow, and no key may be given
+# twice. Paths count from the project's root.
+def read_config(path, including=None):
+    if not os.path.exists(path):
+        raise Broken(f"{including} includes {path}, which does not exist" if including else f"no {path}")
+    try:
+        with open(path, "rb") as file:
+            own = tomllib.load(file)
+    except tomllib.TOMLDecodeError as error:
+        raise Broken(f"{path} does not parse ({error})")
+    included = own.pop("include", [])
+    config = {}
+    for part_path, part in [(name, read_config(name, path)) for name in
+                            ([included] if isinstance(included, str) else included)] + [(path, own)]:
+        for key, value in part.items():
+            if key not in config:
+                config[key] = value
+            elif isinstance(value, list) and isinstance(config[key], list):
+                config[key] = config[key] + value
+            elif isinstance(value, dict) and isinstance(config[key], dict):
+                for inner, inner_value in value.items():
+                    if inner in config[key]:
+                        raise Broken(f"{part_path} gives {key}.{inner} again")
+                    config[key][inner] = inner_value
+            else:
+                raise Broken(f"{part_path} gives {key} again")
+    return config
+
+
 # Read the bump feed points of each rail
 def read_feed_points(config_path):
-    if not os.path.exists(config_path):
-        raise Broken(f"no {config_path}")
-    say(f"reading feed points from {config_path}")
-    try:
-        with open(config_path, "rb") as file:
-            config = tomllib.load(file)
-    except tomllib.TOMLDecodeError as error:
-        raise Broken(f"{config_path} does not parse ({error})")
-    # Feed points may stand in an included file, whose path counts from the project's root
-    sources = dict(config.get("power", {}).get("sources", {}))
-    included = config.get("include", [])
-    for path in [included] if isinstance(included, str) else included:
-        if not os.path.exists(path):
-            raise Broken(f"{config_path} includes {path}, which does not exist")
-        with open(path, "rb") as file:
-            try:
-                extra = tomllib.load(file).get("power", {}).get("sources", {})
-            except tomllib.TOMLDecodeError as error:
-                raise Broken(f"{path} does not parse ({error})")
-        for rail, points in extra.items():
-            if rail in sources:
-                raise Broken(f"{config_path} and {path} both give feed points of {rail}")
-            sources[rail] = points
+    say(f"reading feed points from {config_path} and the files that it includes")
+    config = read_config(config_path)
+    sources = config.get("power", {}).get("sources", {})
     feed_points = {}
     for rail in RAILS:
         points = []

@@ -106,15 +106,39 @@ def build_simulation(netlist, work, threads):
     return os.path.join(work, "obj", "workload_power"), os.path.join(work, "netlist.v"), flavours, macros
 
 
+# Take the bench's clock period from the constraints' variable
+# The constraints read the core clock period in ps from CORE_PERIOD_PS, and the bench takes its period in ns from
+# +period_ns, so a speed grade's power comes from the bench run at that grade's clock. Without the variable, both
+# keep their own default.
+def bench_period(spoil):
+    text = os.environ.get("CORE_PERIOD_PS", "")
+    if not text:
+        if spoil == "bench-period":
+            raise Failure("the bench-period spoil needs CORE_PERIOD_PS")
+        print("workload power: CORE_PERIOD_PS is not set, so the bench and the constraints keep their own period",
+              flush=True)
+        return []
+    try:
+        period_ns = float(text) / 1000
+    except ValueError:
+        raise Failure(f"CORE_PERIOD_PS '{text}' is not a number")
+    if spoil == "bench-period":
+        period_ns *= 1.05
+        print(f"workload power: spoiled: the bench runs 5% slower than CORE_PERIOD_PS of {text} ps", flush=True)
+    else:
+        print(f"workload power: the bench runs at {period_ns:.3f} ns, the period of CORE_PERIOD_PS", flush=True)
+    return [f"+period_ns={period_ns:.4f}"]
+
+
 # Run one workload and judge the bench
 # The idle run keeps index fetch away from the netlist, so the bench fails there by design and is not judged.
-def simulate(binary, name, test, idle, work):
+def simulate(binary, name, test, idle, bench_arguments, work):
     dump = os.path.join(work, f"{name}.vcd")
     if os.path.exists(dump):
         os.remove(dump)
     print(f"workload power: {name} run, +test={test}{' with index fetch held idle' if idle else ''}", flush=True)
     started = time.time()
-    command = [binary, f"+test={test}", f"+dump={dump}", *(["+power_idle"] if idle else [])]
+    command = [binary, f"+test={test}", f"+dump={dump}", *(["+power_idle"] if idle else []), *bench_arguments]
     lines = cells.run(command, os.path.join(work, f"{name}.log"), limit=900)
     print(f"workload power: {name} run took {time.time() - started:.0f} s", flush=True)
     periods = [float(match.group(1)) for line in lines
@@ -186,8 +210,10 @@ def section(lines, title):
 
 
 # Measure one run's power with the extracted parasitics
+# POWER_ODB, which make exports when it is given on make's command line, would turn the session into the netlist step.
 def measure(name, dump, netlist, spef, flavours, macros, work, threads):
-    environment = dict(os.environ, POWER_NETLIST=netlist, POWER_SPEF=spef, POWER_VCD=dump, POWER_SCOPE=SCOPE,
+    inherited = {key: value for key, value in os.environ.items() if key != "POWER_ODB"}
+    environment = dict(inherited, POWER_NETLIST=netlist, POWER_SPEF=spef, POWER_VCD=dump, POWER_SCOPE=SCOPE,
                        POWER_FLAVOURS=" ".join(flavours), POWER_MACROS=" ".join(macros), POWER_WORK=work,
                        POWER_RUN=name)
     print(f"workload power: power of the {name} run at the typical corner", flush=True)
@@ -232,7 +258,7 @@ def main():
     parser.add_argument("--spef", help="extracted parasitics (default: beside the database or netlist)")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "power"))
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--spoil", choices=("idle-virus",))
+    parser.add_argument("--spoil", choices=("idle-virus", "bench-period"))
     arguments = parser.parse_args()
     started = time.time()
     work = os.path.abspath(arguments.work)
@@ -247,13 +273,15 @@ def main():
     print(f"workload power: {arguments.odb or arguments.netlist} with {spef}, work in {work}", flush=True)
 
     # Simulate both workloads on the netlist
+    bench_arguments = bench_period(arguments.spoil)
     netlist = routed_netlist(arguments, work)
     binary, netlist, flavours, macros = build_simulation(netlist, work, arguments.threads)
-    runs = {"virus": ("idle_virus" if arguments.spoil else "virus", "virus", bool(arguments.spoil)),
+    idle_virus = arguments.spoil == "idle-virus"
+    runs = {"virus": ("idle_virus" if idle_virus else "virus", "virus", idle_virus),
             "sustained": ("sustained", "sustained", False)}
     dumps = {}
     for workload, (name, test, idle) in runs.items():
-        dump, period = simulate(binary, name, test, idle, work)
+        dump, period = simulate(binary, name, test, idle, bench_arguments, work)
         dumps[workload] = (name, dump, period, dump_window(dump))
 
     # Measure both runs
@@ -265,7 +293,7 @@ def main():
         results[workload] = (name, groups, window)
 
     # Print the figures
-    print(f"workload power: typical corner, {', '.join(flavours)} cells and {len(macros)} macro types, parasitics from "
+    print(f"workload power: typical corner, clock {dumps['virus'][2]:.3f} ns, {', '.join(flavours)} cells and {len(macros)} macro types, parasitics from "
           f"{os.path.basename(spef)}, where {unloaded} drivers without parasitics drive no load")
     print(f"{'run':<12} {'window ns':>22} {'cells mW':>9} {'internal':>9} {'switching':>9} {'leakage':>9} {'macros mW':>9}")
     cells_power = {}

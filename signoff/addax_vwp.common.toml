@@ -1,22 +1,15 @@
-# Addax-VWP sign-off settings shared by the configurations of the base and ECO databases
+# Addax-VWP sign-off settings shared by every configuration
 
 design = "design.json"
 
 # A flat block of 50,000 cells: gate simulation and the equivalence proof need more than the default time
 patience = 4
 
-# Modes, the functional one first
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
+# Files judged, of the flow variant that each configuration names
+[files]
+synth = "build/flow/results/asap7/addax_vwp/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/addax_vwp/$variant/6_final.odb"
+gds = "build/flow/results/asap7/addax_vwp/$variant/6_final.gds"
 
 # Kit macros with the project's own simulation models
 [[macro]]

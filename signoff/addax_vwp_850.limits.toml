@@ -1,0 +1,94 @@
+# Addax-VWP limits of the 850 MHz speed grade, from the specification
+# The same layout is also held to the 800 MHz limits of addax_vwp.limits.toml.
+
+kind = "block"
+kit = "asap7"
+
+# planned size, as a ceiling: the estimate is about 50,000 placed cells
+cells = 100000
+
+# 3% at 1.25 times virus power; static drop scales with current,
+# so the simulated virus power is held to 3% / 1.25
+[limits]
+ir_drop_pct = 2.4
+
+# signals on M1 to M7, power from the bumps on M8 and M9
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# power and IR at the power-virus workload; macro power at one access a cycle,
+# the specification's 800 MHz figures scaled to 850 MHz
+[power]
+workload = "test=virus"
+macro_mw.fakeram_256x64 = 3.1875
+macro_mw.fakeram7_64x256 = 5.3125
+macro_mw.fakeram7_64x28 = 1.0625
+
+# asynchronous reset input into its synchronizer
+[timing]
+max_delay_ns = 1.176
+
+# core clock of the speed grade, 850 MHz, functional and memory BIST
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "bist"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift clock, own port, active only in shift
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# port budgets as at 800 MHz, in ns: the partners' own paths do not shrink with this block's clock
+
+# waves, east edge
+[[timing.port]]
+name = ["wave_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# triangles, south edge
+[[timing.port]]
+name = ["tri_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# index and configuration (west), completion, test and status (north)
+[[timing.port]]
+name = ["*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# every port against the shift clock
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# sustained rate of four indices a cycle, measured by the testbench
+[[goal]]
+figure = "bench_indices_per_kcycle"
+min = 4000
+
+# outline frozen at RTL freeze: 56% utilization of the synthesized cells with
+# their scan twins and the ten macros, 1.5:1, die 131.22 x 196.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 25530
+max = 25800
