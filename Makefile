@@ -97,8 +97,8 @@ include flow/ir_eco.mk flow/views.mk
 # make signoff is the release run. It builds the flow's layout (variant base), which is the base database, and the IR
 # ECO on it (variant eco, the ECO database), runs sign-off on each, writes the hand-off views of the ECO database, and
 # runs the project's own checks on both signed databases. The ECO database is handed over for both speed grades. It
-# is signed off at 800 MHz (signoff/addax_vwp_eco.toml) in one run with --release, which also holds every plain bar,
-# and at 850 MHz (signoff/addax_vwp_850.toml) once plainly and once with --release. The own checks whose result
+# is signed off at 800 MHz (signoff/addax_vwp_eco.toml) and at 850 MHz (signoff/addax_vwp_850.toml), each once
+# plainly and once with --release, since sign-off takes no --record with --release. The own checks whose result
 # depends on the core clock run again at 850 MHz. Each step reruns only when its inputs changed.
 # SIGNOFF_ARGS=--record writes the figures of the base, ECO and 850 MHz runs into runs/signoff.csv. These three runs
 # wait for each other on a lock, since each rewrites that file; the other runs take no --record and start as soon as
@@ -107,11 +107,11 @@ include flow/ir_eco.mk flow/views.mk
 # 6 violations that it could not remove.
 SIGNOFF_ARGS ?=
 COMMA := ,
-.PHONY: signoff signoff-base signoff-eco signoff-850 signoff-850-power signoff-850-release own-checks-base \
+.PHONY: signoff signoff-base signoff-eco signoff-eco-release signoff-850 signoff-850-power signoff-850-release own-checks-base \
         own-checks-eco own-checks-850
 
 signoff: $(SIGNOFF_RUNS)/addax_vwp-base.status build/checks/base/summary.txt \
-  $(SIGNOFF_RUNS)/addax_vwp_eco.status build/checks/eco/summary.txt \
+  $(SIGNOFF_RUNS)/addax_vwp_eco.status $(SIGNOFF_RUNS)/addax_vwp_eco-release.status build/checks/eco/summary.txt \
   $(SIGNOFF_RUNS)/addax_vwp_850.status $(SIGNOFF_RUNS)/addax_vwp_850-release.status \
   build/checks/addax_vwp_850/summary.txt
 	@scripts/release_verdicts.sh $^
@@ -120,6 +120,7 @@ signoff-base: $(SIGNOFF_RUNS)/addax_vwp-base.status
 signoff-eco: $(SIGNOFF_RUNS)/addax_vwp_eco.status
 signoff-850: $(SIGNOFF_RUNS)/addax_vwp_850.status
 signoff-850-release: $(SIGNOFF_RUNS)/addax_vwp_850-release.status
+signoff-eco-release: $(SIGNOFF_RUNS)/addax_vwp_eco-release.status
 signoff-850-power: $(SIGNOFF_RUNS)/addax_vwp_850_power.status $(SIGNOFF_RUNS)/addax_vwp_850_power-base.status
 own-checks-base: build/checks/base/summary.txt
 own-checks-eco: build/checks/eco/summary.txt
@@ -134,7 +135,7 @@ signoff_record_run = mkdir -p $(SIGNOFF_RUNS); flock $(SIGNOFF_RUNS)/.lock signo
 SIGNOFF_800 := signoff/addax_vwp.limits.toml signoff/addax_vwp.common.toml signoff/addax_vwp.modes.toml
 SIGNOFF_850 := signoff/addax_vwp_850.limits.toml signoff/addax_vwp.common.toml signoff/addax_vwp_850.modes.toml \
   signoff/addax_vwp.eco_database.toml signoff/addax_vwp_850.toml
-# The 850 MHz release run takes no --record, which would renew the figures that its record check compares with
+# The release runs take no --record: sign-off refuses it with --release, since a release compares with the record
 RELEASE_ARGS := $(filter-out --record,$(SIGNOFF_ARGS)) --release
 
 $(SIGNOFF_RUNS)/addax_vwp-base.status: $(VARIANTS)/base/6_final.gds $(SIGNOFF_800) signoff/addax_vwp.toml \
@@ -144,7 +145,10 @@ $(SIGNOFF_RUNS)/addax_vwp-base.status: $(VARIANTS)/base/6_final.gds $(SIGNOFF_80
 
 $(SIGNOFF_RUNS)/addax_vwp_eco.status: $(VARIANTS)/eco/6_final.gds $(VIEWS_ABSTRACT) $(VIEWS_LIB) $(SIGNOFF_800) \
   signoff/addax_vwp.eco_database.toml signoff/addax_vwp_eco.toml signoff/pending | power-sources
-	$(call signoff_record_run,signoff/addax_vwp_eco.toml,$(SIGNOFF_ARGS) --release,addax_vwp_eco)
+	$(call signoff_record_run,signoff/addax_vwp_eco.toml,$(SIGNOFF_ARGS),addax_vwp_eco)
+
+$(SIGNOFF_RUNS)/addax_vwp_eco-release.status: $(SIGNOFF_RUNS)/addax_vwp_eco.status
+	$(call signoff_run,signoff/addax_vwp_eco.toml,$(RELEASE_ARGS),addax_vwp_eco-release)
 
 $(SIGNOFF_RUNS)/addax_vwp_850.status: $(VARIANTS)/eco/6_final.gds $(VIEWS_ABSTRACT) $(VIEWS_LIB) $(SIGNOFF_850) \
   signoff/pending | power-sources

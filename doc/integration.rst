@@ -62,7 +62,9 @@ mirrored axis, so place copies so that each link still faces its partner.
 Clocks and timing budgets
 -------------------------
 
-``clk`` is the core clock at 1.25 ns and enters at the centre of the north edge.
+``clk`` is the core clock and enters at the centre of the north edge. Its period is
+1.25 ns in the 800 MHz part and 1.176 ns in the 850 MHz part, and one layout serves
+both (see the Addax-VWP specification, section Speed grades).
 ``scan_clk`` is the shift clock at 10 ns and is used only while ``test_mode`` is 1.
 One tree inside the block drives every register and macro clock pin behind the test
 clock mux.
@@ -96,8 +98,8 @@ weaker driver or a larger load uses up margin.
      - 4,000
      - 4,000
 
-``rst_n`` is asynchronous and enters a two-flop synchronizer. Its path into the
-block is bounded to 1.25 ns.
+The budgets stay in ns at both speed grades. ``rst_n`` is asynchronous and enters a
+two-flop synchronizer. Its path into the block is bounded to one core cycle.
 
 
 Reset and partners
@@ -217,7 +219,9 @@ fresh build.
    * - ``sdc/addax_vwp_MODE_CORNER.sdc``
      - The constraints of each mode (``func``, ``shift``, ``bist``) at each corner,
        with the port budgets written as numbers from the clock arrival at the
-       block's registers, and no path into any tool's installation
+       block's registers, and no path into any tool's installation. The core
+       clock's period comes from ``CORE_PERIOD_PS`` (1176 for the 850 MHz part)
+       and is 1,250 ps without it
    * - ``views/addax_vwp_pins.csv``
      - Pin order read from the database: pin, direction, use, edge, order, layer,
        centre and size of each pin

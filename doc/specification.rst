@@ -986,9 +986,12 @@ straps and vias where the virus drop maps of the base database show drop: a seco
 M8 strap beside each existing one, so that each rail has M8 straps every 25 um, M8
 straps of both rails across the wave table and the gap around it in the south
 centre, and M7 straps with their vias over the gap. It routes again only the signal
-nets that the new shapes displace. It keeps the ports, the pins and their order,
-the outline and the logic of the base database, which the ECO database's sign-off
-holds it to.
+nets that the new shapes displace, and every other net keeps its wires exactly, the
+clock nets' non-default rule marks included. It keeps the ports, the pins and their
+order, the outline and the logic of the base database, scan chains included, which
+the ECO database's sign-off holds it to. ``make eco`` compares the two databases net
+by net and fails on any net outside the rerouted ones whose shapes or rule marks
+differ, and on any clock net whose shapes differ.
 
 The ECO database must meet, at sign-off:
 

@@ -184,6 +184,51 @@ set displaced [eco_displaced_nets $signal_shapes $margin \
   [eco_signal_shapes [eco_bounds $signal_shapes $margin]]]
 puts "IR ECO: [llength $displaced] signal nets displaced: [lmap net $displaced { $net getName }]"
 
+# Buffer each signal input port that meets logic directly
+# The flow's port buffering skips a port whose net drives a buffer, and removing synthesis buffers afterwards left
+# idx_data[137] driving five gates and a hold cell without a buffer (run R11). The buffer stands on the free sites
+# nearest the pin, with every other cell locked while it is placed, and both nets are routed again.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 || [llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lappend unbuffered $bterm
+}
+if {[llength $unbuffered] > 0} {
+  set masters [eco_masters]
+  remove_fillers
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set index 0
+  foreach bterm $unbuffered {
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "eco_port_buffer_$index"]
+    set inner [odb::dbNet_create $block "eco_port_net_$index"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend displaced $net $inner
+    puts "IR ECO: port [$bterm getName] had no buffer, [$buffer getName] added beside its pin"
+    incr index
+  }
+  eco_place_changed $masters
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
 if {[llength $displaced] > 0} {
   set rerouted [eco_route_nets $displaced $::env(REPORTS_DIR)/6_0_ir_eco_drc.rpt]
   puts "IR ECO: $rerouted signal nets routed again"

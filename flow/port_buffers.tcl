@@ -8,6 +8,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Buffer every signal port with the flow's BUFx2
+# buffer_ports skips a port whose net drives a buffer, and the global placement step removes synthesis buffers after
+# this script, which left idx_data[137] without a port buffer in run R11, so they go first.
+remove_buffers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1

@@ -194,6 +194,7 @@ set names [lsort -unique [concat [lmap net [$start getNets] {$net getName}] [lma
 set shape_nets {}
 set mark_nets {}
 set missing {}
+set added {}
 set compared 0
 set clocks 0
 set start_marks 0
@@ -202,6 +203,11 @@ set routed_nets 0
 foreach name $names {
   set before [$start findNet $name]
   set after [$eco findNet $name]
+  # A net that the ECO added, such as a new port buffer's output, is routed again and listed
+  if {$before eq "NULL" && $after ne "NULL" && [dict exists $routed $name]} {
+    lappend added $name
+    continue
+  }
   if {$before eq "NULL" || $after eq "NULL"} {
     lappend missing $name
     continue
@@ -250,6 +256,7 @@ foreach entry $mark_nets {
   lassign $entry name kind reason before after before_rule after_rule
   puts [format "  %-7s %-17s %-21s %-27s %s" $kind $reason "$before, $after" "$before_rule, $after_rule" $name]
 }
+puts "Nets added by the ECO and routed: [llength $added] [lsort $added]"
 if {$missing ne {}} {
   puts "Nets in one database only: [llength $missing]"
   foreach name $missing {

@@ -106,22 +106,28 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python modu
 | `make test` | What CI runs: sign-off of lock, design, bench, coverage and mutants, synthesis, placement, early sign-off on the placed database, the floorplan check, the Vt count, the scan shift and four-state reset simulations, and the proof that these own checks fail on spoiled inputs |
 | `make model` | Runs the Murphi models (outside CI, about 4 minutes) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages; each reruns only when its inputs change |
-| `make signoff` | The release run: builds the flow's layout to GDS (variant `base`, the base database) and runs the whole sign-off on it, the IR ECO on it (variant `eco`, the ECO database), the hand-off views and the ECO database's sign-off, then the own checks on both databases, and prints each verdict (`scripts/release_verdicts.sh`); `SIGNOFF_ARGS=--record` records both runs |
+| `make signoff` | The release run: builds the flow's layout to GDS (variant `base`, the base database) and signs it off at 800 MHz, runs the IR ECO on it (variant `eco`, the ECO database) and the hand-off views, signs the ECO database off at 800 MHz with `--release` and at 850 MHz plainly and with `--release`, measures power and drop at 850 MHz with the workload at 1.176 ns, runs the own checks at both clocks, and prints each verdict (`scripts/release_verdicts.sh`); `SIGNOFF_ARGS=--record` records the base, ECO and 850 MHz runs; `make -j3 signoff` runs up to three steps side by side |
+| `make signoff-850`, `make signoff-850-release`, `make signoff-850-power`, `make own-checks-850` | The 850 MHz steps of the release run alone |
 | `make skew` | Clock skew and insertion delay over every register and macro clock pin at both corners; `SKEW_PARASITICS` names a sign-off run's extracted parasitics |
 | `make scan-sim`, `make reset-sim` | Scan shift simulation of every chain and four-state reset simulation, on the newest netlist |
 | `make vt-share` | SLVT share of the final cells |
 | `make workload-power` | Standard-cell power of the virus and sustained runs on the final netlist, with extracted parasitics |
 | `make ir-maps` | Static IR maps of each rail from a sign-off run, with the bump feed points |
 | `make timing-eco` | Timing ECO on the routed database (`TIMING_ECO_BASE`, default `base`) with the extracted parasitics of its sign-off run: branch balance of the clock tree, splitting of nets over the slew limit, slew, capacitance, setup and hold repair under the functional constraints, hold under the shift constraints, and a route of the changed nets alone, into the `closed` variant; not part of the release, since its route did not end clean in run R8; the tree stage does the branch balance since run R9 |
-| `make eco` | IR ECO on the base database (`IR_ECO_BASE`, default `base`): supply straps and vias where the virus drop maps show drop, into the `eco` variant; `make ir-eco-maps` draws the maps before and after on one scale |
+| `make eco` | IR ECO on the base database (`IR_ECO_BASE`, default `base`): supply straps and vias where the virus drop maps show drop, into the `eco` variant, then `make eco-net-compare`, which compares the two databases net by net (shapes and rule marks) and fails on any change outside the rerouted nets; `make ir-eco-maps` draws the maps before and after on one scale |
 | `make views`, `make views-check`, `make views-commit` | Hand-off views of a routed variant (`VIEWS_VARIANT`, default `eco`) into `build/views/`: GDS, LEF, netlists, SPEF and a Liberty model per corner, an SDC per mode and corner, the pin order; the check compares each model with the block's own timing; `views-commit` copies the LEF, the Liberty models and the pin order into `views/` |
-| `scripts/own_checks.sh VARIANT RUN CONFIG` | The own checks on one signed database (floorplan, SLVT share, skew, scan shift, reset, workload power, IR maps, and for the ECO database the maps before and after and the views check), with a summary in `build/checks/VARIANT/` |
-| `make slew-nearest`, `make hold-buffers`, `make scan-step-skew` | Listings for the run records: the ten nets nearest the slew limit at each corner on a sign-off run's extracted wires, the hold cells by the pins they delay with the scan steps between clock leaves, and the scan steps by clock skew and by the clock term of their hold check at FF |
+| `scripts/own_checks.sh [--clock-only] VARIANT RUN CONFIG [BEFORE]` | The own checks on one signed database at the period that the configuration's modes give (floorplan, SLVT share, skew, scan shift, reset, workload power, IR maps, and for the ECO database the maps before and after, the views check and the net-by-net comparison with the base database), with a summary in `build/checks/`; `--clock-only` runs only those whose result depends on the clock |
+| `make slew-nearest`, `make hold-buffers`, `make scan-step-skew`, `make setup-classes` | Listings for the run records: the ten nets nearest the slew limit at each corner on a sign-off run's extracted wires, the hold cells by the pins they delay with the scan steps between clock leaves, the scan steps by clock skew and by the clock term of their hold check at FF, and the setup endpoints by class at SS with the worst three paths and the highest clock without negative slack (`CORE_PERIOD_PS` sets the period) |
 
 Each own check has a target that shows it failing on a spoiled input, named
 `*-fails-on-bad-input`, `check-fails` or `views-fail-on-bad-input`. CI runs the checks up to placement; the
 layout checks need the routed database, which takes about two hours to build, and
 run outside CI.
+
+The testbench and the project's own check benches (scan shift, reset, workload power)
+make their stimulus themselves, from the test name and seed on their command line, so
+the project keeps no test input files, and there is no `tests/cases/` or
+`tests/fixtures/` folder.
 
 The build folder is `build/`. The documents are in [doc/](doc/): the specification,
 the interface, the design review table and the integration notes.
