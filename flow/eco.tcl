@@ -194,11 +194,16 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
-  set loads [$net getITerms]
-  if {[llength $loads] == 0 || [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
+  # Hold repair can put delay cells on a port net beside its buffer, which count as buffers
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
   }
-  lappend unbuffered $bterm
+  if {$logic} {
+    lappend unbuffered $bterm
+  }
 }
 if {[llength $unbuffered] > 0} {
   set masters [eco_masters]
