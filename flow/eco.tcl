@@ -205,9 +205,39 @@ foreach bterm [$block getBTerms] {
     lappend unbuffered $bterm
   }
 }
+# Drivers that the base database's sign-off found over a slew limit (run R12)
+# The clock mux's select inverter stands at the test_mode pin, 91 um from the mux at the clock root, and reads
+# 326 ps at its output at SS against 320 ps. The leaf buffer of the fourth gated clock branch of reuse entry 20
+# drives six registers, a balance buffer and a load cell, and five of the registers read 60.2 ps of clock slew at TT
+# against 60 ps. Each is made stronger, and its nets are routed again. A name that the database lacks stops the ECO.
+set resizes {
+  u_clock_mux/_2_ INVx3_ASAP7_75t_R
+  {clkbuf_2_1_0_u_reuse/gen_entry[20].entry_clock} BUFx16f_ASAP7_75t_L
+}
+
+# The fillers come off first, and go back after routing, so that the global router sees only the signal nets change.
+set masters [eco_masters]
+remove_fillers
+eco_start_global_route
+foreach {name master_name} $resizes {
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "IR ECO: no cell $name or no master $master_name to resize it to"
+  }
+  set old [[$inst getMaster] getName]
+  if {![$inst swapMaster $master]} {
+    error "IR ECO: $name cannot take $master_name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend displaced $net
+    }
+  }
+  puts "IR ECO: $name resized from $old to $master_name"
+}
 if {[llength $unbuffered] > 0} {
-  set masters [eco_masters]
-  remove_fillers
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set index 0
   foreach bterm $unbuffered {
@@ -229,14 +259,14 @@ if {[llength $unbuffered] > 0} {
     puts "IR ECO: port [$bterm getName] had no buffer, [$buffer getName] added beside its pin"
     incr index
   }
-  eco_place_changed $masters
-  filler_placement $::env(FILL_CELLS)
-  global_connect
 }
+eco_place_changed $masters
 
 if {[llength $displaced] > 0} {
-  set rerouted [eco_route_nets $displaced $::env(REPORTS_DIR)/6_0_ir_eco_drc.rpt]
+  set rerouted [eco_route_nets [lsort -unique $displaced] $::env(REPORTS_DIR)/6_0_ir_eco_drc.rpt 1]
   puts "IR ECO: $rerouted signal nets routed again"
 }
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

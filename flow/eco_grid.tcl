@@ -229,14 +229,24 @@ proc eco_displaced_nets {shapes margin signal_shapes} {
 # Take the wires off some nets
 # Route the displaced nets again, by the routing that the timing ECO uses
 source [file join [file dirname [info script]] eco_route.tcl]
-proc eco_route_nets {nets report} {
+
+# Start the incremental global route
+# The global router sees only the nets that change after this: a net created or connected before it gets no guides,
+# and the detailed router then leaves it without wires (run R11, the two port nets of the IR ECO's port buffers).
+proc eco_start_global_route {} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -start_incremental
+}
+
+proc eco_route_nets {nets report {started 0}} {
   set block [ord::get_db_block]
   set reroute [dict create]
   foreach net $nets {
     dict set reroute [$net getName] $net
   }
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route -start_incremental
+  if {!$started} {
+    eco_start_global_route
+  }
   eco_destroy_wires $nets
   global_route -end_incremental
 
