@@ -221,6 +221,10 @@ remove_fillers
 eco_start_global_route
 foreach {name master_name} $resizes {
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    # The tree cells take their names from the clock net, with its slash and brackets escaped
+    set inst [$block findInst [string map {/ {\/} [ {\[} ] {\]}} $name]]
+  }
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "IR ECO: no cell $name or no master $master_name to resize it to"
