@@ -4,8 +4,9 @@ Addax-VWP runs
 Each row is one recorded run. Slack is at the slow corner in ps, hold at the fast
 corner after repair where the run has a clock tree. The record of each run gives the
 tool's lines, the diagnosis and what followed. The file ``signoff.csv`` beside this
-one is written by ``signoff run --record`` and holds the main figures of runs R9 and R10 (the
-base and the ECO database; the two runs gave the same), which later sign-off runs are compared with.
+one is written by ``signoff run --record``, which later sign-off runs are compared with. It holds
+the base database's figures of run R12 and the ECO database's figures of run R10, since no ECO
+sign-off ran in run R12.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +171,13 @@ base and the ECO database; the two runs gave the same), which later sign-off run
      - 0
      - 7,048 / 25,793
      - Run R10: uninterrupted release run
+   * - R12
+     - 75eccea (flow), 0f837b9 and its successor (IR ECO)
+     - release run of the 850 MHz flow: clean checkout to the base database and its sign-off (FAIL: clock slew at TT, two pins over the slew limit at SS; drop open) and own checks; the IR ECO stopped twice, so no ECO sign-off ran
+     - +92.2 at 800 MHz, +18.2 at 850 MHz
+     - 0
+     - +6.6 (shift, FF)
+     - 0
+     - 0
+     - 7,072 / 25,793
+     - Run R12: release run of the 850 MHz flow, stopped at the IR ECO

@@ -1,18 +1,18 @@
 name,figure,value
 addax_vwp,bench_indices_per_kcycle,4000
-addax_vwp,cell_area_um2,7048.19
+addax_vwp,cell_area_um2,7071.93
 addax_vwp,core_area_um2,24727.4
 addax_vwp,die_area_um2,25792.6
 addax_vwp,excepted_endpoints,6
 addax_vwp,exceptions,13
-addax_vwp,hold_slack_ns,0.008517
+addax_vwp,hold_slack_ns,0.006591
 addax_vwp,max_delays_ns,1.25
 addax_vwp,period_ns,1.25
-addax_vwp,power_mw,72.7361
-addax_vwp,setup_slack_ns,0.02204
+addax_vwp,power_mw,72.8934
+addax_vwp,setup_slack_ns,0.092225
 addax_vwp,synth_cells,44563
 addax_vwp,timed_endpoints,54105
-addax_vwp,wire_length_um,380426
+addax_vwp,wire_length_um,379145
 addax_vwp_eco,bench_indices_per_kcycle,4000
 addax_vwp_eco,cell_area_um2,7048.19
 addax_vwp_eco,core_area_um2,24727.4

@@ -29,6 +29,29 @@ passed, and the ECO sign-off compared the lock in the chain. Its record says so.
 The commits after 34fdd2d add listings, records and a scan order that the flow does
 not set; with it unset the tree stage writes the same database, byte for byte.
 
+**Release 1.1, the 850 MHz speed grade: not signed off.** The flow on main targets
+1.176 ns (the specification's section Speed grades) and the ECO database is to be
+signed off under both `signoff/addax_vwp_eco.toml` (800 MHz) and
+`signoff/addax_vwp_850.toml` (850 MHz). Its release run, run R12 (`make -j3 signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 75eccea), built the base
+database and signed it off at 800 MHz: SIGNOFF FAIL, on clock slew at TT (60.2 ps
+against 60 ps at five register pins of reuse entry 20) and on slew at SS at the clock
+mux's select inverter (333.7 ps against 320 ps), with the drop open as before. Setup
+is +92.2 ps at 800 MHz and +18.2 ps at 850 MHz at SS (the 15 ps margin met; the
+highest clock without negative setup slack is 863.7 MHz), hold +6.6 ps at FF (the 5 ps
+margin met), skew 77.9 ps at SS and 54.8 ps at FF (under 80 ps; the 70 ps margin
+missed). The IR ECO, which is to fix both slew failures and the drop, stopped twice
+in that run and is fixed; the ECO database, its views and its sign-off at either
+clock have not run since. Release 1.0 stays the signed-off release.
+
+| Release | Commit | Run | State |
+|---|---|---|---|
+| 1.0 | 34fdd2d (tag `release-1.0`) | R10 | ECO database SIGNOFF PASS at 800 MHz, with `--release` too |
+| 1.1 | main | R12 | not signed off: base database FAIL (clock slew, two slew pins), ECO database not built |
+
+Release 1.0 builds from its commit: `git checkout 34fdd2d && make signoff`. The
+Targets table below gives release 1.0's figures.
+
 **RTL freeze.** The RTL is frozen at commit fb87b21, the RTL of run R2. From
 freeze on, an RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
@@ -60,7 +83,8 @@ written in its commit.
 
 The run table and the run records are in the Addax-VWP runs, in `runs/`. Open
 items and the reason for each stand in `signoff/pending`. `make signoff` runs the
-release chain from a clean checkout in one go, as it did in run R10.
+release chain from a clean checkout in one go, as it did in run R10 for release 1.0;
+on main it builds the 850 MHz flow, whose run R12 stopped at the IR ECO.
 
 ## What is closed and what is open
 
@@ -75,7 +99,17 @@ balanced to 65 ps of skew, routing to GDS with timing, slew and clock slew met a
 sign-off with the margins for the IR ECO, the IR ECO with the static drop under
 its limit, the hand-off views with their check, and the four-state reset simulation.
 
-Open: the base database's own static drop stays open, since the IR ECO is its fix.
+Open in release 1.1 (run R12): the ECO database at 850 MHz is not built or signed
+off; the base database fails clock slew at TT and slew at SS at the clock mux, which
+the IR ECO now resizes (untried on the routed database); clock skew is 77.9 ps, under
+the 80 ps limit but over the 70 ps margin; power and drop at 850 MHz stay pending,
+since the specification's 850 MHz limits name the virus workload without the bench's
+1.176 ns period (`signoff/pending`). The port buffers now stand at their pins (in run R11 the
+farthest stood 2.55 um away); the ten nets nearest the slew limit after the change are in
+the base database's own check listing, and none is a port net at SS; before it, the
+port net of `done_wave[5]` read 317.8 ps at SS (run R10).
+
+Open in release 1.0: the base database's own static drop stays open, since the IR ECO is its fix.
 The port net of `done_wave[5]` sits 2.2 ps under the slew limit at SS: its port
 buffer stands 132 um from the pin, next to its loads (runs R9 and R10); an experiment
 that placed the port buffers at their pins lost 22 ps of setup at global route on the
