@@ -173,7 +173,7 @@ sign-off ran in run R12.
      - Run R10: uninterrupted release run
    * - R12
      - 75eccea (flow), 0f837b9 and its successor (IR ECO)
-     - release run of the 850 MHz flow: clean checkout to the base database and its sign-off (FAIL: clock slew at TT, two pins over the slew limit at SS; drop open) and own checks; the IR ECO stopped twice, so no ECO sign-off ran
+     - release run of the 850 MHz flow: clean checkout to the base database and its sign-off (FAIL: clock slew at TT, two pins over the slew limit at SS; drop open) and own checks; the IR ECO stopped twice, and its third attempt failed its net comparison, so no ECO sign-off ran
      - +92.2 at 800 MHz, +18.2 at 850 MHz
      - 0
      - +6.6 (shift, FF)

@@ -123,10 +123,29 @@ The ECO stopped twice in this run:
    brackets escaped. Fixed in the next commit, and the lookup was tried on the base
    database.
 
-A third ECO started at 17:11 on the same base database with the two fixes. Its result,
-the views and the sign-offs of the ECO database under ``signoff/addax_vwp_eco.toml``
-and ``signoff/addax_vwp_850.toml`` are not part of this record: they had not run when
-the record was written.
+A third ECO (``make eco views``) started at 17:11 on the same base database with the
+two fixes. It resized both drivers, buffered ``test_mode``, put back the wires of 349
+untouched clock nets and routed 5 nets again without a violation, and wrote the ECO
+database; then the net comparison of the two databases failed, so ``make eco``
+stopped before the views:
+
+.. code-block:: text
+
+   Nets routed again by the ECO (5): clknet_0_u_reuse/gen_entry[20].entry_clock
+     clknet_2_1_0_u_reuse/gen_entry[20].entry_clock eco_port_net_0 test_mode u_clock_mux/_0_
+   Compared 48152 nets, 1380 of them clock nets, with 5312 rule marks in the start database and 5346 in the ECO database
+   ECO NET COMPARE FAIL: clock nets whose shapes changed (2): clknet_0_u_reuse/gen_entry[20].entry_clock
+     clknet_2_1_0_u_reuse/gen_entry[20].entry_clock
+   ECO NET COMPARE FAIL: nets not routed again whose shapes changed (4): u_reuse/_08924_ u_reuse/net6322
+     u_reuse/net6640 u_reuse/net6644
+
+(names shown without the database's escapes). The two clock nets are those of the
+resized leaf buffer: the comparison allows no clock net to change, since the IR ECO
+was written to leave the tree alone, and the resize breaks that rule by design; the
+comparison is right to name them, and the rule or the resize must change. The four
+signal nets are neighbours of the resized buffer that the detailed router rewired
+although they were not on its list: a real fault of the ECO's route, not yet
+mended. Neither ECO sign-off nor the views ran on this database in the run.
 
 Pictures
 --------

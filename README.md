@@ -41,13 +41,15 @@ is +92.2 ps at 800 MHz and +18.2 ps at 850 MHz at SS (the 15 ps margin met; the
 highest clock without negative setup slack is 863.7 MHz), hold +6.6 ps at FF (the 5 ps
 margin met), skew 77.9 ps at SS and 54.8 ps at FF (under 80 ps; the 70 ps margin
 missed). The IR ECO, which is to fix both slew failures and the drop, stopped twice
-in that run and is fixed; the ECO database, its views and its sign-off at either
-clock have not run since. Release 1.0 stays the signed-off release.
+in that run; with both causes fixed, a third attempt wrote the ECO database, but its
+net comparison failed (the resized leaf buffer's two clock nets, and four neighbouring
+signal nets that the router rewired off its list), so the views and the sign-off of
+the ECO database at either clock have not run. Release 1.0 stays the signed-off release.
 
 | Release | Commit | Run | State |
 |---|---|---|---|
 | 1.0 | 34fdd2d (tag `release-1.0`) | R10 | ECO database SIGNOFF PASS at 800 MHz, with `--release` too |
-| 1.1 | main | R12 | not signed off: base database FAIL (clock slew, two slew pins), ECO database not built |
+| 1.1 | main | R12 | not signed off: base database FAIL (clock slew, two slew pins), ECO database fails its net comparison and is not signed off |
 
 Release 1.0 builds from its commit: `git checkout 34fdd2d && make signoff`. The
 Targets table below gives release 1.0's figures.
@@ -101,7 +103,7 @@ its limit, the hand-off views with their check, and the four-state reset simulat
 
 Open in release 1.1 (run R12): the ECO database at 850 MHz is not built or signed
 off; the base database fails clock slew at TT and slew at SS at the clock mux, which
-the IR ECO now resizes (untried on the routed database); clock skew is 77.9 ps, under
+the IR ECO resizes, though its net comparison then fails; clock skew is 77.9 ps, under
 the 80 ps limit but over the 70 ps margin; power and drop at 850 MHz stay pending,
 since the specification's 850 MHz limits name the virus workload without the bench's
 1.176 ns period (`signoff/pending`). The port buffers now stand at their pins (in run R11 the
