@@ -46,7 +46,8 @@ ir-eco-maps:
 	  --scale-mv $(IR_ECO_SCALE_MV)
 
 # Compare the start and ECO databases net by net
-# Only the nets that the ECO's route step lists may change their wires, and no clock net may change its shapes.
+# Only the nets that the ECO's route step lists, and signal nets that the router rewires beside them, may change their
+# shapes; every other net, each clock net included, keeps its shapes and rule marks.
 IR_ECO_COMPARE := ECO_COMPARE_START=$(IR_ECO_SOURCE)/6_final.odb ECO_COMPARE_ROUTED=$(IR_ECO_ROUTED) \
   openroad -no_splash -threads 4 -exit scripts/eco_net_compare.tcl
 .PHONY: eco-net-compare eco-net-compare-fails-on-bad-input

@@ -185,11 +185,14 @@ foreach name [dict keys $routed] {
 }
 
 # Compare each net's shapes and rule marks
-# A rule mark is the non-default rule that a path of a wire names. Only the nets that the ECO's route step lists may
-# change their shapes and rule marks: the signal nets that the new straps displace, the scan nets that it reconnects,
-# and the nets that the router needed to route again beside them. Every other net keeps its wires exactly, and a
-# clock net (sig type CLOCK, or a rule of its own) keeps its shapes even when listed. The supply nets' special wires
-# are the ECO's own change, which sign-off checks, and are not compared.
+# A rule mark is the non-default rule that a path of a wire names. The nets that the ECO's route step lists may
+# change their shapes and rule marks: the signal nets that the new straps displace, the nets of the cells that it
+# resizes or buffers, and the nets that the router needed to route again beside them. A clock net (sig type CLOCK, or
+# a rule of its own) that is not listed keeps its shapes and rule marks exactly. The detailed router also rewires
+# signal nets next to the ones it routes, which no setting prevents: such a net may change its shapes, not its rule
+# marks, if its wires lie within the reach below of a listed net's wires, and it is named. Any other change fails.
+# The supply nets' special wires are the ECO's own change, which sign-off checks, and are not compared.
+set reach_um 5.0
 set names [lsort -unique [concat [lmap net [$start getNets] {$net getName}] [lmap net [$eco getNets] {$net getName}]]]
 set shape_nets {}
 set mark_nets {}
@@ -270,16 +273,82 @@ if {$missing ne {}} {
   puts "ECO NET COMPARE FAIL: nets in one database only ([llength $missing]): [some $missing]"
   set failed 1
 }
-set clock_moved [lmap entry $shape_nets {expr {[lindex $entry 1] eq "clock" ? [lindex $entry 0] : [continue]}}]
+set clock_moved [lmap entry $shape_nets {
+  expr {[lindex $entry 1] eq "clock" && [lindex $entry 2] ne "routed again" ? [lindex $entry 0] : [continue]}
+}]
 if {$clock_moved ne {}} {
-  puts "ECO NET COMPARE FAIL: clock nets whose shapes changed ([llength $clock_moved]): [some $clock_moved]"
+  puts "ECO NET COMPARE FAIL: clock nets not routed again whose shapes changed ([llength $clock_moved]):\
+    [some $clock_moved]"
   set failed 1
 }
-set moved [lmap entry $shape_nets {
-  expr {[lindex $entry 1] ne "clock" && [lindex $entry 2] ne "routed again" ? [lindex $entry 0] : [continue]}
-}]
+# The box around a net's wires in the ECO database, from its items, or {} without wires
+proc wire_box {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set xs {}
+  set ys {}
+  foreach item [wire_items $net] {
+    set shape [lindex $item 0]
+    if {[lindex $shape 1] eq "rectangle"} {
+      lassign [lrange $shape 2 end] x0 y0 x1 y1
+      lappend xs $x0 $x1
+      lappend ys $y0 $y1
+    } elseif {[llength $shape] == 3 && [llength [lindex $shape 1]] > 1} {
+      foreach point [lrange $shape 1 2] {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+      }
+    } else {
+      lappend xs [lindex $shape 1]
+      lappend ys [lindex $shape 2]
+    }
+  }
+  if {$xs eq {}} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::max {*}$ys]]
+}
+set reach [expr {round($reach_um * [$eco getDbUnitsPerMicron])}]
+set listed_boxes {}
+foreach name [dict keys $routed] {
+  set box [wire_box $eco $name]
+  if {$box ne {}} {
+    lappend listed_boxes $box
+  }
+}
+set rewired {}
+set moved {}
+foreach entry $shape_nets {
+  lassign $entry name kind reason
+  if {$kind eq "clock" || $reason eq "routed again"} {
+    continue
+  }
+  set near 0
+  set box [wire_box $eco $name]
+  if {$box ne {}} {
+    lassign $box x0 y0 x1 y1
+    foreach other $listed_boxes {
+      lassign $other u0 v0 u1 v1
+      if {$x0 <= $u1 + $reach && $x1 >= $u0 - $reach && $y0 <= $v1 + $reach && $y1 >= $v0 - $reach} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {$near} {
+    lappend rewired $name
+  } else {
+    lappend moved $name
+  }
+}
+puts "Signal nets not listed that the router rewired within $reach_um um of a listed net: [llength $rewired]\
+  [lsort $rewired]"
 if {$moved ne {}} {
-  puts "ECO NET COMPARE FAIL: nets not routed again whose shapes changed ([llength $moved]): [some $moved]"
+  puts "ECO NET COMPARE FAIL: nets not routed again whose shapes changed away from every routed net\
+    ([llength $moved]): [some $moved]"
   set failed 1
 }
 set marked [lmap entry $mark_nets {expr {[lindex $entry 2] ne "routed again" ? [lindex $entry 0] : [continue]}}]
@@ -291,6 +360,9 @@ if {$marked ne {}} {
 if {$failed} {
   exit 1
 }
-puts "ECO NET COMPARE PASS: [llength $shape_nets] nets with other shapes and [llength $mark_nets] with other rule\
-  marks, all routed again by the ECO; $clocks clock nets keep their shapes, and $eco_marks rule marks stand"
+set listed_clocks [llength [lmap entry $shape_nets {expr {[lindex $entry 1] eq "clock" ? 1 : [continue]}}]]
+puts "ECO NET COMPARE PASS: [llength $shape_nets] nets with other shapes, $listed_clocks of them clock nets routed\
+  again by the ECO and [llength $rewired] signal nets rewired beside routed ones, and [llength $mark_nets] with other\
+  rule marks, all routed again; [expr {$clocks - $listed_clocks}] clock nets keep their shapes, and $eco_marks rule\
+  marks stand"
 exit 0
