@@ -205,15 +205,35 @@ foreach bterm [$block getBTerms] {
     lappend unbuffered $bterm
   }
 }
-# Drivers that the base database's sign-off found over a slew limit (run R12)
-# The clock mux's select inverter stands at the test_mode pin, 91 um from the mux at the clock root, and reads
-# 326 ps at its output at SS against 320 ps. The leaf buffer of the fourth gated clock branch of reuse entry 20
-# drives six registers, a balance buffer and a load cell, and five of the registers read 60.2 ps of clock slew at TT
-# against 60 ps. Each is made stronger, and its nets are routed again. A name that the database lacks stops the ECO.
-set resizes {
-  u_clock_mux/_2_ INVx3_ASAP7_75t_R
-  {clkbuf_2_1_0_u_reuse/gen_entry[20].entry_clock} BUFx16f_ASAP7_75t_L
+# Drivers near a slew limit on the base database's extracted wires
+# make writes them from the base sign-off's parasitics (scripts/slew_nearest.tcl, at SS and TT) with the next stronger
+# master of each: in run R12 the clock mux's select inverter stood at the test_mode pin, 91 um from the mux at the
+# clock root, and read 326 ps at its output at SS against 320 ps, and a leaf buffer of reuse entry 20 gave five
+# registers 60.2 ps of clock slew at TT against 60 ps. Each is made stronger, and its nets are routed again. Where
+# both corners name a cell, the stronger master stands. A name that the database lacks stops the ECO.
+if {![info exists ::env(ECO_RESIZES)] || ![file isfile $::env(ECO_RESIZES)]} {
+  error "IR ECO: no list of drivers to resize (ECO_RESIZES)"
 }
+set resizes [dict create]
+set channel [open $::env(ECO_RESIZES)]
+foreach line [split [read $channel] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name master_name
+  if {![regexp {x([0-9]+)} $master_name -> drive]} {
+    error "IR ECO: cannot read the resize line '$line'"
+  }
+  if {[dict exists $resizes $name]} {
+    regexp {x([0-9]+)} [dict get $resizes $name] -> other
+    if {$other >= $drive} {
+      continue
+    }
+  }
+  dict set resizes $name $master_name
+}
+close $channel
+puts "IR ECO: [dict size $resizes] drivers to resize"
 
 # The fillers come off first, and go back after routing, so that the global router sees only the signal nets change.
 set masters [eco_masters]

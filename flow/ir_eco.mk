@@ -17,7 +17,22 @@ IR_ECO_CORES := 4
 # The list starts empty, since the route step does not run when no net needs it.
 IR_ECO_ROUTED := build/flow/reports/asap7/addax_vwp/eco/6_0_ir_eco_routed.txt
 
-$(IR_ECO_RESULTS)/6_final.gds: $(STAMPS)/ir_eco.md5 $(if $(filter base closed,$(IR_ECO_BASE)),$(VARIANTS)/$(IR_ECO_BASE)/6_final.gds)
+# Drivers to resize, from the base variant's sign-off parasitics at SS and TT, without the modes' case analysis
+IR_ECO_RESIZES := build/eco/resizes.txt
+IR_ECO_SIGNOFF := $(SIGNOFF_RUNS)/addax_vwp-$(IR_ECO_BASE)
+$(IR_ECO_RESIZES): $(IR_ECO_SIGNOFF).status scripts/slew_nearest.tcl constraints/core_clock.sdc
+	@mkdir -p $(dir $@) && : > $@.part
+	@for corner in SS TT; do \
+	  SLEW_CORNER=$$corner SLEW_ODB=$(IR_ECO_SOURCE)/6_final.odb SLEW_PARASITICS=$(IR_ECO_SIGNOFF)/parasitics \
+	    SLEW_SDC=constraints/core_clock.sdc SLEW_RESIZES=$@.$$corner \
+	    openroad -no_splash -threads 4 -exit scripts/slew_nearest.tcl 2>&1 | grep -v '^\[WARNING' \
+	    | sed -n '/^Corner /,$$p;/^Resize /p;/^SLEW LISTING FAIL/p'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] && [ -f $@.$$corner ] || exit 1; \
+	  cat $@.$$corner >> $@.part; \
+	done
+	@mv $@.part $@
+
+$(IR_ECO_RESULTS)/6_final.gds: $(STAMPS)/ir_eco.md5 $(IR_ECO_RESIZES) $(if $(filter base closed,$(IR_ECO_BASE)),$(VARIANTS)/$(IR_ECO_BASE)/6_final.gds)
 	@for file in 1_2_yosys.v 6_final.odb 6_final.sdc; do \
 	  if [ ! -f $(IR_ECO_SOURCE)/$$file ]; then \
 	    echo "eco: no $(IR_ECO_SOURCE)/$$file. Build the $(IR_ECO_BASE) variant, or name another with IR_ECO_BASE."; \
@@ -27,7 +42,7 @@ $(IR_ECO_RESULTS)/6_final.gds: $(STAMPS)/ir_eco.md5 $(if $(filter base closed,$(
 	$(call eco_copy,$(IR_ECO_SOURCE),$(IR_ECO_RESULTS),eco)
 	mkdir -p $(dir $(IR_ECO_ROUTED)) && : > $(IR_ECO_ROUTED)
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(IR_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_ir_eco \
-	  ECO_ROUTED_NETS=$(CURDIR)/$(IR_ECO_ROUTED)
+	  ECO_ROUTED_NETS=$(CURDIR)/$(IR_ECO_ROUTED) ECO_RESIZES=$(CURDIR)/$(IR_ECO_RESIZES)
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(IR_ECO_CORES) do-6_report do-gds
 	cp $(IR_ECO_RESULTS)/6_1_fill.sdc $(IR_ECO_RESULTS)/6_final.sdc
 

@@ -47,7 +47,14 @@ if {![file isfile $spef]} {
   stop "no extracted parasitics $spef"
 }
 set ::clock_tree_built 1
-source constraints/func.sdc
+# The functional constraints by default. The IR ECO's list of drivers to resize reads the core clock alone, without
+# the modes' case analysis, since sign-off's slew check reads pins that case analysis holds constant (run R12: the
+# clock mux's select input, 333.7 ps at SS).
+if {[info exists ::env(SLEW_SDC)] && $::env(SLEW_SDC) ne ""} {
+  source $::env(SLEW_SDC)
+} else {
+  source constraints/func.sdc
+}
 set_propagated_clock [all_clocks]
 read_spef $spef
 sta::find_timing
@@ -129,5 +136,78 @@ foreach entry [lrange [lsort -real -index 3 $ranked] 0 9] {
   lassign $entry net name slew margin
   set loads [expr {[string match "port *" $net] ? 1 : [llength [get_pins -quiet -of_objects [get_nets $net] -filter "direction==input"]]}]
   puts [format "%-44s %-30s %6d %9.1f %9.1f" $net $name $loads $slew $margin]
+}
+
+# The drivers to resize in the IR ECO
+# With SLEW_RESIZES set, each driver of a load pin whose slew lies within 3% of its limit is written to that file with
+# the next master of its family that drives at least 1.3 times as strongly: at every corner against the Liberty
+# limits, and at TT, for register clock pins, against sign-off's clock slew limit of 60 ps on this kit (run R12: five
+# register clock pins of reuse entry 20 read 60.2 ps at TT). A driver that is no buffer or inverter, or a port, stops
+# the listing, since the ECO cannot resize it.
+proc stronger_master {name} {
+  if {![regexp {^(INV|BUF)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $name -> kind drive suffix]} {
+    return ""
+  }
+  set best ""
+  set best_drive inf
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp "^${kind}x(\[0-9\]+)f?_${suffix}\$" [$master getName] -> other] && $other >= 1.3 * $drive \
+          && $other < $best_drive} {
+        set best [$master getName]
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+if {[info exists ::env(SLEW_RESIZES)] && $::env(SLEW_RESIZES) ne ""} {
+  set resize_margin 0.03
+  set clock_limit 60.0
+  set near {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack] \
+        && $slew > (1.0 - $resize_margin) * [limit_of $name]} {
+      lappend near [list $name $slew [limit_of $name]]
+    }
+  }
+  if {$process eq "TT"} {
+    foreach pin [all_registers -clock_pins] {
+      set slew [expr {[get_property $pin slew_max] * 1.0}]
+      if {$slew > (1.0 - $resize_margin) * $clock_limit} {
+        lappend near [list [get_full_name $pin] $slew $clock_limit]
+      }
+    }
+  }
+  set channel [open $::env(SLEW_RESIZES) w]
+  set drivers {}
+  foreach entry $near {
+    lassign $entry name slew limit
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      stop "$name, [format %.1f $slew] ps against $limit ps, is a port, which the ECO cannot resize"
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      stop "the net of $name has [llength $driver] driver pins, not one"
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set instance [[sta::sta_to_db_inst $cell] getName]
+    set stronger [stronger_master $master]
+    if {$stronger eq ""} {
+      stop "$instance ($master) drives $name at [format %.1f $slew] ps against $limit ps and has no\
+        stronger master of its family"
+    }
+    if {[dict exists $drivers $instance]} {
+      continue
+    }
+    dict set drivers $instance 1
+    puts $channel [format "%s %s %s %s %s %.1f %.1f" $instance $stronger $master $process $name $slew $limit]
+    puts [format "Resize %s from %s to %s: %s reads %.1f ps against %.1f ps" $instance $master $stronger \
+      $name $slew $limit]
+  }
+  close $channel
+  puts "Corner $process: [dict size $drivers] drivers to resize"
 }
 exit 0
