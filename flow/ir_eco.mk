@@ -57,11 +57,12 @@ eco-net-compare: $(IR_ECO_RESULTS)/6_final.gds
 	@ECO_COMPARE_ECO=$(IR_ECO_RESULTS)/6_final.odb $(IR_ECO_COMPARE) | tee build/eco/net_compare.txt; \
 	exit $${PIPESTATUS[0]}
 
-# Show that the comparison fails on a copy of the ECO database in which one clock net lost its rule marks
-# It must fail on that net's rule marks alone, so that a failure for another reason does not count.
+# Show that the comparison fails on a copy of the ECO database in which one clock net lost its rule marks, and on one
+# in which a signal net away from every routed net lost its wires
+# Each must fail on that net alone, so that a failure for another reason does not count.
 eco-net-compare-fails-on-bad-input: $(IR_ECO_RESULTS)/6_final.gds
 	@mkdir -p build/eco
-	@rm -f build/eco/spoiled.odb
+	@rm -f build/eco/spoiled.odb build/eco/spoiled_wires.odb
 	@ECO_COMPARE_ECO=$(IR_ECO_RESULTS)/6_final.odb ECO_COMPARE_SPOIL=build/eco/spoiled.odb $(IR_ECO_COMPARE) \
 	  | tee build/eco/spoil.log; [ $${PIPESTATUS[0]} -eq 0 ]
 	@net=$$(sed -n 's/^Stripping the [0-9]* rule marks of clock net //p' build/eco/spoil.log); \
@@ -72,3 +73,14 @@ eco-net-compare-fails-on-bad-input: $(IR_ECO_RESULTS)/6_final.gds
 	  echo "eco net compare did not fail on the rule marks of $$net"; exit 1; \
 	fi; \
 	echo "eco net compare failed on the rule marks of $$net, as it must"
+	@ECO_COMPARE_ECO=$(IR_ECO_RESULTS)/6_final.odb ECO_COMPARE_SPOIL=build/eco/spoiled_wires.odb \
+	  ECO_COMPARE_SPOIL_KIND=wires $(IR_ECO_COMPARE) | tee build/eco/spoil_wires.log; [ $${PIPESTATUS[0]} -eq 0 ]
+	@net=$$(sed -n 's/^Taking the wires off signal net //p' build/eco/spoil_wires.log); \
+	ECO_COMPARE_ECO=build/eco/spoiled_wires.odb $(IR_ECO_COMPARE) | tee build/eco/spoiled_wires.txt; \
+	if [ $${PIPESTATUS[0]} -ne 1 ] || [ -z "$$net" ] \
+	  || [ $$(grep -c '^ECO NET COMPARE FAIL:' build/eco/spoiled_wires.txt) -ne 1 ] \
+	  || ! grep -q -x -F "ECO NET COMPARE FAIL: nets not routed again whose shapes changed away from every routed net (1): $$net" \
+	  build/eco/spoiled_wires.txt; then \
+	  echo "eco net compare did not fail on the wires of $$net"; exit 1; \
+	fi; \
+	echo "eco net compare failed on the wires of $$net, as it must"

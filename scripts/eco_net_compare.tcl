@@ -109,6 +109,40 @@ proc wire_items {net} {
   return $items
 }
 
+# The box around a net's wires, from its items, or {} without wires
+proc wire_box {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set xs {}
+  set ys {}
+  foreach item [wire_items $net] {
+    set shape [lindex $item 0]
+    if {[lindex $shape 1] eq "rectangle"} {
+      lassign [lrange $shape 2 end] x0 y0 x1 y1
+      lappend xs $x0 $x1
+      lappend ys $y0 $y1
+    } elseif {[llength $shape] == 3 && [llength [lindex $shape 1]] > 1} {
+      foreach point [lrange $shape 1 2] {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+      }
+    } else {
+      lappend xs [lindex $shape 1]
+      lappend ys [lindex $shape 2]
+    }
+  }
+  if {$xs eq {}} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::max {*}$ys]]
+}
+
+# Reach of the router's rewiring beside a routed net, in um
+set reach_um 5.0
+
 # Read the list of nets that the ECO routed again
 foreach name {ECO_COMPARE_ECO ECO_COMPARE_ROUTED} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -128,8 +162,42 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 
 # Write a spoiled copy of the ECO database
-# The first clock net by name that is not routed again loses the rule marks of its wires, as the route step's own
-# rewrite once did to every untouched clock net.
+# With ECO_COMPARE_SPOIL_KIND = marks (the default), the first clock net by name that is not routed again loses the
+# rule marks of its wires, as the route step's own rewrite once did to every untouched clock net. With wires, the
+# first signal net by name that is not routed again and lies beyond reach_um of every routed net loses its wires.
+if {[info exists ::env(ECO_COMPARE_SPOIL)] && [info exists ::env(ECO_COMPARE_SPOIL_KIND)] \
+    && $::env(ECO_COMPARE_SPOIL_KIND) eq "wires"} {
+  set block [read_block $::env(ECO_COMPARE_ECO)]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set boxes [lmap name [dict keys $routed] {
+    set box [wire_box $block $name]
+    expr {$box eq {} ? [continue] : $box}
+  }]
+  foreach name [lsort [lmap net [$block getNets] {expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]] {
+    set net [$block findNet $name]
+    if {[dict exists $routed $name] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    lassign [wire_box $block $name] x0 y0 x1 y1
+    set near 0
+    foreach other $boxes {
+      lassign $other u0 v0 u1 v1
+      if {$x0 <= $u1 + $reach && $x1 >= $u0 - $reach && $y0 <= $v1 + $reach && $y1 >= $v0 - $reach} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "Taking the wires off signal net $name"
+    file mkdir [file dirname $::env(ECO_COMPARE_SPOIL)]
+    odb::write_db [$block getDataBase] $::env(ECO_COMPARE_SPOIL)
+    exit 0
+  }
+  fail "no signal net away from the routed nets to spoil"
+}
 if {[info exists ::env(ECO_COMPARE_SPOIL)]} {
   set block [read_block $::env(ECO_COMPARE_ECO)]
   set names [lsort [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]]
@@ -190,9 +258,8 @@ foreach name [dict keys $routed] {
 # resizes or buffers, and the nets that the router needed to route again beside them. A clock net (sig type CLOCK, or
 # a rule of its own) that is not listed keeps its shapes and rule marks exactly. The detailed router also rewires
 # signal nets next to the ones it routes, which no setting prevents: such a net may change its shapes, not its rule
-# marks, if its wires lie within the reach below of a listed net's wires, and it is named. Any other change fails.
+# marks, if its wires lie within reach_um of a listed net's wires, and it is named. Any other change fails.
 # The supply nets' special wires are the ECO's own change, which sign-off checks, and are not compared.
-set reach_um 5.0
 set names [lsort -unique [concat [lmap net [$start getNets] {$net getName}] [lmap net [$eco getNets] {$net getName}]]]
 set shape_nets {}
 set mark_nets {}
@@ -280,36 +347,6 @@ if {$clock_moved ne {}} {
   puts "ECO NET COMPARE FAIL: clock nets not routed again whose shapes changed ([llength $clock_moved]):\
     [some $clock_moved]"
   set failed 1
-}
-# The box around a net's wires in the ECO database, from its items, or {} without wires
-proc wire_box {block name} {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    return {}
-  }
-  set xs {}
-  set ys {}
-  foreach item [wire_items $net] {
-    set shape [lindex $item 0]
-    if {[lindex $shape 1] eq "rectangle"} {
-      lassign [lrange $shape 2 end] x0 y0 x1 y1
-      lappend xs $x0 $x1
-      lappend ys $y0 $y1
-    } elseif {[llength $shape] == 3 && [llength [lindex $shape 1]] > 1} {
-      foreach point [lrange $shape 1 2] {
-        lappend xs [lindex $point 0]
-        lappend ys [lindex $point 1]
-      }
-    } else {
-      lappend xs [lindex $shape 1]
-      lappend ys [lindex $shape 2]
-    }
-  }
-  if {$xs eq {}} {
-    return {}
-  }
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
-    [tcl::mathfunc::max {*}$ys]]
 }
 set reach [expr {round($reach_um * [$eco getDbUnitsPerMicron])}]
 set listed_boxes {}
