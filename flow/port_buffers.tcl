@@ -17,6 +17,49 @@ foreach inst [$block getInsts] {
 }
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# Buffer the inputs that buffer_ports skips
+# It skips an input under case analysis. In run R12 test_mode, which the implementation constraints hold at 0, kept no
+# buffer, and the clock mux's select inverter stood at its pin, 91 um from the mux, at 333.7 ps of slew at SS against
+# 320 ps: the flow computes no slew on a net that case analysis holds, and sign-off reads it. Each such input gets the
+# same buffer here, fixed at its pin like the others. Clock inputs keep none.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
+if {[dict size $clock_ports] == 0} {
+  error "port buffers: no clock source port"
+}
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" \
+      || [dict exists $clock_ports [$bterm getName]] || [$net getITermCount] == 0} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $before [[$iterm getInst] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_skipped_$added"]
+  set inner [odb::dbNet_create $block "port_net_skipped_$added"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  puts "Port buffers: buffer_ports skipped [$bterm getName], [$buffer getName] added"
+  incr added
+}
+
 # Find the new buffer of each port
 set buffers {}
 foreach bterm [$block getBTerms] {
