@@ -140,6 +140,21 @@ proc wire_box {block name} {
     [tcl::mathfunc::max {*}$ys]]
 }
 
+# Whether a box lies within reach of any of some boxes; an empty box lies near none
+proc near_any {box boxes reach} {
+  if {$box eq {}} {
+    return 0
+  }
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other u0 v0 u1 v1
+    if {$x0 <= $u1 + $reach && $x1 >= $u0 - $reach && $y0 <= $v1 + $reach && $y1 >= $v0 - $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Reach of the router's rewiring beside a routed net, in um
 set reach_um 5.0
 
@@ -178,16 +193,7 @@ if {[info exists ::env(ECO_COMPARE_SPOIL)] && [info exists ::env(ECO_COMPARE_SPO
     if {[dict exists $routed $name] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} {
       continue
     }
-    lassign [wire_box $block $name] x0 y0 x1 y1
-    set near 0
-    foreach other $boxes {
-      lassign $other u0 v0 u1 v1
-      if {$x0 <= $u1 + $reach && $x1 >= $u0 - $reach && $y0 <= $v1 + $reach && $y1 >= $v0 - $reach} {
-        set near 1
-        break
-      }
-    }
-    if {$near} {
+    if {[near_any [wire_box $block $name] $boxes $reach]} {
       continue
     }
     odb::dbWire_destroy [$net getWire]
@@ -363,19 +369,7 @@ foreach entry $shape_nets {
   if {$kind eq "clock" || $reason eq "routed again"} {
     continue
   }
-  set near 0
-  set box [wire_box $eco $name]
-  if {$box ne {}} {
-    lassign $box x0 y0 x1 y1
-    foreach other $listed_boxes {
-      lassign $other u0 v0 u1 v1
-      if {$x0 <= $u1 + $reach && $x1 >= $u0 - $reach && $y0 <= $v1 + $reach && $y1 >= $v0 - $reach} {
-        set near 1
-        break
-      }
-    }
-  }
-  if {$near} {
+  if {[near_any [wire_box $eco $name] $listed_boxes $reach]} {
     lappend rewired $name
   } else {
     lappend moved $name
