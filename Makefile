@@ -38,7 +38,7 @@ final: $(RESULTS)/6_final.gds
 STAMPS := build/flow/stamps/$(FLOW_VARIANT)
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS := $(FLOW_SDC) flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/port_buffers.tcl
+PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/port_buffers.tcl flow/port_buffer_insert.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/skew_balance.tcl flow/scan_restitch.tcl flow/clock_tree_walk.tcl flow/shift_hold.tcl constraints/shift.sdc constraints/core_period.sdc
 ROUTE_INPUTS := flow/route.mk flow/route.tcl
 FINAL_INPUTS := flow/final_report.tcl

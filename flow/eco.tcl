@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 source [file join [file dirname [info script]] eco_grid.tcl]
+source [file join [file dirname [info script]] port_buffer_insert.tcl]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
@@ -266,14 +267,7 @@ if {[llength $unbuffered] > 0} {
   set index 0
   foreach bterm $unbuffered {
     set net [$bterm getNet]
-    set buffer [odb::dbInst_create $block $buffer_master "eco_port_buffer_$index"]
-    set inner [odb::dbNet_create $block "eco_port_net_$index"]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
+    lassign [port_buffer_insert $bterm $buffer_master "eco_port_buffer_$index" "eco_port_net_$index"] buffer inner
     set pin [$bterm getBBox]
     set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
     set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]

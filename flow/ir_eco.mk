@@ -6,7 +6,7 @@
 IR_ECO_BASE ?= base
 IR_ECO_SOURCE = $(VARIANTS)/$(IR_ECO_BASE)
 IR_ECO_RESULTS := $(VARIANTS)/eco
-IR_ECO_INPUTS := flow/eco.tcl flow/eco_grid.tcl flow/eco_route.tcl
+IR_ECO_INPUTS := flow/eco.tcl flow/eco_grid.tcl flow/eco_route.tcl flow/port_buffer_insert.tcl
 .PHONY: eco ir-eco-maps
 eco: $(IR_ECO_RESULTS)/6_final.gds eco-net-compare
 

@@ -4,6 +4,7 @@
 # pin, and its port net read 317.8 ps of slew at SS against 320 ps. Each buffer is therefore fixed on the free sites
 # nearest its pin before global placement, and the flow's own port buffering is off (DONT_BUFFER_PORTS).
 
+source [file join [file dirname [info script]] port_buffer_insert.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -48,14 +49,8 @@ foreach bterm [$block getBTerms] {
   if {$buffered} {
     continue
   }
-  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_skipped_$added"]
-  set inner [odb::dbNet_create $block "port_net_skipped_$added"]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
+  set buffer [lindex [port_buffer_insert $bterm $buffer_master "port_buffer_skipped_$added" \
+    "port_net_skipped_$added"] 0]
   puts "Port buffers: buffer_ports skipped [$bterm getName], [$buffer getName] added"
   incr added
 }
