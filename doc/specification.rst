@@ -985,13 +985,21 @@ remove. It adds supply
 straps and vias where the virus drop maps of the base database show drop: a second
 M8 strap beside each existing one, so that each rail has M8 straps every 25 um, M8
 straps of both rails across the wave table and the gap around it in the south
-centre, and M7 straps with their vias over the gap. It routes again only the signal
-nets that the new shapes displace, and every other net keeps its wires exactly, the
-clock nets' non-default rule marks included. It keeps the ports, the pins and their
-order, the outline and the logic of the base database, scan chains included, which
-the ECO database's sign-off holds it to. ``make eco`` compares the two databases net
-by net and fails on any net outside the rerouted ones whose shapes or rule marks
-differ, and on any clock net whose shapes differ.
+centre, and M7 straps with their vias over the gap. It also buffers each signal input
+port that meets logic without a buffer, and makes stronger each buffer or inverter
+whose loads the base database's sign-off parasitics show within 3% of a slew limit at
+SS, or within 3% of the clock slew limit of 60 ps at TT (in run R12, the clock mux's
+select inverter and one leaf buffer of reuse entry 20). It routes again the signal
+nets that the new shapes displace and the nets of the cells that it adds or resizes.
+Every other net keeps its wires exactly, the clock nets' non-default rule marks
+included, except signal nets next to the routed ones that the detailed router
+rewires on its own, which no router setting prevents. It keeps the ports, the pins
+and their order, the outline and the logic of the base database, scan chains
+included, which the ECO database's sign-off holds it to. ``make eco`` compares the
+two databases net by net. It fails on any net outside the routed ones whose rule
+marks differ, on any clock net outside them whose shapes differ, and on any signal
+net outside them whose shapes differ and whose wires lie more than 5 um from every
+routed net's; it names the signal nets that the router rewired within that reach.
 
 The ECO database must meet, at sign-off:
 
