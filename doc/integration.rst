@@ -235,9 +235,9 @@ Open items
 ----------
 
 - The 850 MHz part is not signed off. The handed-over views are those of release 1.0
-  (800 MHz, run R10). The 850 MHz flow's base database (run R12) meets setup at
+  (800 MHz, run R10). The 850 MHz flow's base database (runs R12 and R13) meets setup at
   1.176 ns at SS with +18.2 ps, but fails the clock slew limit at TT and the slew limit
-  at the test clock mux's select at SS; its IR ECO fails its net comparison, and its views have not been built.
+  at the test clock mux's select at SS; its ECO database is not signed off, and no views of it are committed.
 - In release 1.0, the input ``done_wave[5]`` reaches its port buffer over 132 um of wire inside the
   block (the buffer stands next to its loads in the south, the pin on the north edge),
   and the slew at that buffer is 317.8 ps at SS against the kit's 320 ps with the

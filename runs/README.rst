@@ -181,3 +181,33 @@ sign-off ran in run R12.
      - 0
      - 7,072 / 25,793
      - Run R12: release run of the 850 MHz flow, stopped at the IR ECO
+   * - R13
+     - eb9bda6
+     - release run of the 850 MHz flow: clean checkout to the base database, the same as run R12's (sign-off FAIL: clock slew at TT, two pins over the slew limit at SS; drop open), and the IR ECO; see its record for the ECO database
+     - +92.2 at 800 MHz
+     - 0
+     - +6.6 (shift, FF)
+     - 0
+     - 0
+     - 7,072 / 25,793
+     - Run R13: release run of the 850 MHz flow
+   * - R14
+     - 64dcc84
+     - test_mode left free in the implementation constraints: stopped in the tree stage's skew balance
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - n/a
+     - Runs R14 and R15: the test_mode port buffer, stopped before routing
+   * - R15
+     - a808da4
+     - a buffer for each input that buffer_ports skips: stopped by hand in global routing
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - n/a
+     - Runs R14 and R15: the test_mode port buffer, stopped before routing
