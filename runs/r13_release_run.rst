@@ -37,3 +37,73 @@ The ECO found the wave table, added 27 straps and 177 vias, displaced no signal 
 resized ``u_clock_mux/_2_`` from INVx1 to INVx3 and the leaf buffer
 ``clkbuf_2_1_0_u_reuse/gen_entry[20].entry_clock`` from BUFx12 to BUFx16f, and
 buffered ``test_mode`` beside its pin, as in run R12's third attempt.
+It put back the wires of the 349 untouched clock nets as they were and routed 5 nets
+again (the resized buffer's two clock nets, ``test_mode``, the new port net and the
+select inverter's output), with the router's last pass at 0 violations, and wrote the
+ECO database at 01:13. These are the edits of run R12's third attempt.
+
+The net comparison of the two databases, with the criterion of commit eb9bda6, run by
+hand from the ECO's recipe (the release chain runs it only among the ECO database's
+own checks):
+
+.. code-block:: text
+
+   Compared 48152 nets, 1380 of them clock nets, with 5312 rule marks in the start database and 5346 in the ECO database
+   Nets whose shapes differ: 8
+     clock   routed again      46, 86                clknet_0_u_reuse\/gen_entry\[20\].entry_clock
+     clock   routed again      53, 60                clknet_2_1_0_u_reuse\/gen_entry\[20\].entry_clock
+     signal  routed again      12, 8                 test_mode
+     signal  routed again      24, 28                u_clock_mux/_0_
+     signal  not routed again  94, 86                u_reuse/_08924_
+     signal  not routed again  49, 49                u_reuse/net6322
+     signal  not routed again  74, 74                u_reuse/net6640
+     signal  not routed again  61, 61                u_reuse/net6644
+   Nets whose rule marks differ: 1
+     clock   routed again      28, 62                CTS_NDR_23, CTS_NDR_23      clknet_0_u_reuse\/gen_entry\[20\].entry_clock
+   Nets added by the ECO and routed: 1 eco_port_net_0
+   Signal nets not listed that the router rewired within 5.0 um of a listed net: 4 u_reuse/_08924_ u_reuse/net6322
+     u_reuse/net6640 u_reuse/net6644
+   ECO NET COMPARE PASS: ...; 1378 clock nets keep their shapes, and 5346 rule marks stand
+
+The four signal nets that the router rewired beside the resized leaf buffer are those
+that failed run R12's comparison; they now pass as rewired within 5 um, and are named.
+The comparison's two spoiled copies (main's script, on this run's databases) each fail
+on their one net alone:
+
+.. code-block:: text
+
+   Stripping the 36 rule marks of clock net clknet_0_core_clk
+   ECO NET COMPARE FAIL: nets not routed again that lost or changed rule marks (1): clknet_0_core_clk
+   Taking the wires off signal net bank_lane\[0\]
+   ECO NET COMPARE FAIL: nets not routed again whose shapes changed away from every routed net (1): bank_lane\[0\]
+
+Power and drop at 850 MHz, stand-in: ``signoff run`` of the copy of the 850 MHz
+configuration with the workload at 1.176 ns (``--only power,ir``) on the ECO database:
+77.38 mW, drop 1.712% (12.0 mV), against 2.4%. Its verdict is PARTIAL, as any run with
+``--only`` is.
+
+The views and the stop of the chain
+-----------------------------------
+
+The chain built the views of the ECO database (LEF, netlists, SPEF per corner, a
+Liberty model per corner, each corner in a session of its own). The committed views
+are release 1.0's, so the ``rebuilt`` check of the ECO sign-off compares them with the
+new ones and fails (3,654 entries of the FF model differ, for example the capacitance
+of ``bist_done``: 0.5619 against 0.2009 pF). The views are committed only once the
+database they come from signs off; the chain has no step between the views and the
+sign-off that commits them. The chain was therefore stopped by hand at 01:27, the new
+Liberty models copied into the clone's ``views/`` (the LEF and pin order were
+unchanged), and the two sign-offs of the ECO database started by hand at 01:28 in
+parallel: ``signoff run signoff/addax_vwp_eco.toml -j 7 --record`` and ``signoff run
+signoff/addax_vwp_850.toml -j 7``.
+
+Pictures
+--------
+
+The ECO database, routed, and its clock tree (the flow's own pictures of the eco
+variant, scaled to half size). The base database's pictures are run R12's, since the
+database is the same.
+
+.. image:: images/r13_eco_routed.png
+
+.. image:: images/r13_eco_clock_tree.png
