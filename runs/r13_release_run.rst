@@ -107,3 +107,39 @@ database is the same.
 .. image:: images/r13_eco_routed.png
 
 .. image:: images/r13_eco_clock_tree.png
+
+The ECO database's sign-offs
+----------------------------
+
+800 MHz, ``signoff run signoff/addax_vwp_eco.toml -j 7 --record``:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS addax_vwp_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Figures: setup +92.8 ps at SS, hold +7.0 ps at FF (shift; func +8.5 ps), clock skew
+74.2 ps, clock slew 57.0 ps at TT, drop 1.61%, 47,774 placed cells, 72.90 mW.
+
+850 MHz, ``signoff run signoff/addax_vwp_850.toml -j 7`` (without ``--record``, by
+mistake):
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   OPEN  power        3 of 4 items passed
+   OPEN  ir           0 of 1 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for addax_vwp_850: run once with --record, and commit it
+   SIGNOFF FAIL addax_vwp_850 (not signed off): 28 passed; failed: record; open: power, ir; not applicable: antenna,
+     levels, faults
+
+Setup +18.8 ps at SS at 1.176 ns (the 15 ps margin met), hold +7.0 ps at FF, skew
+74.2 ps, clock slew 57.0 ps. The record check fails because this first run of the
+configuration was made without ``--record``; power and ir are open on the pending rows
+of the limits' workload misstatement. Neither ``--release`` run ran, the ECO database's
+own checks did not run to their end (a first start read no report, since the sign-off
+was still running), and the views stay release 1.0's in the repository: the run ended
+with the session.

@@ -14,16 +14,16 @@ addax_vwp,synth_cells,44563
 addax_vwp,timed_endpoints,54105
 addax_vwp,wire_length_um,379145
 addax_vwp_eco,bench_indices_per_kcycle,4000
-addax_vwp_eco,cell_area_um2,7048.19
+addax_vwp_eco,cell_area_um2,7072.12
 addax_vwp_eco,core_area_um2,24727.4
 addax_vwp_eco,die_area_um2,25792.6
 addax_vwp_eco,excepted_endpoints,6
 addax_vwp_eco,exceptions,13
-addax_vwp_eco,hold_slack_ns,0.00812
+addax_vwp_eco,hold_slack_ns,0.007038
 addax_vwp_eco,max_delays_ns,1.25
 addax_vwp_eco,period_ns,1.25
-addax_vwp_eco,power_mw,72.7375
-addax_vwp_eco,setup_slack_ns,0.021963
+addax_vwp_eco,power_mw,72.895
+addax_vwp_eco,setup_slack_ns,0.092819
 addax_vwp_eco,synth_cells,44563
 addax_vwp_eco,timed_endpoints,54105
-addax_vwp_eco,wire_length_um,380425
+addax_vwp_eco,wire_length_um,379149

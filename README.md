@@ -42,8 +42,11 @@ negative setup slack is 863.7 MHz), hold +6.6 ps at FF (the 5 ps margin met), sk
 77.9 ps at SS and 54.8 ps at FF (under 80 ps; the 70 ps margin missed). The IR ECO
 resizes both failing drivers and buffers `test_mode`; its net comparison now allows
 the nets of the cells that it resizes and names the signal nets that the router rewires
-beside them. The state of the ECO database and its sign-offs at both clocks is in run
-R13's record. The base database still fails the release's bar, which leaves only its
+beside them. The ECO database ends in SIGNOFF PASS at 800 MHz (30 passed; setup +92.8 ps,
+hold +7.0 ps, skew 74.2 ps, clock slew 57.0 ps, drop 1.61%). At 850 MHz it meets setup
+with +18.8 ps at SS and passes 28 checks; power and ir stay open on the pending rows,
+and the record check failed, since that first run was made without `--record`; no
+`--release` run and no own checks of the ECO database ran (run R13). The base database still fails the release's bar, which leaves only its
 static drop open. The flow on main adds a buffer at the `test_mode` pin and reads the
 ECO's drivers to resize from the base sign-off's parasitics (runs R14 and R15); no full
 run of those changes has been made. Release 1.0 stays the signed-off release.
@@ -51,7 +54,7 @@ run of those changes has been made. Release 1.0 stays the signed-off release.
 | Release | Commit | Run | State |
 |---|---|---|---|
 | 1.0 | 34fdd2d (tag `release-1.0`) | R10 | ECO database SIGNOFF PASS at 800 MHz, with `--release` too |
-| 1.1 | eb9bda6 | R13 (R12 before it) | not signed off: base database FAIL (clock slew, two slew pins); the ECO database's state is in run R13's record |
+| 1.1 | eb9bda6 | R13 (R12 before it) | not signed off: ECO database SIGNOFF PASS at 800 MHz; at 850 MHz FAIL on record, power and ir open; base database FAIL (clock slew, two slew pins) |
 
 Release 1.0 builds from its commit: `git checkout 34fdd2d && make signoff`. The
 Targets table below gives release 1.0's figures.
@@ -103,8 +106,8 @@ balanced to 65 ps of skew, routing to GDS with timing, slew and clock slew met a
 sign-off with the margins for the IR ECO, the IR ECO with the static drop under
 its limit, the hand-off views with their check, and the four-state reset simulation.
 
-Open in release 1.1 (runs R12 and R13): the ECO database is not signed off at either
-clock (run R13's record gives how far its run went); the base database fails clock
+Open in release 1.1 (runs R12 and R13): the ECO database is not signed off at 850 MHz
+(record failed, power and ir pending) and has no `--release` run or own checks; the base database fails clock
 slew at TT and slew at SS at the clock mux, which the IR ECO resizes; the flow's
 buffer at the `test_mode` pin, meant to clear the second in the base database, has not
 been through a full run, and the first has no fix in the flow; the detailed router
