@@ -5,8 +5,7 @@ Each row is one recorded run. Slack is at the slow corner in ps, hold at the fas
 corner after repair where the run has a clock tree. The record of each run gives the
 tool's lines, the diagnosis and what followed. The file ``signoff.csv`` beside this
 one is written by ``signoff run --record``, which later sign-off runs are compared with. It holds
-the base database's figures of run R12 and the ECO database's figures of run R10, since no ECO
-sign-off ran in run R12.
+the base and ECO databases' figures of run R13.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +182,7 @@ sign-off ran in run R12.
      - Run R12: release run of the 850 MHz flow, stopped at the IR ECO
    * - R13
      - eb9bda6
-     - release run of the 850 MHz flow: clean checkout to the base database, the same as run R12's (sign-off FAIL: clock slew at TT, two pins over the slew limit at SS; drop open), and the IR ECO; see its record for the ECO database
+     - release run of the 850 MHz flow: clean checkout to the base database, the same as run R12's (sign-off FAIL: clock slew at TT, two pins over the slew limit at SS; drop open), and the IR ECO, whose database ends in SIGNOFF PASS at 800 MHz; at 850 MHz record failed (run without --record), power and ir open
      - +92.2 at 800 MHz
      - 0
      - +6.6 (shift, FF)
