@@ -46,8 +46,8 @@ beside them. The ECO database ends in SIGNOFF PASS at 800 MHz (30 passed; setup 
 hold +7.0 ps, skew 74.2 ps, clock slew 57.0 ps, drop 1.61%). At 850 MHz it meets setup
 with +18.8 ps at SS and passes 28 checks; power and ir stay open on the pending rows,
 and the record check failed, since that first run was made without `--record`; no
-`--release` run and no own checks of the ECO database ran (run R13). The base database still fails the release's bar, which leaves only its
-static drop open. The flow on main adds a buffer at the `test_mode` pin and reads the
+`--release` run and no own checks of the ECO database ran (run R13). The base database still fails the release's bar, under which only its
+static drop may stay open; the ECO database's skew of 74.2 ps misses the 70 ps margin. The flow on main adds a buffer at the `test_mode` pin and reads the
 ECO's drivers to resize from the base sign-off's parasitics (runs R14 and R15); no full
 run of those changes has been made. Release 1.0 stays the signed-off release.
 
