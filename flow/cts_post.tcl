@@ -2,6 +2,66 @@
 
 set block [ord::get_db_block]
 
+# Bring each far register leaf buffer to its registers
+# The tree builder leaves some leaf buffers of the reuse unit's gated branches at their branch point, up to 66 um from
+# the registers that they drive (run R13: the six index registers of reuse entry 20 stand 62 um north of their
+# buffer, and their clock pins read 60.2 ps of slew at TT against sign-off's clock slew limit of 60 ps; the four
+# nets with the most clock slew at the end of the flow were all such leaves). A stronger buffer does not cure a
+# resistive wire: BUFx16f took that net only to 57.0 ps. Each tree buffer whose loads are registers, apart from the
+# tree builder's dummy loads, and that stands more than LEAF_PULL_UM from the centre of those registers moves to that
+# centre with its dummy loads, so that the long wire lies ahead of the buffer, where it drives one input pin. The
+# branch balance below then sees the moved leaves.
+set leaf_pull [expr {[info exists ::env(LEAF_PULL_UM)] ? $::env(LEAF_PULL_UM) : 25}]
+set dbu [$block getDbUnitsPerMicron]
+set pulled 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set dummies {}
+  set registers 0
+  set others 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+      incr registers
+    } else {
+      incr others
+    }
+  }
+  if {$driver eq "" || $registers == 0 || $others > 0 || [[$driver getMaster] getName] ne $::env(CTS_BUF_LIST)} {
+    continue
+  }
+  set box [$driver getBBox]
+  set x [expr {$sum_x / $registers}]
+  set y [expr {$sum_y / $registers}]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) \
+    / double($dbu)}]
+  if {$distance <= $leaf_pull} {
+    continue
+  }
+  foreach inst [list $driver {*}$dummies] {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  incr pulled
+  puts [format "Clock tree: %s moved %.1f um to its %d registers on %s, with %d dummy loads" [$driver getName] \
+    $distance $registers [$net getName] [llength $dummies]]
+}
+puts "Clock tree: $pulled leaf buffers moved to their registers, farther than $leaf_pull um"
+detailed_placement
+
 # Collect the leaf nets of the ungated register tree
 # Walk down from a macro's old clock net through the tree's buffers, stopping at clock gates.
 proc register_leaves {net} {
