@@ -113,7 +113,7 @@ COMMA := ,
 signoff: $(SIGNOFF_RUNS)/addax_vwp-base.status build/checks/base/summary.txt \
   $(SIGNOFF_RUNS)/addax_vwp_eco.status $(SIGNOFF_RUNS)/addax_vwp_eco-release.status build/checks/eco/summary.txt \
   $(SIGNOFF_RUNS)/addax_vwp_850.status $(SIGNOFF_RUNS)/addax_vwp_850-release.status \
-  build/checks/addax_vwp_850/summary.txt
+  build/checks/addax_vwp_850_power/summary.txt
 	@scripts/release_verdicts.sh $^
 
 signoff-base: $(SIGNOFF_RUNS)/addax_vwp-base.status
@@ -124,7 +124,7 @@ signoff-eco-release: $(SIGNOFF_RUNS)/addax_vwp_eco-release.status
 signoff-850-power: $(SIGNOFF_RUNS)/addax_vwp_850_power.status $(SIGNOFF_RUNS)/addax_vwp_850_power-base.status
 own-checks-base: build/checks/base/summary.txt
 own-checks-eco: build/checks/eco/summary.txt
-own-checks-850: build/checks/addax_vwp_850/summary.txt
+own-checks-850: build/checks/addax_vwp_850_power/summary.txt
 
 # A sign-off run writes its exit status beside its folder, so that the chain goes on past a failing run and the
 # verdicts are judged at the end. 0 is PASS, OPEN or PARTIAL, 1 FAIL, 2 ERROR.
@@ -233,7 +233,7 @@ own-checks-fail-on-bad-input:
 	echo "own checks failed on the two core clock periods, as they must"
 
 # At 850 MHz only the checks that depend on the core clock run again, on the same database
-build/checks/addax_vwp_850/summary.txt: $(SIGNOFF_RUNS)/addax_vwp_850_power.status \
+build/checks/addax_vwp_850_power/summary.txt: $(SIGNOFF_RUNS)/addax_vwp_850_power.status \
   $(SIGNOFF_RUNS)/addax_vwp_850_power-base.status
 	scripts/own_checks.sh --clock-only eco $(SIGNOFF_RUNS)/addax_vwp_850_power $(POWER_850) \
 	  $(SIGNOFF_RUNS)/addax_vwp_850_power-base

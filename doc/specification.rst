@@ -933,7 +933,21 @@ output and retire units arrived from 312 to 326 ps: 88.6 ps of skew, of which th
 ungated tree's own spread was 41 ps. One register of the allocator's first header
 gate hung on a trunk net of 16 loads and read 68 ps of clock slew at TT.
 
-The tree stage therefore balances the built tree before it repairs anything, since
+The tree builder also leaves some leaf buffers of the reuse unit's gated branches at
+their branch point, far from the registers that they drive. In run R13 the six index
+registers of reuse entry 20 stood 62 um north of their leaf buffer, and their clock
+pins read 60.2 ps of slew at TT on the extracted wires, against sign-off's clock slew
+limit of 60 ps; the four leaf nets with the most clock slew were all such leaves, 50 to
+66 um from their registers. A stronger leaf buffer (BUFx16f) took that net only to
+57.0 ps, since the wire's resistance sets the slew. So the tree stage's completion
+script first moves each tree buffer whose loads are registers, apart from the tree
+builder's dummy loads, and that stands more than 25 um from the centre of those
+registers, to that centre with its dummy loads; the long wire then lies ahead of the
+buffer, where it drives one input pin. On run R16's tree stage it moved 17 leaf
+buffers, 26 to 64 um, and the worst estimated clock slew at a register at SS fell
+from 63.1 ps (run R13's tree stage) to 48.9 ps.
+
+The tree stage then balances the built tree before it repairs anything, since
 hold and setup follow the clock arrivals (``flow/skew_balance.tcl``, called from the
 tree stage's completion script). On the estimated wires at SS it
 

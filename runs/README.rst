@@ -5,7 +5,8 @@ Each row is one recorded run. Slack is at the slow corner in ps, hold at the fas
 corner after repair where the run has a clock tree. The record of each run gives the
 tool's lines, the diagnosis and what followed. The file ``signoff.csv`` beside this
 one is written by ``signoff run --record``, which later sign-off runs are compared with. It holds
-the base and ECO databases' figures of run R13.
+run R16's figures of the base database, of the ECO database and of the ECO database at
+850 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +211,13 @@ the base and ECO databases' figures of run R13.
      - not routed
      - n/a
      - Runs R14 and R15: the test_mode port buffer, stopped before routing
+   * - R16
+     - 7e548b5
+     - release run with the far register leaf buffers moved to their registers: base database SIGNOFF OPEN at 800 MHz on its drop alone (clock slew 39.5 ps, skew 56.7 ps); ECO database SIGNOFF PASS at 800 MHz (second run, the first failed rebuilt on a race with the views' copy) and with --release; at 850 MHz SIGNOFF OPEN (power and ir pending), FAIL with --release
+     - +79.6 at 800 MHz, +5.6 at 850 MHz
+     - 0
+     - +9.2 (shift, FF)
+     - 0
+     - 0
+     - 7,067 / 25,793
+     - Run R16: release run with the leaf buffers brought to their registers
