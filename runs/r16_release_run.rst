@@ -187,6 +187,16 @@ Figures of the ECO database at 800 MHz: setup +79.5 ps at SS, hold +8.5 ps at FF
 ``shift`` and +12.1 ps in ``func`` and ``bist``, clock skew 56.6 ps, clock slew 39.5 ps at
 TT, drop 1.61%, 47,782 placed cells, 72.67 mW, 0 router violations.
 
+The worst hold path of each mode at FF on the ECO database (the second sign-off's
+reports). In ``shift`` it is the base database's path, at +8.5 ps against +9.2 ps; in
+``func`` and ``bist`` the input path from ``done_wave[2]`` is now the worst as well:
+
+.. code-block:: text
+
+   func   +12.1 ps  done_wave[2] (input port) -> u_retire/report_wave[2]
+   bist   +12.1 ps  done_wave[2] (input port) -> u_retire/report_wave[2]
+   shift   +8.5 ps  done_wave[2] (input port) -> u_retire/report_wave[2]
+
 850 MHz, the chain's ``signoff run signoff/addax_vwp_850.toml -j 8 --record``:
 
 .. code-block:: text
