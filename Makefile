@@ -91,38 +91,57 @@ eco_copy = rm -rf $(2) build/flow/logs/asap7/addax_vwp/$(3) build/flow/reports/a
   && cp $(1)/6_final.sdc $(2)/6_1_fill.sdc
 
 # IR ECO and hand-off views
-include flow/ir_eco.mk flow/views.mk
+include flow/vt_swap.mk flow/ir_eco.mk flow/views.mk
+
+# Show that the Vt swap stops on a list that names a cell with another master than the database gives it
+# The first swap of the stage is reversed, so that it names the SLVT twin as the cell's present master.
+.PHONY: vt-swap-fails-on-bad-input
+vt-swap-fails-on-bad-input:
+	@test -s $(VT_SWAP_WORK)/swaps.txt || { echo "vt-swap: no swap to spoil in $(VT_SWAP_WORK)/swaps.txt; run make vt-swap"; exit 1; }
+	@rm -rf build/vt_swap_spoiled && mkdir -p build/vt_swap_spoiled
+	@set -- $$(head -1 $(VT_SWAP_WORK)/swaps.txt); echo "$$1 $$3 $$2" > build/vt_swap_spoiled/swaps.txt; \
+	$(VT_SWAP_ENV) VT_SWAPS=build/vt_swap_spoiled/swaps.txt VT_EXCLUDE=build/vt_swap_spoiled/exclude.txt VT_ROLE=hold \
+	  VT_CORNER=FF VT_MODE=func openroad -no_splash -threads 4 -exit flow/vt_swap.tcl 2>&1 | grep -v '^\[WARNING' \
+	  | tee build/vt_swap_spoiled/spoiled.log; \
+	if [ $${PIPESTATUS[0]} -ne 1 ] || ! grep -q -x -F "VT SWAP FAIL: $$1 is a $$2, not the $$3 that build/vt_swap_spoiled/swaps.txt swaps" \
+	  build/vt_swap_spoiled/spoiled.log; then \
+	  echo "vt swap did not stop on the spoiled swap of $$1"; exit 1; \
+	fi; \
+	echo "vt swap stopped on the spoiled swap of $$1, as it must"
 
 # Sign-off
-# make signoff is the release run. It builds the flow's layout (variant base), which is the base database, and the IR
-# ECO on it (variant eco, the ECO database), runs sign-off on each, writes the hand-off views of the ECO database, and
-# runs the project's own checks on both signed databases. The ECO database is handed over for both speed grades. It
-# is signed off at 800 MHz (signoff/addax_vwp_eco.toml) and at 850 MHz (signoff/addax_vwp_850.toml), each once
-# plainly and once with --release, since sign-off takes no --record with --release. The own checks whose result
-# depends on the core clock run again at 850 MHz. Each step reruns only when its inputs changed.
+# make signoff is the release run. It builds the flow's layout (variant base), extracts its parasitics in a sign-off
+# run of the parasitics check alone, swaps the cells of its slowest paths to SLVT (variant vt, the base database),
+# builds the IR ECO on that (variant eco, the ECO database), runs sign-off on the base and ECO databases, writes the
+# hand-off views of the ECO database, and runs the project's own checks on both signed databases. The ECO database is
+# handed over for both speed grades. It is signed off at 800 MHz (signoff/addax_vwp_eco.toml) and at 850 MHz
+# (signoff/addax_vwp_850.toml), each once plainly and once with --release, since sign-off takes no --record with
+# --release. The own checks whose result depends on the core clock run again at 850 MHz. Each step reruns only when
+# its inputs changed.
 # SIGNOFF_ARGS=--record writes the figures of the base, ECO and 850 MHz runs into runs/signoff.csv. These three runs
 # wait for each other on a lock, since each rewrites that file; the other runs take no --record and start as soon as
 # their inputs exist, so make -j3 signoff runs up to three steps side by side.
-# The timing ECO (make timing-eco, variant closed) is not part of the chain: in the release run its route ended with
-# 6 violations that it could not remove.
+# The timing ECO (make timing-eco, variant closed) is not part of the chain: in release run R8 its route ended with
+# 6 violations that it could not remove, and with the OpenROAD of run R17 its repair_timing stops at the first resize
+# on a routed database (see flow/vt_swap.mk).
 SIGNOFF_ARGS ?=
 COMMA := ,
 .PHONY: signoff signoff-base signoff-eco signoff-eco-release signoff-850 signoff-850-power signoff-850-release own-checks-base \
         own-checks-eco own-checks-850
 
-signoff: $(SIGNOFF_RUNS)/addax_vwp-base.status build/checks/base/summary.txt \
+signoff: $(SIGNOFF_RUNS)/addax_vwp-vt.status build/checks/vt/summary.txt \
   $(SIGNOFF_RUNS)/addax_vwp_eco.status $(SIGNOFF_RUNS)/addax_vwp_eco-release.status build/checks/eco/summary.txt \
   $(SIGNOFF_RUNS)/addax_vwp_850.status $(SIGNOFF_RUNS)/addax_vwp_850-release.status \
   build/checks/addax_vwp_850_power/summary.txt
 	@scripts/release_verdicts.sh $^
 
-signoff-base: $(SIGNOFF_RUNS)/addax_vwp-base.status
+signoff-base: $(SIGNOFF_RUNS)/addax_vwp-vt.status
 signoff-eco: $(SIGNOFF_RUNS)/addax_vwp_eco.status
 signoff-850: $(SIGNOFF_RUNS)/addax_vwp_850.status
 signoff-850-release: $(SIGNOFF_RUNS)/addax_vwp_850-release.status
 signoff-eco-release: $(SIGNOFF_RUNS)/addax_vwp_eco-release.status
-signoff-850-power: $(SIGNOFF_RUNS)/addax_vwp_850_power.status $(SIGNOFF_RUNS)/addax_vwp_850_power-base.status
-own-checks-base: build/checks/base/summary.txt
+signoff-850-power: $(SIGNOFF_RUNS)/addax_vwp_850_power.status $(SIGNOFF_RUNS)/addax_vwp_850_power-vt.status
+own-checks-base: build/checks/vt/summary.txt
 own-checks-eco: build/checks/eco/summary.txt
 own-checks-850: build/checks/addax_vwp_850_power/summary.txt
 
@@ -138,10 +157,10 @@ SIGNOFF_850 := signoff/addax_vwp_850.limits.toml signoff/addax_vwp.common.toml s
 # The release runs take no --record: sign-off refuses it with --release, since a release compares with the record
 RELEASE_ARGS := $(filter-out --record,$(SIGNOFF_ARGS)) --release
 
-$(SIGNOFF_RUNS)/addax_vwp-base.status: $(VARIANTS)/base/6_final.gds $(SIGNOFF_800) signoff/addax_vwp.toml \
+$(SIGNOFF_RUNS)/addax_vwp-vt.status: $(VARIANTS)/vt/6_final.gds $(SIGNOFF_800) signoff/addax_vwp.toml \
   signoff/pending | power-sources
 	@if [ "$(FLOW_VARIANT)" != base ]; then echo "signoff: the release chain starts from FLOW_VARIANT=base"; exit 1; fi
-	$(call signoff_record_run,signoff/addax_vwp.toml,-D variant=base $(SIGNOFF_ARGS),addax_vwp-base)
+	$(call signoff_record_run,signoff/addax_vwp.toml,-D variant=vt $(SIGNOFF_ARGS),addax_vwp-vt)
 
 $(SIGNOFF_RUNS)/addax_vwp_eco.status: $(VARIANTS)/eco/6_final.gds $(VIEWS_ABSTRACT) $(VIEWS_LIB) $(SIGNOFF_800) \
   signoff/addax_vwp.eco_database.toml signoff/addax_vwp_eco.toml signoff/pending | power-sources
@@ -177,8 +196,8 @@ $(POWER_850): $(SIGNOFF_850)
 $(SIGNOFF_RUNS)/addax_vwp_850_power.status: $(VARIANTS)/eco/6_final.gds $(POWER_850) | power-sources
 	$(call signoff_run,$(POWER_850),--only power$(COMMA)ir,addax_vwp_850_power)
 
-$(SIGNOFF_RUNS)/addax_vwp_850_power-base.status: $(VARIANTS)/base/6_final.gds $(POWER_850) | power-sources
-	$(call signoff_run,$(POWER_850),-D variant=base --only power$(COMMA)ir,addax_vwp_850_power-base)
+$(SIGNOFF_RUNS)/addax_vwp_850_power-vt.status: $(VARIANTS)/vt/6_final.gds $(POWER_850) | power-sources
+	$(call signoff_run,$(POWER_850),-D variant=vt --only power$(COMMA)ir,addax_vwp_850_power-vt)
 
 $(SIGNOFF_RUNS)/addax_vwp_850-release.status: $(SIGNOFF_RUNS)/addax_vwp_850.status
 	$(call signoff_run,signoff/addax_vwp_850.toml,$(RELEASE_ARGS),addax_vwp_850-release)
@@ -211,11 +230,11 @@ release-verdicts-fail-on-bad-input:
 	echo "release verdicts failed on each spoiled input, as they must"
 
 # The project's own checks on a signed database, after its sign-off run, whose parasitics they read
-build/checks/base/summary.txt: $(SIGNOFF_RUNS)/addax_vwp-base.status
-	scripts/own_checks.sh base $(SIGNOFF_RUNS)/addax_vwp-base signoff/addax_vwp.toml
+build/checks/vt/summary.txt: $(SIGNOFF_RUNS)/addax_vwp-vt.status
+	scripts/own_checks.sh vt $(SIGNOFF_RUNS)/addax_vwp-vt signoff/addax_vwp.toml
 
 build/checks/eco/summary.txt: $(SIGNOFF_RUNS)/addax_vwp_eco.status
-	scripts/own_checks.sh eco $(SIGNOFF_RUNS)/addax_vwp_eco signoff/addax_vwp_eco.toml $(SIGNOFF_RUNS)/addax_vwp-base
+	scripts/own_checks.sh eco $(SIGNOFF_RUNS)/addax_vwp_eco signoff/addax_vwp_eco.toml $(SIGNOFF_RUNS)/addax_vwp-vt
 
 # Show that the own checks fail, before any check runs, on a configuration whose modes give two core clock periods
 .PHONY: own-checks-fail-on-bad-input
@@ -234,9 +253,9 @@ own-checks-fail-on-bad-input:
 
 # At 850 MHz only the checks that depend on the core clock run again, on the same database
 build/checks/addax_vwp_850_power/summary.txt: $(SIGNOFF_RUNS)/addax_vwp_850_power.status \
-  $(SIGNOFF_RUNS)/addax_vwp_850_power-base.status
+  $(SIGNOFF_RUNS)/addax_vwp_850_power-vt.status
 	scripts/own_checks.sh --clock-only eco $(SIGNOFF_RUNS)/addax_vwp_850_power $(POWER_850) \
-	  $(SIGNOFF_RUNS)/addax_vwp_850_power-base
+	  $(SIGNOFF_RUNS)/addax_vwp_850_power-vt
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/addax_vwp.toml -j 8 -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff/addax_vwp.early
@@ -389,12 +408,14 @@ ir-maps-fails-on-bad-input:
 # Two sessions on the source variant's routed database and the extracted parasitics of its sign-off run: the first
 # balances the clock tree's branches and repairs slew, capacitance, setup and hold under the functional constraints, the second repairs hold under the shift
 # constraints, with the fast corner alone and sign-off's reference register, and routes only the nets of the cells
-# that either session added or resized. It writes the closed variant, the base database. make timing-eco
-# TIMING_ECO_BASE=r2 TIMING_ECO_PARASITICS=... serves a layout kept under another variant name.
+# that either session added or resized. It writes the closed variant. make timing-eco TIMING_ECO_BASE=r2
+# TIMING_ECO_PARASITICS=... serves a layout kept under another variant name. With the OpenROAD of run R17 the first
+# session's repair_timing stops at its first resize on the routed database (signal 11 in the global router's
+# callback), so the chain takes the Vt swap instead (flow/vt_swap.mk).
 TIMING_ECO_BASE ?= base
 TIMING_ECO_SOURCE = $(VARIANTS)/$(TIMING_ECO_BASE)
 TIMING_ECO_RESULTS := $(VARIANTS)/closed
-TIMING_ECO_PARASITICS ?= $(SIGNOFF_RUNS)/addax_vwp-$(TIMING_ECO_BASE)/parasitics
+TIMING_ECO_PARASITICS ?= $(if $(filter base,$(TIMING_ECO_BASE)),$(VT_SWAP_RUN),$(SIGNOFF_RUNS)/addax_vwp-$(TIMING_ECO_BASE))/parasitics
 TIMING_ECO_HOLD_MARGIN ?= 12
 TIMING_ECO_SETUP_MARGIN ?= 20
 # Skew target of the branch balance, in ps of late arrival at the slow corner (sign-off limit 80 ps, margin 10 ps)
@@ -406,7 +427,7 @@ timing-eco: $(TIMING_ECO_RESULTS)/6_final.gds
 
 # From the flow's layout, the ECO reads the parasitics of its sign-off run
 $(TIMING_ECO_RESULTS)/6_final.gds: $(STAMPS)/timing_eco.md5 \
-  $(if $(filter base,$(TIMING_ECO_BASE)),$(SIGNOFF_RUNS)/addax_vwp-base.status)
+  $(if $(filter base,$(TIMING_ECO_BASE)),$(VT_SWAP_RUN).status)
 	@for file in 6_final.odb 6_final.sdc 1_2_yosys.v; do \
 	  if [ ! -f $(TIMING_ECO_SOURCE)/$$file ]; then \
 	    echo "timing-eco: no $(TIMING_ECO_SOURCE)/$$file. Route the $(TIMING_ECO_BASE) variant, or name another with TIMING_ECO_BASE."; exit 1; \

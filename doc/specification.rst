@@ -992,10 +992,11 @@ since the balance's new clock nets are timed there without extracted wires, and 
 The IR ECO and its targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The base database is the flow's routed layout. The IR ECO starts from it and gives
-the ECO database, which is handed over. The timing ECO of the section above is not
-part of that chain: in run R8 its route ended with six violations that it could not
-remove. It adds supply
+The base database is the flow's routed layout after its Vt swap (section Speed
+grades). The IR ECO starts from it and gives the ECO database, which is handed over.
+The timing ECO of the section above is not part of that chain: in run R8 its route
+ended with six violations that it could not remove, and with the OpenROAD of run R17
+its setup repair stops at the first resize on a routed database. It adds supply
 straps and vias where the virus drop maps of the base database show drop: a second
 M8 strap beside each existing one, so that each rail has M8 straps every 25 um, M8
 straps of both rails across the wave table and the gap around it in the south
@@ -1097,6 +1098,21 @@ from the drop analysis above of both databases. The floorplan, SLVT share, skew,
 scan shift, reset and timing model checks do not depend on the period, and their
 results at 800 MHz stand for both grades.
 
+
+The base database is the flow's routed layout after one more stage, the Vt swap. The
+flow repairs setup at 1.176 ns on estimated wires, and on the extracted wires of the
+routed layout its slowest paths keep less than the 15 ps margin. Those paths pass low
+and regular Vt cells, whose SLVT twins have the same pins and outline and differ only
+in their implant layers. The stage times the flow's layout on sign-off's extracted
+parasitics at SS under the ``func`` and ``bist`` constraints at 1.176 ns, and swaps
+the cells of the paths below 22 ps of slack to their twins, twenty at a time, first
+the cells through which the largest shortfall passes. It then times hold at FF in
+every mode with the swaps in place, leaves out each swapped cell that lies on a hold
+path below 8 ps, and chooses again, until no cell is left out anew. It stops before
+SLVT reaches 30% of the cells. It moves no cell and routes no net, so the extracted
+parasitics stay those of the layout, and the IR ECO starts from its database. The
+target of 22 ps leaves 7 ps above the 15 ps margin for the twins' pin capacitance, and
+the floor of 8 ps leaves 3 ps above the 5 ps margin.
 
 RTL freeze
 ----------

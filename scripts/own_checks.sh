@@ -134,7 +134,7 @@ elif [ "$failed" -eq 0 ]; then
     # The signed database is taken as it is (-o): with a flow stage out of date, make would otherwise rebuild the
     # flow up to it first (run R9, where a deleted tree stage database made it start the base variant again)
     check views-check make --no-print-directory -o "$results/6_final.odb" views-check VIEWS_VARIANT="$variant"
-    ECO_COMPARE_START=build/flow/results/asap7/addax_vwp/base/6_final.odb ECO_COMPARE_ECO="$results/6_final.odb" \
+    ECO_COMPARE_START=build/flow/results/asap7/addax_vwp/vt/6_final.odb ECO_COMPARE_ECO="$results/6_final.odb" \
       ECO_COMPARE_ROUTED=build/flow/reports/asap7/addax_vwp/eco/6_0_ir_eco_routed.txt \
       check eco-net-compare openroad -no_splash -threads 4 -exit scripts/eco_net_compare.tcl
   fi

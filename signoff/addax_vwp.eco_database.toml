@@ -1,13 +1,14 @@
 # Addax-VWP sign-off settings of the ECO database, shared by its configurations at 800 and 850 MHz
-# The IR ECO (make eco) adds supply straps and vias to the base database, the flow's routed layout (variant base),
-# and writes variant eco. Its targets stand in the specification's Closure section: the virus drop under the limit
-# on each rail, setup and hold met in every mode at SS and FF, and clock skew within the limit at both corners.
+# The IR ECO (make eco) adds supply straps and vias to the base database, the flow's routed layout after its Vt swap
+# (variant vt), and writes variant eco. Its targets stand in the specification's Closure section: the virus drop
+# under the limit on each rail, setup and hold met in every mode at SS and FF, and clock skew within the limit at
+# both corners.
 
 # Flow variant whose results are judged
 [vars]
 variant = "eco"
 # The ECO's start, the base database
-start = "base"
+start = "vt"
 
 # What the ECO keeps from the base database
 [frozen]

@@ -1,0 +1,301 @@
+# Threshold-voltage swap on the routed database
+#
+# The low and regular Vt cells of the kit have the same pins and outline as their super-low Vt twins; only the
+# implant layers differ. Swapping a cell on a slow path to its SLVT twin therefore needs no placement and no
+# routing, and the extracted parasitics of the routed database stay valid. One script serves three roles:
+#
+#   VT_ROLE=select  At SS, under one mode's constraints, swap the cells of the paths below VT_TARGET_PS of setup
+#                   slack, most needed first, until no path is below it, no candidate is left or SLVT would pass
+#                   VT_SLVT_PCT of the cells. The cells in VT_EXCLUDE are never swapped. Adds to VT_SWAPS.
+#   VT_ROLE=hold    At FF, under one mode's constraints, with the swaps of VT_SWAPS, find the hold paths below
+#                   VT_HOLD_FLOOR_PS and add each swapped cell on them to VT_EXCLUDE.
+#   VT_ROLE=apply   In the flow's session, swap the cells of VT_SWAPS in the database that it loads.
+#
+# VT_SWAPS holds one line per cell: instance, old master, new master.
+
+fconfigure stdout -buffering line
+
+proc vt_stop {message} {
+  puts "VT SWAP FAIL: $message"
+  exit 1
+}
+
+proc vt_setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    vt_stop "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc vt_read_lines {path} {
+  if {![file exists $path]} {
+    return {}
+  }
+  set channel [open $path]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  return [lsearch -all -inline -not -exact $lines ""]
+}
+
+# The SLVT twin of a low or regular Vt cell, or "" for any other cell
+proc vt_twin {master_name} {
+  if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master_name -> function]} {
+    return ""
+  }
+  return ${function}_ASAP7_75t_SL
+}
+
+# Apply the swaps of a file to the loaded database
+# Each line must name an instance that exists with its old master, and a master that the libraries have.
+proc vt_apply {path} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set count 0
+  foreach line [vt_read_lines $path] {
+    if {[llength $line] != 3} {
+      vt_stop "line '$line' of $path does not give an instance, its master and the new master"
+    }
+    lassign $line name old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      vt_stop "no instance $name, which $path swaps"
+    }
+    if {[[$inst getMaster] getName] ne $old} {
+      vt_stop "$name is a [[$inst getMaster] getName], not the $old that $path swaps"
+    }
+    set master [$db findMaster $new]
+    if {$master eq "NULL"} {
+      vt_stop "no master $new for $name"
+    }
+    if {![$inst swapMaster $master]} {
+      vt_stop "$name could not take master $new"
+    }
+    incr count
+  }
+  return $count
+}
+
+# Share of SLVT cells among the standard cells, fill, taps and tie cells left out as in the SLVT share check
+proc vt_slvt_share {} {
+  set slvt 0
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr total
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / $total}]
+}
+
+set role [vt_setting VT_ROLE]
+if {$role eq "apply"} {
+  # Flow session: the database and its constraints are loaded by the flow's own script
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 6_0_routed.odb 6_0_routed.sdc
+  set swapped [vt_apply [vt_setting VT_SWAPS]]
+  puts [format "Vt swap: %d cells swapped to SLVT, SLVT %.1f%% of the cells" $swapped [vt_slvt_share]]
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit 0
+}
+if {$role ni {select hold}} {
+  vt_stop "no such role $role, only select, hold and apply"
+}
+
+# Read one corner, the routed database, its extracted parasitics and one mode's constraints
+set corner [vt_setting VT_CORNER]
+set mode [vt_setting VT_MODE]
+set odb [vt_setting VT_ODB]
+set spef [vt_setting VT_PARASITICS]/$corner.spef
+if {$corner ni {SS FF}} {
+  vt_stop "no such corner $corner, only SS and FF"
+}
+if {$mode ni {func shift bist}} {
+  vt_stop "no such mode $mode"
+}
+set platform [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/asap7" : "/opt/orfs/flow/platforms/asap7"}]
+set libraries {}
+foreach flavour {L R SL} {
+  foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
+    lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${date}.lib$suffix
+  }
+}
+foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_64x28} {
+  lappend libraries $platform/lib/NLDM/$macro.lib
+}
+foreach path [list {*}$libraries $odb $spef constraints/$mode.sdc] {
+  if {![file isfile $path]} {
+    vt_stop "no file $path"
+  }
+}
+source $platform/liberty_suppressions.tcl
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $odb
+set swaps_file [vt_setting VT_SWAPS]
+set exclude_file [vt_setting VT_EXCLUDE]
+set applied [vt_apply $swaps_file]
+set ::clock_tree_built 1
+source constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $spef
+sta::find_timing
+set period [get_property [get_clocks [expr {$mode eq "shift" ? "scan_clk" : "clk"}]] period]
+puts [format "Vt swap %s: mode %s at %s, period %.0f ps, %d swaps of %s applied" $role $mode $corner $period $applied \
+  [file tail $swaps_file]]
+
+# The cells of a path's data part: every cell after the last register or macro ahead of the endpoint, so that the
+# launch clock is left out
+proc vt_data_cells {path_end} {
+  # The path gives its pins from the endpoint back to the start
+  set pins [lreverse [[$path_end path] pins]]
+  set first 0
+  set index 0
+  foreach pin [lrange $pins 0 end-1] {
+    if {![$pin is_top_level_port]} {
+      set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        set first [expr {$index + 1}]
+      }
+    }
+    incr index
+  }
+  set cells {}
+  foreach pin [lrange $pins $first end] {
+    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+      continue
+    }
+    lappend cells [sta::sta_to_db_inst [$pin instance]]
+  }
+  return $cells
+}
+
+# Worst slack of one kind, in ps
+proc vt_worst {side} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    vt_stop "no $side path to time"
+  }
+  return $worst
+}
+
+set swapped {}
+foreach line [vt_read_lines $swaps_file] {
+  dict set swapped [lindex $line 0] 1
+}
+
+if {$role eq "hold"} {
+  set floor [vt_setting VT_HOLD_FLOOR_PS]
+  set excluded {}
+  foreach line [vt_read_lines $exclude_file] {
+    dict set excluded $line 1
+  }
+  # Path objects do not outlive the next path search, so the worst slack is read first.
+  set worst [vt_worst min]
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor]
+  set added 0
+  foreach path_end $paths {
+    foreach inst [vt_data_cells $path_end] {
+      set name [$inst getName]
+      if {[dict exists $swapped $name] && ![dict exists $excluded $name]} {
+        dict set excluded $name 1
+        incr added
+      }
+    }
+  }
+  set channel [open $exclude_file w]
+  puts $channel [join [dict keys $excluded] "\n"]
+  close $channel
+  puts [format "Vt swap hold: worst hold %.1f ps in %s at %s; %d endpoints below %s ps; %d swapped cells on them newly excluded" \
+    $worst $mode $corner [llength $paths] $floor $added]
+  exit 0
+}
+
+# Select: swap the cells of the slowest paths, in rounds
+set target [vt_setting VT_TARGET_PS]
+set limit [vt_setting VT_SLVT_PCT]
+set per_round [vt_setting VT_PER_ROUND]
+set excluded {}
+foreach line [vt_read_lines $exclude_file] {
+  dict set excluded $line 1
+}
+set db [ord::get_db]
+set dont_use [vt_setting VT_DONT_USE]
+puts [format "Vt swap select: worst setup %.1f ps before, target %s ps, %d cells excluded, SLVT %.1f%%" \
+  [vt_worst max] $target [dict size $excluded] [vt_slvt_share]]
+set channel [open $swaps_file a]
+for {set round 1} {$round <= 200} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $target]
+  if {[llength $paths] == 0} {
+    puts "Vt swap select: no path below the target"
+    break
+  }
+  # Each cell scores the shortfall of every path through it
+  # Path objects do not outlive the next timing update, so the worst slack is read now.
+  set round_worst [get_property [lindex $paths 0] slack]
+  set scores {}
+  foreach path_end $paths {
+    set shortfall [expr {$target - [get_property $path_end slack]}]
+    foreach inst [vt_data_cells $path_end] {
+      set name [$inst getName]
+      if {[dict exists $excluded $name] || [dict exists $swapped $name]} {
+        continue
+      }
+      set twin [vt_twin [[$inst getMaster] getName]]
+      if {$twin eq ""} {
+        continue
+      }
+      set skip 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $twin]} {
+          set skip 1
+        }
+      }
+      if {$skip || [$db findMaster $twin] eq "NULL"} {
+        continue
+      }
+      dict incr scores $name [expr {int(ceil($shortfall * 10))}]
+    }
+  }
+  if {[dict size $scores] == 0} {
+    puts [format "Vt swap select: round %d, %d endpoints below the target and no cell left to swap on them" $round \
+      [llength $paths]]
+    break
+  }
+  if {[vt_slvt_share] >= $limit} {
+    puts [format "Vt swap select: SLVT has reached %s%% of the cells" $limit]
+    break
+  }
+  set ranked [lsort -integer -decreasing -stride 2 -index 1 $scores]
+  set count 0
+  foreach {name score} $ranked {
+    if {$count >= $per_round} {
+      break
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    set old [[$inst getMaster] getName]
+    set new [vt_twin $old]
+    $inst swapMaster [$db findMaster $new]
+    puts $channel "$name $old $new"
+    dict set swapped $name 1
+    incr count
+  }
+  flush $channel
+  sta::find_timing
+  puts [format "Vt swap select: round %d, %d endpoints below the target, worst %.1f ps; %d cells swapped, worst now %.1f ps" \
+    $round [llength $paths] $round_worst $count [vt_worst max]]
+}
+close $channel
+puts [format "Vt swap select: worst setup %.1f ps after, %d cells swapped in all, SLVT %.1f%%" \
+  [vt_worst max] [dict size $swapped] [vt_slvt_share]]

@@ -160,15 +160,16 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python modu
 | `make test` | What CI runs: sign-off of lock, design, bench, coverage and mutants, synthesis, placement, early sign-off on the placed database, the floorplan check, the Vt count, the scan shift and four-state reset simulations, and the proof that these own checks fail on spoiled inputs |
 | `make model` | Runs the Murphi models (outside CI, about 4 minutes) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages; each reruns only when its inputs change |
-| `make signoff` | The release run: builds the flow's layout to GDS (variant `base`, the base database) and signs it off at 800 MHz, runs the IR ECO on it (variant `eco`, the ECO database) and the hand-off views, signs the ECO database off at 800 MHz with `--release` and at 850 MHz plainly and with `--release`, measures power and drop at 850 MHz with the workload at 1.176 ns, runs the own checks at both clocks, and prints each verdict (`scripts/release_verdicts.sh`); `SIGNOFF_ARGS=--record` records the base, ECO and 850 MHz runs; `make -j3 signoff` runs up to three steps side by side |
+| `make signoff` | The release run: builds the flow's layout to GDS (variant `base`), extracts it in a sign-off run of the parasitics check alone, swaps the cells of its slowest paths at 850 MHz to SLVT (variant `vt`, the base database) and signs that off at 800 MHz, runs the IR ECO on it (variant `eco`, the ECO database) and the hand-off views, signs the ECO database off at 800 MHz with `--release` and at 850 MHz plainly and with `--release`, measures power and drop at 850 MHz with the workload at 1.176 ns, runs the own checks at both clocks, and prints each verdict (`scripts/release_verdicts.sh`); `SIGNOFF_ARGS=--record` records the base, ECO and 850 MHz runs; `make -j3 signoff` runs up to three steps side by side |
 | `make signoff-850`, `make signoff-850-release`, `make signoff-850-power`, `make own-checks-850` | The 850 MHz steps of the release run alone |
 | `make skew` | Clock skew and insertion delay over every register and macro clock pin at both corners; `SKEW_PARASITICS` names a sign-off run's extracted parasitics |
 | `make scan-sim`, `make reset-sim` | Scan shift simulation of every chain and four-state reset simulation, on the newest netlist |
 | `make vt-share` | SLVT share of the final cells |
 | `make workload-power` | Standard-cell power of the virus and sustained runs on the final netlist, with extracted parasitics |
 | `make ir-maps` | Static IR maps of each rail from a sign-off run, with the bump feed points |
-| `make timing-eco` | Timing ECO on the routed database (`TIMING_ECO_BASE`, default `base`) with the extracted parasitics of its sign-off run: branch balance of the clock tree, splitting of nets over the slew limit, slew, capacitance, setup and hold repair under the functional constraints, hold under the shift constraints, and a route of the changed nets alone, into the `closed` variant; not part of the release, since its route did not end clean in run R8; the tree stage does the branch balance since run R9 |
-| `make eco` | IR ECO on the base database (`IR_ECO_BASE`, default `base`): supply straps and vias where the virus drop maps show drop, port buffers where an input port meets logic directly, and stronger drivers where the base sign-off's parasitics show a load within 3% of a slew limit (`build/eco/resizes.txt`), into the `eco` variant, then `make eco-net-compare`, which compares the two databases net by net (shapes and rule marks): it fails on any rule mark or clock net changed outside the rerouted nets, and on any other changed net more than 5 um from them, and names the signal nets that the router rewired within that reach (`make eco-net-compare-fails-on-bad-input` spoils a copy both ways); `make ir-eco-maps` draws the maps before and after on one scale |
+| `make vt-swap` | The Vt swap on the flow's layout (`flow/vt_swap.mk`): on sign-off's extracted parasitics, swaps the low and regular Vt cells of the paths below 22 ps of setup slack at SS at 1.176 ns to their SLVT twins, which have the same pins and outline, leaves out any swapped cell on a hold path below 8 ps at FF in any mode, and writes the `vt` variant without moving a cell or a wire; `make vt-swap-fails-on-bad-input` shows it stopping on a swap list that gives a cell the wrong master |
+| `make timing-eco` | Timing ECO on the routed database (`TIMING_ECO_BASE`, default `base`) with the extracted parasitics of its sign-off run: branch balance of the clock tree, splitting of nets over the slew limit, slew, capacitance, setup and hold repair under the functional constraints, hold under the shift constraints, and a route of the changed nets alone, into the `closed` variant; not part of the release, since its route did not end clean in run R8, and with the OpenROAD of run R17 its setup repair stops at the first resize on a routed database; the tree stage does the branch balance since run R9 |
+| `make eco` | IR ECO on the base database (`IR_ECO_BASE`, default `vt`): supply straps and vias where the virus drop maps show drop, port buffers where an input port meets logic directly, and stronger drivers where the base sign-off's parasitics show a load within 3% of a slew limit (`build/eco/resizes.txt`), into the `eco` variant, then `make eco-net-compare`, which compares the two databases net by net (shapes and rule marks): it fails on any rule mark or clock net changed outside the rerouted nets, and on any other changed net more than 5 um from them, and names the signal nets that the router rewired within that reach (`make eco-net-compare-fails-on-bad-input` spoils a copy both ways); `make ir-eco-maps` draws the maps before and after on one scale |
 | `make views`, `make views-check`, `make views-commit` | Hand-off views of a routed variant (`VIEWS_VARIANT`, default `eco`) into `build/views/`: GDS, LEF, netlists, SPEF and a Liberty model per corner, an SDC per mode and corner, the pin order; the check compares each model with the block's own timing; `views-commit` copies the LEF, the Liberty models and the pin order into `views/` |
 | `scripts/own_checks.sh [--clock-only] VARIANT RUN CONFIG [BEFORE]` | The own checks on one signed database at the period that the configuration's modes give (floorplan, SLVT share, skew, scan shift, reset, workload power, IR maps, and for the ECO database the maps before and after, the views check and the net-by-net comparison with the base database), with a summary in `build/checks/`; `--clock-only` runs only those whose result depends on the clock |
 | `make slew-nearest`, `make hold-buffers`, `make scan-step-skew`, `make setup-classes` | Listings for the run records: the ten nets nearest the slew limit at each corner on a sign-off run's extracted wires, the hold cells by the pins they delay with the scan steps between clock leaves, the scan steps by clock skew and by the clock term of their hold check at FF, and the setup endpoints by class at SS with the worst three paths and the highest clock without negative slack (`CORE_PERIOD_PS` sets the period) |
