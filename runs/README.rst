@@ -221,3 +221,13 @@ run R16's figures of the base database, of the ECO database and of the ECO datab
      - 0
      - 7,067 / 25,793
      - Run R16: release run with the leaf buffers brought to their registers
+   * - R17
+     - 2a0fd02
+     - Vt swap on run R16's flow layout and the chain after it, stopped by a machine shutdown during the 850 MHz and --release runs: base database (variant vt) SIGNOFF OPEN at 800 MHz on its drop alone; ECO database SIGNOFF PASS at 800 MHz; 850 MHz verdicts lost
+     - +98.8 at 800 MHz, +24.8 at 850 MHz
+     - 0
+     - +9.2 (shift, FF)
+     - 0
+     - 0
+     - 7,067 / 25,793
+     - Run R17: the Vt swap on run R16's flow layout, and the chain after it
