@@ -72,7 +72,7 @@ clock mux.
 Every port budget counts from the mean clock arrival at the block's registers. In
 the ECO database the block's own tree takes ``clk`` from the pin to its register and
 macro clock pins in 372.5 ps on average at SS and 213.7 ps at FF (own skew
-script on extracted wires, run R16), and the timing models count from the pin, so
+script on extracted wires, run R18), and the timing models count from the pin, so
 they include it; the chip's tree balances to the pin with the models' arcs. The
 constraint views write each budget as a number against the clock at the pin. The
 budgets assume that a BUFx2 drives each input and that each output sees 10 fF, so a
@@ -135,7 +135,7 @@ straps over that macro; they lie inside the block and need nothing from the chip
 The block's own static drop at 1.25 times the power-virus power must stay within 3%
 per rail, measured with the bumps above it as the supply. That share covers the
 block's grid from the bumps down. In the ECO database the drop at virus power is
-1.43% on VDD and 1.61% on VSS (sign-off, run R16), so 1.79% and
+1.43% on VDD and 1.61% on VSS (sign-off, run R18), so 1.79% and
 2.01% at 1.25 times virus power; the figures count the specification's macro
 power on top of each macro's Liberty power, about 23 mW of macro current twice. The
 drop in the package and the bump array outside the block comes on top and is the
@@ -235,11 +235,12 @@ Open items
 ----------
 
 - The 850 MHz part is not signed off. The handed-over views are those of the ECO
-  database of run R16, which signs off at 800 MHz. At 850 MHz it meets setup at SS with
-  +5.5 ps, under the 15 ps margin that the specification's Closure section keeps for
-  changes, and its power and drop stay open, since the specification's 850 MHz limits
-  name the virus workload without the bench's 1.176 ns period. With the workload at
-  1.176 ns the ECO database draws 77.14 mW and drops 1.71% (run R16).
+  database of run R18, which signs off at 800 MHz. At 850 MHz it meets setup at SS with
+  +24.6 ps, over the 15 ps margin that the specification's Closure section keeps for
+  changes, and hold with +8.5 ps at FF, but its power and drop stay open, since the
+  specification's 850 MHz limits name the virus workload without the bench's 1.176 ns
+  period. With the workload at 1.176 ns the ECO database draws 77.15 mW and drops
+  1.71% (run R18).
 - In release 1.0, the input ``done_wave[5]`` reaches its port buffer over 132 um of wire inside the
   block (the buffer stands next to its loads in the south, the pin on the north edge),
   and the slew at that buffer is 317.8 ps at SS against the kit's 320 ps with the

@@ -8,8 +8,8 @@ addax_vwp,exceptions,13
 addax_vwp,hold_slack_ns,0.009151
 addax_vwp,max_delays_ns,1.25
 addax_vwp,period_ns,1.25
-addax_vwp,power_mw,72.6723
-addax_vwp,setup_slack_ns,0.079605
+addax_vwp,power_mw,72.6751
+addax_vwp,setup_slack_ns,0.098828
 addax_vwp,synth_cells,44563
 addax_vwp,timed_endpoints,54105
 addax_vwp,wire_length_um,376188
@@ -22,7 +22,7 @@ addax_vwp_850,exceptions,13
 addax_vwp_850,hold_slack_ns,0.008522
 addax_vwp_850,max_delays_ns,1.176
 addax_vwp_850,period_ns,1.176
-addax_vwp_850,setup_slack_ns,0.005539
+addax_vwp_850,setup_slack_ns,0.024629
 addax_vwp_850,synth_cells,44563
 addax_vwp_850,timed_endpoints,54105
 addax_vwp_850,wire_length_um,376188
@@ -35,8 +35,8 @@ addax_vwp_eco,exceptions,13
 addax_vwp_eco,hold_slack_ns,0.008522
 addax_vwp_eco,max_delays_ns,1.25
 addax_vwp_eco,period_ns,1.25
-addax_vwp_eco,power_mw,72.6739
-addax_vwp_eco,setup_slack_ns,0.079539
+addax_vwp_eco,power_mw,72.6768
+addax_vwp_eco,setup_slack_ns,0.098629
 addax_vwp_eco,synth_cells,44563
 addax_vwp_eco,timed_endpoints,54105
 addax_vwp_eco,wire_length_um,376188

@@ -9,7 +9,7 @@ them to primitive assembly in API order once the dispatcher reports the wave don
 The block is hardened flat as `addax_vwp` in ASAP7 at 800 MHz with ten SRAM macros,
 and the chip instantiates it four times.
 
-<img src="runs/images/r16_eco_routed.png" width="200" alt="Addax-VWP ECO database (run R16), the flow's report picture of all layers: pending-batch macros in the north row, return-map macros in the south row, descriptor store on the west edge, wave table in the south centre, M8 and M9 supply straps over the whole block">
+<img src="runs/images/r18_eco_routed.png" width="200" alt="Addax-VWP ECO database (run R18), the flow's report picture of all layers: pending-batch macros in the north row, return-map macros in the south row, descriptor store on the west edge, wave table in the south centre, M8 and M9 supply straps over the whole block">
 
 **Release 1.0.** The ECO database, which is handed over, is signed off:
 `signoff run signoff/addax_vwp_eco.toml` ends in SIGNOFF PASS with 30 checks passed,
@@ -29,41 +29,36 @@ passed, and the ECO sign-off compared the lock in the chain. Its record says so.
 The commits after 34fdd2d add listings, records and a scan order that the flow does
 not set; with it unset the tree stage writes the same database, byte for byte.
 
-**Release 1.1, the 850 MHz speed grade: signed off at 800 MHz, open at 850 MHz.** The
-flow targets 1.176 ns (the specification's section Speed grades) and the ECO database is
-signed off under both `signoff/addax_vwp_eco.toml` (800 MHz) and `signoff/addax_vwp_850.toml`
-(850 MHz). Run R16 is `make -j3 signoff SIGNOFF_ARGS=--record` from a clean checkout of
-commit 7e548b5 with an empty build folder. Its base database ends in SIGNOFF OPEN at
-800 MHz with 27 checks passed and only its static drop open (3.48% on VDD), the release's
-bar for it. The ECO database ends in SIGNOFF PASS at 800 MHz with 30 checks passed, and
-with `--release` in SIGNOFF PASS with 31. At 850 MHz it ends in SIGNOFF OPEN with 28
-checks passed: power and ir stay open on the pending rows of the 850 MHz limits, which
-name the virus workload without the bench's 1.176 ns period (`signoff/pending`). The
-stand-in run with the workload at 1.176 ns gives 77.14 mW and 1.71% of drop. The
-`--release` run at 850 MHz cannot pass while those rows are open. The ECO
-sign-off at 800 MHz was run twice. The chain commits no views, so the new Liberty models
-were copied into `views/` as soon as the chain had written them, and the first run's
-`rebuilt` check read the FF model a few seconds before that copy; the second run, by
-hand with `--record` on the same database, passed it. The chain's verdicts ended in
-RELEASE FAIL on that first run, on the 850 MHz `--release` run, and on the summary of the
-850 MHz own checks, which the chain looked for under another name than the one the
-script writes (the target is fixed on main, not through a run; run R16's record gives the
-verdicts run again by hand). Figures of the ECO database
-(run R16): setup +79.5 ps at SS at 800 MHz and +5.5 ps at 850 MHz, so the highest clock
-without negative setup slack at SS is 854.4 MHz and the 15 ps margin at 850 MHz is
-missed; hold +8.5 ps at FF (`shift`; +12.1 ps in `func` and `bist`); clock skew 56.6 ps
-at SS and 36.3 ps at FF (own script; the 70 ps margin met); clock slew 39.5 ps at TT;
-drop 1.61%; 47,782 placed cells; 72.67 mW. Every own check passes on both databases and,
-for the checks that depend on the clock, at 850 MHz too. The tree stage now moves far leaf buffers
-to their registers (the specification's section Skew and clock slew). That cleared the
-base database's clock slew failure of runs R12 and R13 (60.2 ps) and their skew margin
-miss (77.9 ps), and took the 850 MHz setup slack from +18.2 ps to +5.6 ps, since the
-reuse entries' registers that those leaves drive no longer capture late.
+**Release 1.1, the 850 MHz speed grade: signed off at 800 MHz, open at 850 MHz on the
+limits' workload alone.** The flow targets 1.176 ns (the specification's section Speed
+grades), swaps the cells of its slowest paths to SLVT after routing (the Vt swap), and
+the ECO database is signed off under both `signoff/addax_vwp_eco.toml` (800 MHz) and
+`signoff/addax_vwp_850.toml` (850 MHz). Run R18 is `make -j3 signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 2a0fd02 with an empty build
+folder; it ran to its verdicts without a stop in 2 h 26 min. Its base database ends in
+SIGNOFF OPEN at 800 MHz with 27 checks passed and only its static drop open (3.48% on
+VDD), the release's bar for it. The ECO database ends in SIGNOFF PASS at 800 MHz with
+30 checks passed, and with `--release` in SIGNOFF PASS with 31. At 850 MHz it ends in
+SIGNOFF OPEN with 28 checks passed, slack among them: power and ir stay open on the
+pending rows of the 850 MHz limits, which name the virus workload without the bench's
+1.176 ns period (`signoff/pending`), so the `--release` run at 850 MHz ends in SIGNOFF
+FAIL and the chain's verdicts in RELEASE FAIL on that run alone. The stand-in run with
+the workload at 1.176 ns gives 77.15 mW and 1.71% of drop. Figures of the ECO database
+(run R18): setup +98.6 ps at SS at 800 MHz and +24.6 ps at 850 MHz, so the 15 ps margin
+is met at both clocks and the highest clock without negative setup slack at SS is
+868.5 MHz; hold +8.5 ps at FF (`shift`; +12.1 ps in `func` and `bist`) at both clocks;
+clock skew 56.6 ps at SS and 36.3 ps at FF (own script; the 70 ps margin met); clock
+slew 39.5 ps at TT; drop 1.61%; 47,782 placed cells; SLVT 20.9%; 72.68 mW. Every own
+check passes on both databases and, for the checks that depend on the clock, at
+850 MHz too. The Vt swap took the 850 MHz setup slack from +5.6 ps (the flow's layout,
+runs R16 and R18) to +24.8 ps with 20 cells on the paths from the pending records'
+index registers into the reuse entries (runs R17 and R18); the timing ECO, the first
+attempt, stopped at its first resize with this machine's OpenROAD (run R17).
 
 | Release | Commit | Run | State |
 |---|---|---|---|
 | 1.0 | 34fdd2d (tag `release-1.0`) | R10 | ECO database SIGNOFF PASS at 800 MHz, with `--release` too |
-| 1.1 | 7e548b5 (flow; its views and record in the commit after it) | R16 (R12 and R13 before it) | ECO database SIGNOFF PASS at 800 MHz, with `--release` too; at 850 MHz SIGNOFF OPEN (power and ir pending on the limits' workload misstatement); base database OPEN on its drop alone; 850 MHz setup +5.5 ps, under the 15 ps margin |
+| 1.1 | 2a0fd02 (flow; its record in the commits after it) | R18 (R16 and R17 before it) | ECO database SIGNOFF PASS at 800 MHz, with `--release` too; at 850 MHz SIGNOFF OPEN (power and ir pending on the limits' workload misstatement), FAIL with `--release`; base database OPEN on its drop alone; 850 MHz setup +24.6 ps at SS, the 15 ps margin met |
 
 Release 1.0 builds from its commit: `git checkout 34fdd2d && make signoff`. The
 Targets table below gives release 1.0's figures.
@@ -100,7 +95,7 @@ written in its commit.
 The run table and the run records are in the Addax-VWP runs, in `runs/`. Open
 items and the reason for each stand in `signoff/pending`. `make signoff` runs the
 release chain from a clean checkout in one go, as it did in run R10 for release 1.0;
-on main it builds the 850 MHz flow, whose last full run is run R16.
+on main it builds the 850 MHz flow, whose last full run is run R18.
 
 ## What is closed and what is open
 
@@ -115,19 +110,18 @@ balanced to 65 ps of skew, routing to GDS with timing, slew and clock slew met a
 sign-off with the margins for the IR ECO, the IR ECO with the static drop under
 its limit, the hand-off views with their check, and the four-state reset simulation.
 
-Open in release 1.1 (run R16): the ECO database is not signed off at 850 MHz, since
+Open in release 1.1 (run R18): the ECO database is not signed off at 850 MHz, since
 power and ir stay pending there on the limits' workload misstatement
-(`signoff/pending`), so its `--release` run at 850 MHz cannot pass; setup at 850 MHz is
-+5.5 ps at SS, under the 15 ps margin of the specification's Closure section. The worst
-class is the reuse entries' index registers behind the leaves that the tree stage now
-moves (918 endpoints within 60 ps), on paths from `u_pending/group_indices[*]` through
-a placement buffer's net of 22 loads that reads 284.3 ps of slew at SS; no fix for it
-has been run. The release chain has no step that commits the views, so its first ECO
-sign-off at 800 MHz failed `rebuilt` and was run again (run R16). The port buffers
-stand at their pins (the farthest 2.55 um away), and `test_mode` has its own buffer at
-its pin; the ten nets nearest the slew limit are in each database's own check listing,
-and none is a port net at SS; in release 1.0 the port net of `done_wave[5]` read
-317.8 ps at SS (run R10).
+(`signoff/pending`), so its `--release` run at 850 MHz cannot pass. The release chain
+has no step that commits the views; in run R18 they did not change, and in run R16 the
+first ECO sign-off at 800 MHz failed `rebuilt` on a race with a copy made outside the
+chain. The timing ECO (`make timing-eco`) stops at its first resize on a routed
+database with this machine's OpenROAD (run R17) and is not part of the release. The
+port buffers stand at their pins (the farthest 2.55 um away in run R16, whose flow layout run R18
+repeats), and `test_mode` has its
+own buffer at its pin; the ten nets nearest the slew limit are in each database's own
+check listing, and none is a port net at SS (run R18); in release 1.0 the port net of
+`done_wave[5]` read 317.8 ps at SS (run R10).
 
 Open in release 1.0: the base database's own static drop stays open, since the IR ECO is its fix.
 The port net of `done_wave[5]` sits 2.2 ps under the slew limit at SS: its port
