@@ -222,9 +222,26 @@ Port nets
 The ten nets nearest the slew limit at SS (own check listing ``slew_nearest.txt``) are
 the same in the base and ECO databases, within 0.1 ps; none is a port net. The nearest
 is the write data of ``u_pending_bank0`` (183.7 ps against the macro pin's 227 ps), then
-``u_reuse/net7607`` (275.9 ps of 320 ps, 22 loads). The first port net in any corner's
-list is ``scan_out[14]`` at TT (179.0 ps). Release 1.0's ``done_wave[5]`` read 317.8 ps
+``u_reuse/net7607`` (275.9 ps of 320 ps, 22 loads). The only port net in the three
+corners' lists of ten is ``scan_out[14]`` at TT (179.0 ps). Release 1.0's ``done_wave[5]`` read 317.8 ps
 at SS (run R10).
+
+The ECO database's list at SS (``build/checks/eco/slew_nearest.txt``); the base
+database's differs only in ``macro_wd[27]`` (159.4 ps) and ``net10315`` (230.0 ps):
+
+.. code-block:: text
+
+   net                                          worst load pin                  loads   slew ps margin ps
+   u_pending/u_pending_bank0/macro_wd[24]       u_pending/u_pending_bank0/u_macro/wd_in[24]      1     183.7      43.3
+   u_reuse/net7607                              u_reuse/_10717_/B                  22     275.9      44.1
+   u_pending/u_pending_bank2/net6925            u_pending/u_pending_bank2/u_macro/wd_in[39]      1     177.3      49.7
+   u_pending/u_pending_bank0/macro_wd[28]       u_pending/u_pending_bank0/u_macro/wd_in[28]      1     172.9      54.1
+   u_pending/u_pending_bank0/macro_wd[0]        u_pending/u_pending_bank0/u_macro/wd_in[0]      1     171.4      55.6
+   u_pending/u_pending_bank0/net7249            u_pending/u_pending_bank0/_123_/A1     22     257.1      62.9
+   u_pending/u_pending_bank0/macro_wd[27]       u_pending/u_pending_bank0/u_macro/wd_in[27]      1     159.5      67.5
+   u_pending/u_pending_bank2/net7240            u_pending/u_pending_bank2/_164_/A1     20     232.9      87.1
+   net10315                                     scan_in_buffer_11/A                 1     230.1      89.9
+   net8670                                      u_reuse/gen_entry[24].u_gate/u_cell/SE     21     227.0      93.0
 
 The own checks
 --------------
