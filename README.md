@@ -58,7 +58,7 @@ attempt, stopped at its first resize with this machine's OpenROAD (run R17).
 | Release | Commit | Run | State |
 |---|---|---|---|
 | 1.0 | 34fdd2d (tag `release-1.0`) | R10 | ECO database SIGNOFF PASS at 800 MHz, with `--release` too |
-| 1.1 | 2a0fd02 (flow; its record in the commits after it) | R18 (R16 and R17 before it) | ECO database SIGNOFF PASS at 800 MHz, with `--release` too; at 850 MHz SIGNOFF OPEN (power and ir pending on the limits' workload misstatement), FAIL with `--release`; base database OPEN on its drop alone; 850 MHz setup +24.6 ps at SS, the 15 ps margin met |
+| 1.1 | 2a0fd02 (tag `release-1.1`; its record in the commits after it) | R18 (R16 and R17 before it) | ECO database SIGNOFF PASS at 800 MHz, with `--release` too; at 850 MHz SIGNOFF OPEN (power and ir pending on the limits' workload misstatement), FAIL with `--release`; base database OPEN on its drop alone; 850 MHz setup +24.6 ps at SS, the 15 ps margin met |
 
 Release 1.0 builds from its commit: `git checkout 34fdd2d && make signoff`. The
 Targets table below gives release 1.0's figures.
