@@ -20,7 +20,7 @@ IR_ECO_ROUTED := build/flow/reports/asap7/addax_vwp/eco/6_0_ir_eco_routed.txt
 # Drivers to resize, from the base variant's sign-off parasitics at SS and TT, without the modes' case analysis
 IR_ECO_RESIZES := build/eco/resizes.txt
 IR_ECO_SIGNOFF := $(SIGNOFF_RUNS)/addax_vwp-$(IR_ECO_BASE)
-$(IR_ECO_RESIZES): $(IR_ECO_SIGNOFF).status scripts/slew_nearest.tcl constraints/core_clock.sdc
+$(IR_ECO_RESIZES): $(IR_ECO_SIGNOFF).status scripts/slew_nearest.tcl scripts/kit_liberty.tcl constraints/core_clock.sdc
 	@mkdir -p $(dir $@) && : > $@.part
 	@for corner in SS TT; do \
 	  SLEW_CORNER=$$corner SLEW_ODB=$(IR_ECO_SOURCE)/6_final.odb SLEW_PARASITICS=$(IR_ECO_SIGNOFF)/parasitics \

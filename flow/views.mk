@@ -9,7 +9,7 @@ VIEWS_PARASITICS ?=
 VIEWS_OUT := build/views/$(VIEWS_VARIANT)
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift bist
-VIEWS_COMMON := scripts/views/common.tcl
+VIEWS_COMMON := scripts/views/common.tcl scripts/kit_liberty.tcl
 
 # Each session keeps its log, and prints its lines without the Liberty warnings
 VIEWS_ENV := VIEWS_VARIANT=$(VIEWS_VARIANT) VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS_OUT)

@@ -17,8 +17,8 @@ VT_SWAP_HOLD_FLOOR_PS ?= 8
 # SLVT share at which the choice stops, below the specification's 35%
 VT_SWAP_SLVT_PCT ?= 30
 VT_SWAP_PER_ROUND ?= 20
-VT_SWAP_INPUTS := flow/vt_swap.tcl flow/vt_swap.mk constraints/func.sdc constraints/shift.sdc constraints/bist.sdc \
-  constraints/core_clock.sdc constraints/core_period.sdc
+VT_SWAP_INPUTS := flow/vt_swap.tcl scripts/kit_liberty.tcl flow/vt_swap.mk constraints/func.sdc constraints/shift.sdc \
+  constraints/bist.sdc constraints/core_clock.sdc constraints/core_period.sdc
 VT_SWAP_ENV := VT_ODB=$(VT_SWAP_SOURCE)/6_final.odb VT_PARASITICS=$(VT_SWAP_RUN)/parasitics \
   VT_SWAPS=$(VT_SWAP_WORK)/swaps.txt VT_EXCLUDE=$(VT_SWAP_WORK)/exclude.txt VT_TARGET_PS=$(VT_SWAP_TARGET_PS) \
   VT_HOLD_FLOOR_PS=$(VT_SWAP_HOLD_FLOOR_PS) VT_SLVT_PCT=$(VT_SWAP_SLVT_PCT) VT_PER_ROUND=$(VT_SWAP_PER_ROUND) \

@@ -117,16 +117,8 @@ if {$corner ni {SS FF}} {
 if {$mode ni {func shift bist}} {
   vt_stop "no such mode $mode"
 }
-set platform [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/asap7" : "/opt/orfs/flow/platforms/asap7"}]
-set libraries {}
-foreach flavour {L R SL} {
-  foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
-    lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${date}.lib$suffix
-  }
-}
-foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_64x28} {
-  lappend libraries $platform/lib/NLDM/$macro.lib
-}
+source [file join [file dirname [file normalize [info script]]] .. scripts kit_liberty.tcl]
+set libraries [kit_liberty $corner]
 foreach path [list {*}$libraries $odb $spef constraints/$mode.sdc] {
   if {![file isfile $path]} {
     vt_stop "no file $path"

@@ -19,22 +19,9 @@ if {[info exists ::env(SKEW_CORNER)]} {
   }
 
   # Read the kit's Liberty for this corner
-  # Every flavour that the flow uses is read. The macros have a typical view only, which serves both corners.
-  if {[info exists ::env(FLOW_HOME)]} {
-    set platform $::env(FLOW_HOME)/platforms/asap7
-  } else {
-    set platform /opt/orfs/flow/platforms/asap7
-  }
+  source [file join [file dirname [file normalize [info script]]] kit_liberty.tcl]
   set process [dict get {slow SS fast FF} $corner]
-  set libraries {}
-  foreach flavour {L R SL} {
-    foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
-      lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${process}_nldm_${date}.lib$suffix
-    }
-  }
-  foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_64x28} {
-    lappend libraries $platform/lib/NLDM/$macro.lib
-  }
+  set libraries [kit_liberty $process]
   foreach library $libraries {
     if {![file exists $library]} {
       stop "no Liberty file $library"

@@ -16,16 +16,8 @@ if {$mode ni {func bist}} {
 }
 
 # Read the slow corner
-set platform [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/asap7" : "/opt/orfs/flow/platforms/asap7"}]
-set libraries {}
-foreach flavour {L R SL} {
-  foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
-    lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_${date}.lib$suffix
-  }
-}
-foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_64x28} {
-  lappend libraries $platform/lib/NLDM/$macro.lib
-}
+source [file join [file dirname [file normalize [info script]]] kit_liberty.tcl]
+set libraries [kit_liberty SS]
 foreach library $libraries {
   if {![file exists $library]} {
     stop "no Liberty file $library"

@@ -14,7 +14,7 @@ proc setting {name} {
   return $::env($name)
 }
 
-set platform [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/asap7" : "/opt/orfs/flow/platforms/asap7"}]
+source [file join [file dirname [file normalize [info script]]] .. kit_liberty.tcl]
 
 # Read the Liberty of one corner
 # Every Vt flavour that the flow places is read. The macros have a typical view only, which serves every corner.
@@ -22,15 +22,7 @@ proc read_corner {corner} {
   if {$corner ni {SS TT FF}} {
     stop "no such corner $corner, only SS, TT and FF"
   }
-  set libraries {}
-  foreach flavour {L R SL} {
-    foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
-      lappend libraries $::platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${date}.lib$suffix
-    }
-  }
-  foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_64x28} {
-    lappend libraries $::platform/lib/NLDM/$macro.lib
-  }
+  set libraries [kit_liberty $corner]
   foreach library $libraries {
     if {![file isfile $library]} {
       stop "no Liberty file $library"
