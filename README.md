@@ -170,7 +170,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python modu
 
 Each own check has a target that shows it failing on a spoiled input, named
 `*-fails-on-bad-input`, `check-fails` or `views-fail-on-bad-input`. CI runs the checks up to placement; the
-layout checks need the routed database, which takes about two hours to build, and
+layout checks need the routed database, which took 1 h 28 min to build in run R18, and
 run outside CI.
 
 The testbench and the project's own check benches (scan shift, reset, workload power)
