@@ -292,6 +292,22 @@ variant, scaled to half size).
 
 .. image:: images/r18_eco_clock_tree.png
 
+The chain again after the Liberty list change
+--------------------------------------------
+
+Commit bd7ca91 puts the list of the kit's Liberty files of a corner, which five of the
+project's OpenROAD scripts built each for itself (the Vt swap, skew, slew, setup-class
+and view scripts), in one file, ``scripts/kit_liberty.tcl``. It was pulled into the same
+clone after the run and ``make -j3 signoff`` (no ``--record``) run again from 18:02 to
+18:58. Its content stamp made the Vt swap and every step after it run again; the flow's
+stages did not. The swap list, every figure of the four sign-off runs' ``report.json``
+(base, ECO at 800 and 850 MHz, 850 MHz stand-in), the three Liberty views and the own
+checks' slew and skew listings came out identical to run R18's, and the ``record``
+check of each sign-off run, which compares with ``runs/signoff.csv``, passed (base
+28 passed, ECO 31 passed at 800 MHz). The verdicts were those above, ending in
+RELEASE FAIL on the 850 MHz ``--release`` run alone. A CI run of commit 1a1ddb7 passed
+its 12 steps at the same time.
+
 What stays open
 ---------------
 
