@@ -121,18 +121,15 @@ vt-swap-fails-on-bad-input:
 # SIGNOFF_ARGS=--record writes the figures of the base, ECO and 850 MHz runs into runs/signoff.csv. These three runs
 # wait for each other on a lock, since each rewrites that file; the other runs take no --record and start as soon as
 # their inputs exist, so make -j3 signoff runs up to three steps side by side.
-# The timing ECO (make timing-eco, variant closed) is not part of the chain: in release run R8 its route ended with
-# 6 violations that it could not remove, and with the OpenROAD of run R17 its repair_timing stops at the first resize
-# on a routed database (see flow/vt_swap.mk).
 SIGNOFF_ARGS ?=
 COMMA := ,
-.PHONY: signoff signoff-base signoff-eco signoff-eco-release signoff-850 signoff-850-power signoff-850-release own-checks-base \
+.PHONY: signoff signoff-base signoff-eco signoff-eco-release signoff-850 signoff-850-vt signoff-850-release own-checks-base \
         own-checks-eco own-checks-850
 
 signoff: $(SIGNOFF_RUNS)/addax_vwp-vt.status build/checks/vt/summary.txt \
   $(SIGNOFF_RUNS)/addax_vwp_eco.status $(SIGNOFF_RUNS)/addax_vwp_eco-release.status build/checks/eco/summary.txt \
   $(SIGNOFF_RUNS)/addax_vwp_850.status $(SIGNOFF_RUNS)/addax_vwp_850-release.status \
-  build/checks/addax_vwp_850_power/summary.txt
+  build/checks/addax_vwp_850/summary.txt
 	@scripts/release_verdicts.sh $^
 
 signoff-base: $(SIGNOFF_RUNS)/addax_vwp-vt.status
@@ -140,10 +137,10 @@ signoff-eco: $(SIGNOFF_RUNS)/addax_vwp_eco.status
 signoff-850: $(SIGNOFF_RUNS)/addax_vwp_850.status
 signoff-850-release: $(SIGNOFF_RUNS)/addax_vwp_850-release.status
 signoff-eco-release: $(SIGNOFF_RUNS)/addax_vwp_eco-release.status
-signoff-850-power: $(SIGNOFF_RUNS)/addax_vwp_850_power.status $(SIGNOFF_RUNS)/addax_vwp_850_power-vt.status
+signoff-850-vt: $(SIGNOFF_RUNS)/addax_vwp_850-vt.status
 own-checks-base: build/checks/vt/summary.txt
 own-checks-eco: build/checks/eco/summary.txt
-own-checks-850: build/checks/addax_vwp_850_power/summary.txt
+own-checks-850: build/checks/addax_vwp_850/summary.txt
 
 # A sign-off run writes its exit status beside its folder, so that the chain goes on past a failing run and the
 # verdicts are judged at the end. 0 is PASS, OPEN or PARTIAL, 1 FAIL, 2 ERROR.
@@ -173,31 +170,12 @@ $(SIGNOFF_RUNS)/addax_vwp_850.status: $(VARIANTS)/eco/6_final.gds $(VIEWS_ABSTRA
   signoff/pending | power-sources
 	$(call signoff_record_run,signoff/addax_vwp_850.toml,$(SIGNOFF_ARGS),addax_vwp_850)
 
-# Power and drop at 850 MHz, with the bench at the 850 MHz period
-# The locked 850 MHz limits name the power workload without the bench's period argument, so the bench runs its own
-# 1.25 ns clock, and sign-off refuses a workload that is not at the period of its modes (1.176 ns): power and IR of
-# the 850 MHz configuration stay open in signoff/pending. These runs stand in for them. Each runs sign-off's power
-# and IR checks alone, on a copy of the configuration in the build folder whose limits differ from the locked file
-# by that one argument, on the ECO database and, for the maps before the ECO, on the base database. The base
-# database's drop fails, as at 800 MHz, and the IR ECO is its fix, so the verdict of that run is not judged.
-POWER_850 := $(SIGNOFF_RUNS)/config/addax_vwp_850_power.toml
-$(POWER_850): $(SIGNOFF_850)
-	@mkdir -p $(@D)
-	@sed 's/^workload = "test=virus"$$/workload = "test=virus +period_ns=1.176"/' signoff/addax_vwp_850.limits.toml \
-	  > $(@D)/addax_vwp_850_power.limits.toml
-	@if [ "$$(diff signoff/addax_vwp_850.limits.toml $(@D)/addax_vwp_850_power.limits.toml | grep -c '^>')" != 1 ]; then \
-	  echo "power at 850 MHz: the 850 MHz limits no longer name the workload as test=virus"; exit 1; \
-	fi
-	@printf '%s\n' '# Power and IR of the ECO database at 850 MHz, with the bench at the 850 MHz period (written by make)' \
-	  'name = "addax_vwp_850_power"' \
-	  'include = ["$(@D)/addax_vwp_850_power.limits.toml", "signoff/addax_vwp.common.toml",' \
-	  '  "signoff/addax_vwp_850.modes.toml", "signoff/addax_vwp.eco_database.toml"]' > $@
-
-$(SIGNOFF_RUNS)/addax_vwp_850_power.status: $(VARIANTS)/eco/6_final.gds $(POWER_850) | power-sources
-	$(call signoff_run,$(POWER_850),--only power$(COMMA)ir,addax_vwp_850_power)
-
-$(SIGNOFF_RUNS)/addax_vwp_850_power-vt.status: $(VARIANTS)/vt/6_final.gds $(POWER_850) | power-sources
-	$(call signoff_run,$(POWER_850),-D variant=vt --only power$(COMMA)ir,addax_vwp_850_power-vt)
+# Power and drop of the base database at 850 MHz
+# The own checks at 850 MHz draw the drop maps before and after the IR ECO, both from the 850 MHz configuration's
+# power run. This runs its power and IR checks alone on the base database. Its drop fails, as at 800 MHz, and the IR
+# ECO is its fix, so the verdict of this run is not judged.
+$(SIGNOFF_RUNS)/addax_vwp_850-vt.status: $(VARIANTS)/vt/6_final.gds $(SIGNOFF_850) | power-sources
+	$(call signoff_run,signoff/addax_vwp_850.toml,-D variant=vt --only power$(COMMA)ir,addax_vwp_850-vt)
 
 $(SIGNOFF_RUNS)/addax_vwp_850-release.status: $(SIGNOFF_RUNS)/addax_vwp_850.status
 	$(call signoff_run,signoff/addax_vwp_850.toml,$(RELEASE_ARGS),addax_vwp_850-release)
@@ -251,11 +229,11 @@ own-checks-fail-on-bad-input:
 	fi; \
 	echo "own checks failed on the two core clock periods, as they must"
 
-# At 850 MHz only the checks that depend on the core clock run again, on the same database
-build/checks/addax_vwp_850_power/summary.txt: $(SIGNOFF_RUNS)/addax_vwp_850_power.status \
-  $(SIGNOFF_RUNS)/addax_vwp_850_power-vt.status
-	scripts/own_checks.sh --clock-only eco $(SIGNOFF_RUNS)/addax_vwp_850_power $(POWER_850) \
-	  $(SIGNOFF_RUNS)/addax_vwp_850_power-vt
+# At 850 MHz only the checks that depend on the core clock run again, on the same database, with the power of the
+# 850 MHz configuration's own runs
+build/checks/addax_vwp_850/summary.txt: $(SIGNOFF_RUNS)/addax_vwp_850.status $(SIGNOFF_RUNS)/addax_vwp_850-vt.status
+	scripts/own_checks.sh --clock-only eco $(SIGNOFF_RUNS)/addax_vwp_850 signoff/addax_vwp_850.toml \
+	  $(SIGNOFF_RUNS)/addax_vwp_850-vt
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/addax_vwp.toml -j 8 -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff/addax_vwp.early
@@ -403,50 +381,6 @@ ir-maps-fails-on-bad-input:
 	  echo "ir maps did not fail on the configuration that includes the shared settings twice"; exit 1; \
 	fi; \
 	echo "ir maps failed on the configuration that includes the shared settings twice, as they must"
-
-# Timing ECO on the routed database
-# Two sessions on the source variant's routed database and the extracted parasitics of its sign-off run: the first
-# balances the clock tree's branches and repairs slew, capacitance, setup and hold under the functional constraints, the second repairs hold under the shift
-# constraints, with the fast corner alone and sign-off's reference register, and routes only the nets of the cells
-# that either session added or resized. It writes the closed variant. make timing-eco TIMING_ECO_BASE=r2
-# TIMING_ECO_PARASITICS=... serves a layout kept under another variant name. With the OpenROAD of run R17 the first
-# session's repair_timing stops at its first resize on the routed database (signal 11 in the global router's
-# callback), so the chain takes the Vt swap instead (flow/vt_swap.mk).
-TIMING_ECO_BASE ?= base
-TIMING_ECO_SOURCE = $(VARIANTS)/$(TIMING_ECO_BASE)
-TIMING_ECO_RESULTS := $(VARIANTS)/closed
-TIMING_ECO_PARASITICS ?= $(if $(filter base,$(TIMING_ECO_BASE)),$(VT_SWAP_RUN),$(SIGNOFF_RUNS)/addax_vwp-$(TIMING_ECO_BASE))/parasitics
-TIMING_ECO_HOLD_MARGIN ?= 12
-TIMING_ECO_SETUP_MARGIN ?= 20
-# Skew target of the branch balance, in ps of late arrival at the slow corner (sign-off limit 80 ps, margin 10 ps)
-TIMING_ECO_SKEW_TARGET ?= 50
-TIMING_ECO_INPUTS := flow/timing_eco_repair.tcl flow/timing_eco_route.tcl flow/eco_route.tcl flow/skew_balance.tcl flow/slew_split.tcl \
-  constraints/shift.sdc
-.PHONY: timing-eco
-timing-eco: $(TIMING_ECO_RESULTS)/6_final.gds
-
-# From the flow's layout, the ECO reads the parasitics of its sign-off run
-$(TIMING_ECO_RESULTS)/6_final.gds: $(STAMPS)/timing_eco.md5 \
-  $(if $(filter base,$(TIMING_ECO_BASE)),$(VT_SWAP_RUN).status)
-	@for file in 6_final.odb 6_final.sdc 1_2_yosys.v; do \
-	  if [ ! -f $(TIMING_ECO_SOURCE)/$$file ]; then \
-	    echo "timing-eco: no $(TIMING_ECO_SOURCE)/$$file. Route the $(TIMING_ECO_BASE) variant, or name another with TIMING_ECO_BASE."; exit 1; \
-	  fi; \
-	done
-	@for file in SS.spef FF.spef ../timing/shift/FF/effective.sdc; do \
-	  if [ ! -f $(TIMING_ECO_PARASITICS)/$$file ]; then \
-	    echo "timing-eco: no $(TIMING_ECO_PARASITICS)/$$file. Name a sign-off run's parasitics with TIMING_ECO_PARASITICS."; exit 1; \
-	  fi; \
-	done
-	$(call eco_copy,$(TIMING_ECO_SOURCE),$(TIMING_ECO_RESULTS),closed)
-	$(ORFS) FLOW_VARIANT=closed run RUN_SCRIPT=$(CURDIR)/flow/timing_eco_repair.tcl RUN_LOG_NAME_STEM=6_0_timing_eco_repair \
-	  ECO_PARASITICS=$(CURDIR)/$(TIMING_ECO_PARASITICS) ECO_HOLD_MARGIN=$(TIMING_ECO_HOLD_MARGIN) \
-	  ECO_SETUP_MARGIN=$(TIMING_ECO_SETUP_MARGIN) ECO_SKEW_TARGET=$(TIMING_ECO_SKEW_TARGET)
-	$(ORFS) FLOW_VARIANT=closed run RUN_SCRIPT=$(CURDIR)/flow/timing_eco_route.tcl RUN_LOG_NAME_STEM=6_0_timing_eco_route \
-	  ECO_PARASITICS=$(CURDIR)/$(TIMING_ECO_PARASITICS) ECO_HOLD_MARGIN=$(TIMING_ECO_HOLD_MARGIN) CORNERS=fast \
-	  ECO_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
-	$(ORFS) FLOW_VARIANT=closed do-6_report do-gds
-	cp $(TIMING_ECO_RESULTS)/6_1_fill.sdc $(TIMING_ECO_RESULTS)/6_final.sdc
 
 # List the nets nearest the slew limit at each corner, on a sign-off run's extracted wires
 .PHONY: slew-nearest hold-buffers

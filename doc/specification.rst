@@ -973,33 +973,22 @@ stage, and its base database read 65.1 ps of skew at SS and 42.5 ps at FF on the
 extracted wires (own skew script), inside the 70 ps of the margin; run R8's had
 105.9 ps and 69.1 ps.
 
-Before, the timing ECO balanced the routed tree the same way (without the leaf step):
-on run R7's layout it took the late-arrival spread at SS from 92.9 ps to 51.0 ps, and
-on the flow's layout of run R8 from 112.2 ps to 68.3 ps with 70 buffers, but the
-ECO's route there ended with six violations (run R8). The timing ECO is not part of
-the release chain.
-
-The ECO's repair_design estimates each net's wires itself and left the 64-load net
-of run R7 over the slew limit on its extracted wires. The ECO therefore first splits
-every net with a load within 5% of the limit on the extracted wires into groups of at
-most 16 loads, each with a buffer at its centre.
-
-It then repairs setup to 20 ps and hold to 12 ps. A trial on run R7's layout with a
-hold margin of 6 ps signed off with 25.0 ps of setup at SS and 1.1 ps of hold at FF,
-since the balance's new clock nets are timed there without extracted wires, and with
-47.6 ps of skew at SS and 34.7 ps at FF on the extracted wires.
+A timing ECO on the routed database balanced the tree the same way (without the leaf
+step) and then repaired slew, setup and hold; on the flow's layout of run R8 it took
+the late-arrival spread at SS from 112.2 ps to 68.3 ps with 70 buffers, but its route
+ended with six violations, and with the OpenROAD of run R17 its setup repair stopped
+at its first resize on a routed database. It is no longer part of the flow: the Vt
+swap (section Speed grades) is the closure stage of record, and the records of runs
+R7, R8 and R17 keep the timing ECO's history.
 
 The IR ECO and its targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The base database is the flow's routed layout after its Vt swap (section Speed
 grades). The IR ECO starts from it and gives the ECO database, which is handed over.
-The timing ECO of the section above is not part of that chain: in run R8 its route
-ended with six violations that it could not remove, and with the OpenROAD of run R17
-its setup repair stops at the first resize on a routed database. It adds supply
-straps and vias where the virus drop maps of the base database show drop: a second
-M8 strap beside each existing one, so that each rail has M8 straps every 25 um, M8
-straps of both rails across the wave table and the gap around it in the south
+It adds supply straps and vias where the virus drop maps of the base database show
+drop: a second M8 strap beside each existing one, so that each rail has M8 straps
+every 25 um, M8 straps of both rails across the wave table and the gap around it in the south
 centre, and M7 straps with their vias over the gap. It also buffers each signal input
 port that meets logic without a buffer, and makes stronger each buffer or inverter
 whose loads the base database's sign-off parasitics show within 3% of a slew limit at
@@ -1081,20 +1070,17 @@ their limits and constraints as they were. The 850 MHz configuration gives 1176 
 judges the ECO database at every corner and in every mode, with the same frozen
 logic and rebuilt views as the 800 MHz configuration of that database.
 
-The power and IR analysis at 850 MHz must run the power-virus workload at 1.176 ns,
-that is ``test=virus +period_ns=1.176``. The 850 MHz limits name the workload as
-``test=virus``, which runs the testbench at its own 1.25 ns clock, and sign-off does
-not take a workload at another period than its modes'. Power and IR of the 850 MHz
-configuration therefore stay open, and the release run measures them with the
-workload at 1.176 ns on a copy of that configuration whose limits differ in this one
-argument.
+The power and IR analysis at 850 MHz runs the power-virus workload at 1.176 ns, that
+is ``test=virus +period_ns=1.176``, as the 850 MHz limits name it; sign-off takes no
+workload at another period than its modes'. The same analysis runs on the base
+database too, for the drop maps before the IR ECO.
 
 At 850 MHz the project's own checks repeat only those whose result depends on the
 clock. The workload power check runs the testbench at the grade's period through its
 ``+period_ns`` argument, so that the virus and sustained power are measured at
 850 MHz, and it fails when the testbench's clock and the constraints' period differ
 by more than 1%. The drop maps before and after the IR ECO are drawn at 850 MHz too,
-from the drop analysis above of both databases. The floorplan, SLVT share, skew,
+from the 850 MHz configuration's drop analysis of both databases. The floorplan, SLVT share, skew,
 scan shift, reset and timing model checks do not depend on the period, and their
 results at 800 MHz stand for both grades.
 

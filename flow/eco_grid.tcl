@@ -227,7 +227,7 @@ proc eco_displaced_nets {shapes margin signal_shapes} {
 }
 
 # Take the wires off some nets
-# Route the displaced nets again, by the routing that the timing ECO uses
+# Route the displaced nets again, by the shared ECO routing (flow/eco_route.tcl)
 source [file join [file dirname [info script]] eco_route.tcl]
 
 # Start the incremental global route

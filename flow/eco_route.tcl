@@ -1,6 +1,6 @@
 # Detailed routing of an ECO's changed nets on a routed database
 #
-# Shared by the timing ECO and the IR ECO: placement of the changed cells alone, and routing of the changed nets
+# Used by the IR ECO: placement of the changed cells alone, and routing of the changed nets
 # alone. The caller takes the wires off the nets to route and ends the incremental global route; every other net
 # keeps its wires, and the detailed router leaves them in place.
 
@@ -144,7 +144,7 @@ proc eco_rule_back {rules_name name} {
 # marked segments on 346 nets before the IR ECO, none after). A copy of their wires is therefore kept before routing
 # and put back in place of what the router wrote. On a routed block the router can stop with DRT-1231 on an untouched
 # net whose pin has no access point left: that net's wires are destroyed too, with its rule back, and routing runs
-# again. It can also leave a rerouted net in two pieces and stop with DRT-0206 (the timing ECO of the release run,
+# again. It can also leave a rerouted net in two pieces and stop with DRT-0206 (the timing ECO of run R8, since taken out of the flow,
 # two nets of resized cells): then the nets of the cells next to that net's cells are routed again too. Violations
 # that stay (6 in that run, on M2, M3 and V3 near the same cells) are taken up the same way, from the router's report.
 proc eco_detailed_route {reroute report label} {

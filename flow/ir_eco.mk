@@ -1,7 +1,7 @@
 # IR drop ECO on the routed database
 # The ECO adds supply straps and vias where the virus drop maps of the base database (variant vt) show drop,
 # routes again any signal net that the new shapes displace, and writes the eco variant, which
-# signoff/addax_vwp_eco.toml judges. make eco then compares the two databases net by net. Like the timing ECO, it
+# signoff/addax_vwp_eco.toml judges. make eco then compares the two databases net by net. Like the Vt swap, it
 # never rebuilds its source variant, so make eco IR_ECO_BASE=r2 serves a layout kept under another variant name.
 IR_ECO_BASE ?= vt
 IR_ECO_SOURCE = $(VARIANTS)/$(IR_ECO_BASE)
@@ -32,7 +32,7 @@ $(IR_ECO_RESIZES): $(IR_ECO_SIGNOFF).status scripts/slew_nearest.tcl scripts/kit
 	done
 	@mv $@.part $@
 
-$(IR_ECO_RESULTS)/6_final.gds: $(STAMPS)/ir_eco.md5 $(IR_ECO_RESIZES) $(if $(filter base vt closed,$(IR_ECO_BASE)),$(VARIANTS)/$(IR_ECO_BASE)/6_final.gds)
+$(IR_ECO_RESULTS)/6_final.gds: $(STAMPS)/ir_eco.md5 $(IR_ECO_RESIZES) $(if $(filter base vt,$(IR_ECO_BASE)),$(VARIANTS)/$(IR_ECO_BASE)/6_final.gds)
 	@for file in 1_2_yosys.v 6_final.odb 6_final.sdc; do \
 	  if [ ! -f $(IR_ECO_SOURCE)/$$file ]; then \
 	    echo "eco: no $(IR_ECO_SOURCE)/$$file. Build the $(IR_ECO_BASE) variant, or name another with IR_ECO_BASE."; \

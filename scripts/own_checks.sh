@@ -57,7 +57,7 @@ check() {
   tail -n 3 "$work/$name.log" | sed 's/^/  /'
 }
 
-# A run of the power and IR checks alone (--clock-only) extracts the typical corner only
+# The checks that depend on the clock (--clock-only) read the typical corner only
 inputs=("$results/6_final.odb" "$results/6_final.v" "$results/6_final.spef" "$run/report.json" "$config")
 if [ "$clock_only" -eq 0 ]; then
   inputs+=("$run/parasitics/SS.spef" "$run/parasitics/FF.spef")

@@ -17,10 +17,11 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# power and IR at the power-virus workload; macro power at one access a cycle,
-# the specification's 800 MHz figures scaled to 850 MHz
+# power and IR at the power-virus workload, with the bench's core clock at the
+# 850 MHz period; macro power at one access a cycle, the specification's
+# 800 MHz figures scaled to 850 MHz
 [power]
-workload = "test=virus"
+workload = "test=virus +period_ns=1.176"
 macro_mw.fakeram_256x64 = 3.1875
 macro_mw.fakeram7_64x256 = 5.3125
 macro_mw.fakeram7_64x28 = 1.0625
