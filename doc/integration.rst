@@ -72,7 +72,7 @@ clock mux.
 Every port budget counts from the mean clock arrival at the block's registers. In
 the ECO database the block's own tree takes ``clk`` from the pin to its register and
 macro clock pins in 372.5 ps on average at SS and 213.7 ps at FF (own skew
-script on extracted wires, run R18), and the timing models count from the pin, so
+script on extracted wires, run R19), and the timing models count from the pin, so
 they include it; the chip's tree balances to the pin with the models' arcs. The
 constraint views write each budget as a number against the clock at the pin. The
 budgets assume that a BUFx2 drives each input and that each output sees 10 fF, so a
@@ -135,8 +135,8 @@ straps over that macro; they lie inside the block and need nothing from the chip
 The block's own static drop at 1.25 times the power-virus power must stay within 3%
 per rail, measured with the bumps above it as the supply. That share covers the
 block's grid from the bumps down. In the ECO database the drop at virus power is
-1.43% on VDD and 1.61% on VSS (sign-off, run R18), so 1.79% and
-2.01% at 1.25 times virus power; the figures count the specification's macro
+1.43% on VDD and 1.61% on VSS at 800 MHz and 1.52% and 1.71% at 850 MHz (sign-off,
+run R19), so 1.79% and 2.01%, and 1.90% and 2.14%, at 1.25 times virus power; the figures count the specification's macro
 power on top of each macro's Liberty power, about 23 mW of macro current twice. The
 drop in the package and the bump array outside the block comes on top and is the
 chip's.
@@ -234,22 +234,13 @@ port registers with it, within 5 ps.
 Open items
 ----------
 
-- The 850 MHz part is not signed off. The handed-over views are those of the ECO
-  database of run R18, which signs off at 800 MHz. At 850 MHz it meets setup at SS with
-  +24.6 ps, over the 15 ps margin that the specification's Closure section keeps for
-  changes, and hold with +8.5 ps at FF, but its power and drop stay open, since the
-  specification's 850 MHz limits name the virus workload without the bench's 1.176 ns
-  period. With the workload at 1.176 ns the ECO database draws 77.15 mW and drops
-  1.71% (run R18).
-- In release 1.0, the input ``done_wave[5]`` reaches its port buffer over 132 um of wire inside the
-  block (the buffer stands next to its loads in the south, the pin on the north edge),
-  and the slew at that buffer is 317.8 ps at SS against the kit's 320 ps with the
-  BUFx2 driver that the budgets assume (runs R9 and R10). A weaker driver at the chip breaks
-  the limit there; ``done_wave[4]`` has the same shape.
-- The block holds 1,441 hold cells (146.3 um²), 1,022 of them on scan steps between
-  clock leaves, where the derates on the parted part of the two clock paths need them
-  (run R10). A chain order that spares them is not in the flow; each is paid for at
-  every instance of the block.
+- Each port buffer stands at its pin, and none of the ten nets nearest the slew limit
+  at SS is a port net (run R19); the budgets still assume a BUFx2 at each input, and a
+  weaker driver at the chip uses up margin.
+- The block holds 1,474 hold cells (149.4 um²), and 1,008 of the 1,366 scan steps
+  between clock leaves pass one (run R19): the derates on the parted part of the two
+  clock paths need them. A chain order that spares them is not in the flow; each is
+  paid for at every instance of the block.
 - Short consecutive draws do not share a wave (the Addax-VWP specification, section
   Open items).
 - The drop figures count the macro power twice, as above.

@@ -5,7 +5,7 @@ Each row is one recorded run. Slack is at the slow corner in ps, hold at the fas
 corner after repair where the run has a clock tree. The record of each run gives the
 tool's lines, the diagnosis and what followed. The file ``signoff.csv`` beside this
 one is written by ``signoff run --record``, which later sign-off runs are compared with. It holds
-run R18's figures of the base database, of the ECO database and of the ECO database at
+run R19's figures of the base database, of the ECO database and of the ECO database at
 850 MHz.
 
 .. list-table::
@@ -241,3 +241,13 @@ run R18's figures of the base database, of the ECO database and of the ECO datab
      - 0
      - 7,067 / 25,793
      - Run R18: release run with the Vt swap
+   * - R19
+     - 8ee2ae2
+     - release run of release 1.1.1: base database (variant vt) SIGNOFF OPEN at 800 MHz on its drop alone; ECO database SIGNOFF PASS at 800 MHz and at 850 MHz, each also with --release; every own check passed at both clocks; layout and figures equal to run R18's
+     - +98.6 at 800 MHz, +24.6 at 850 MHz
+     - 0
+     - +8.5 (shift, FF)
+     - 0
+     - 0
+     - 7,067 / 25,793
+     - Run R19: release run of release 1.1.1

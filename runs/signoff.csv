@@ -22,6 +22,7 @@ addax_vwp_850,exceptions,13
 addax_vwp_850,hold_slack_ns,0.008522
 addax_vwp_850,max_delays_ns,1.176
 addax_vwp_850,period_ns,1.176
+addax_vwp_850,power_mw,77.1474
 addax_vwp_850,setup_slack_ns,0.024629
 addax_vwp_850,synth_cells,44563
 addax_vwp_850,timed_endpoints,54105

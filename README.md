@@ -9,27 +9,30 @@ them to primitive assembly in API order once the dispatcher reports the wave don
 The block is hardened flat as `addax_vwp` in ASAP7 at 800 MHz with ten SRAM macros,
 and the chip instantiates it four times.
 
-<img src="runs/images/r18_eco_routed.png" width="200" alt="Addax-VWP ECO database (run R18), the flow's report picture of all layers: pending-batch macros in the north row, return-map macros in the south row, descriptor store on the west edge, wave table in the south centre, M8 and M9 supply straps over the whole block">
+<img src="runs/images/r19_eco_routed.png" width="200" alt="Addax-VWP ECO database (run R19), the flow's report picture of all layers: pending-batch macros in the north row, return-map macros in the south row, descriptor store on the west edge, wave table in the south centre, M8 and M9 supply straps over the whole block">
 
-**Release 1.1.1.** The layout handed over is release 1.1's ECO database: the flow's
-routed layout at 1.176 ns (the specification's section Speed grades), its slowest
-paths swapped to SLVT (the Vt swap, the base database), and the IR ECO's supply straps
-on top. It is signed off at 800 MHz with `signoff/addax_vwp_eco.toml` and at 850 MHz
-with `signoff/addax_vwp_850.toml`, each plainly and with `--release`. The base
-database is signed off with `signoff/addax_vwp.toml` and stays open on its static drop
-alone (`signoff/pending`), which the IR ECO fixes. The release run is R19, one
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder;
-its verdicts and figures are in its record in `runs/`. The figures below are those of
-run R18, release 1.1's run of the same layout, apart from power and drop at 850 MHz,
-which come from its stand-in run with the workload at 1.176 ns.
+**Release 1.1.1.** The layout handed over is the ECO database: the flow's routed
+layout at 1.176 ns (the specification's section Speed grades), its slowest paths
+swapped to SLVT (the Vt swap, the base database), and the IR ECO's supply straps on
+top. It is signed off at both speed grades: `signoff/addax_vwp_eco.toml` (800 MHz)
+and `signoff/addax_vwp_850.toml` (850 MHz) each end in SIGNOFF PASS with 30 checks
+passed, and with `--release` in SIGNOFF PASS with 31. The base database ends in
+SIGNOFF OPEN under `signoff/addax_vwp.toml` with 27 checks passed and only its static
+drop open (`signoff/pending`), which the IR ECO fixes. Every own check passes on both
+databases and, for those that depend on the clock, at 850 MHz too. All figures come
+from run R19, the release run: one `make -j3 signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit 8ee2ae2 with an empty build folder, which ran to its verdicts
+without a stop. Its layout and figures are those of release 1.1 (run R18).
 
 | Release | Commit | Run |
 |---|---|---|
 | 1.0 | 34fdd2d (tag `release-1.0`) | R10 |
 | 1.1 | 2a0fd02 (tag `release-1.1`) | R18 |
-| 1.1.1 | tag `release-1.1.1` | R19 |
+| 1.1.1 | 8ee2ae2 (tag `release-1.1.1`) | R19 |
 
-Each release builds from its commit: `git checkout release-1.1 && make signoff`.
+Each release builds from its commit, for example `git checkout release-1.1 && make
+signoff`; release 1.1 carries the 850 MHz limits from before the correction of the
+workload, so its 850 MHz power and drop stay open there.
 
 ## Targets
 
@@ -38,25 +41,25 @@ Figures of the ECO database, the layout handed over. Sign-off figures come from 
 
 | Target | Specification | 800 MHz | 850 MHz | Run |
 |---|---|---|---|---|
-| Core clock | 1.25 ns (800 MHz) and 1.176 ns (850 MHz) at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty; 15 ps of margin (Closure) | +98.6 ps of setup slack at SS in `func` and `bist` | +24.6 ps; highest clock without negative slack 868.5 MHz | R18 |
-| Hold | met at FF, 8 ps uncertainty; 5 ps of margin | +8.5 ps in `shift`, +12.1 ps in `func` and `bist` | the same | R18 |
-| Clock skew | 80 ps; 70 ps of margin | 56.6 ps at SS (sign-off and own script), 36.3 ps at FF (own script) | the same | R18 |
-| Clock slew | 60 ps at TT | 39.5 ps | the same | R18 |
-| Sustained rate | 4 indices a cycle | 4,000 indices per 1,000 cycles | the same | R18 |
-| Last index to first wave beat | 8 cycles without backpressure | 5, and 8 for a double close (bench assertion) | the same | R18 |
-| Outline | rectangle 1.5:1, long edges west and east; 25,530 to 25,800 um² | 131.22 x 196.56 um (1.498), 25,793 um² | the same | R18 |
-| Placed cells | about 50,000 | 47,782 (7,067.5 um² of cells) | the same | R18 |
-| Hold cells | few | 1,474 (149.4 um²) | the same | R18 |
-| SLVT share | at most 35% of cells | 20.9% | the same | R18 |
-| Routing | signals M1 to M7, supply up to M9 | signals on M2 to M7, 376,188 um, 0 router violations | the same | R18 |
-| Slew and capacitance | 320 ps (kit) | 0 pins over; nearest `u_reuse/net7607`, 275.9 ps at SS; no port net among the ten nearest at SS | the same | R18 |
-| Scan | full scan, 16 chains | 16 chains of 513 flops, each flushed in a shift simulation of the final netlist | the same | R18 |
-| Reset | no control output unknown after reset | none unknown from reset cycle 3 on (RTL and final netlist) | the same | R18 |
-| Memory BIST | all ten macros, on the final netlist | passes (sign-off's gate simulation of `test=bist`) | the same | R18 |
-| Virus power | virus draws more than sustained | 19.60 mW against 8.43 mW in the standard cells at TT; 72.68 mW in all | 20.82 mW against 8.95 mW; 77.15 mW in all (stand-in run) | R18 |
-| Static IR drop | 2.4% at virus power | 1.43% VDD, 1.61% VSS | 1.52% VDD, 1.71% VSS (stand-in run) | R18 |
-| Coverage | 90% of lines and branches | 99.76% and 99.72%, no exclusions (RTL, not clock-dependent) | the same | R10 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 95.0% (RTL) | the same | R10 |
+| Core clock | 1.25 ns (800 MHz) and 1.176 ns (850 MHz) at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty; 15 ps of margin (Closure) | +98.6 ps of setup slack at SS in `func` and `bist` | +24.6 ps; highest clock without negative slack 868.5 MHz | R19 |
+| Hold | met at FF, 8 ps uncertainty; 5 ps of margin | +8.5 ps in `shift`, +12.1 ps in `func` and `bist` | the same | R19 |
+| Clock skew | 80 ps; 70 ps of margin | 56.6 ps at SS (sign-off and own script), 36.3 ps at FF (own script) | the same | R19 |
+| Clock slew | 60 ps at TT | 39.5 ps | the same | R19 |
+| Sustained rate | 4 indices a cycle | 4,000 indices per 1,000 cycles | the same | R19 |
+| Last index to first wave beat | 8 cycles without backpressure | 5, and 8 for a double close (bench assertion) | the same | R19 |
+| Outline | rectangle 1.5:1, long edges west and east; 25,530 to 25,800 um² | 131.22 x 196.56 um (1.498), 25,793 um² | the same | R19 |
+| Placed cells | about 50,000 | 47,782 (7,067.5 um² of cells) | the same | R19 |
+| Hold cells | few | 1,474 (149.4 um²) | the same | R19 |
+| SLVT share | at most 35% of cells | 20.9% | the same | R19 |
+| Routing | signals M1 to M7, supply up to M9 | signals on M2 to M7, 376,188 um, 0 router violations | the same | R19 |
+| Slew and capacitance | 320 ps (kit) | 0 pins over; nearest `u_reuse/net7607`, 275.9 ps at SS; no port net among the ten nearest at SS | the same | R19 |
+| Scan | full scan, 16 chains | 16 chains of 513 flops, each flushed in a shift simulation of the final netlist | the same | R19 |
+| Reset | no control output unknown after reset | none unknown from reset cycle 3 on (RTL and final netlist) | the same | R19 |
+| Memory BIST | all ten macros, on the final netlist | passes (sign-off's gate simulation of `test=bist`) | the same | R19 |
+| Virus power | virus draws more than sustained | 19.60 mW against 8.43 mW in the standard cells at TT; 72.68 mW in all | 20.82 mW against 8.95 mW; 77.15 mW in all | R19 |
+| Static IR drop | 2.4% at virus power | 1.43% VDD, 1.61% VSS (base database 3.48% and 2.86%, open) | 1.52% VDD, 1.71% VSS (base database 3.69% and 3.03%) | R19 |
+| Coverage | 90% of lines and branches | 99.76% and 99.72%, no exclusions (RTL) | the same | R19 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 95.0% (RTL) | the same | R19 |
 
 The run table and the run records are in `runs/`; open items and the reason for each
 stand in `signoff/pending`.
@@ -72,8 +75,8 @@ hand-off views with their check, and the four-state reset simulation.
 
 Open:
 
-- The base database's static drop (3.48% on VDD at the wave table macro, run R18)
-  stays over the limit; the IR ECO is its fix.
+- The base database's static drop (3.48% on VDD at the wave table macro at 800 MHz,
+  3.69% at 850 MHz, run R19) stays over the limit; the IR ECO is its fix.
 - One mutant survives the bench: an always-enabled pending bank pair
   (`u_pending.pair_enable[0]` stuck at 1), whose extra reads no output uses.
 - Short consecutive draws do not share a wave (specification, section Open items).
