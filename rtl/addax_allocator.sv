@@ -16,7 +16,8 @@ module addax_allocator #(
   input  logic                          group_first,
   input  logic                          group_end,
   input  logic [255:0]                  group_descriptor,
-  input  logic                          group_next_valid,
+  input  logic                          group_next_present,
+  input  logic [5:0]                    group_next_slot,
 
   input  logic                          ids_available,
   input  logic                          return_space,
@@ -53,17 +54,24 @@ module addax_allocator #(
   output logic [7:0]                    stage_first_triangles,
   output logic                          stage_second_empty,
   output logic [7:0]                    stage_second_triangles,
+  output logic                          stage_open_buffer,
+  output logic [4:0]                    stage_lane_count,
 
   output logic [1:0]                    buffer_ready,
   output logic [1:0][5:0]               buffer_id,
   output logic [1:0][5:0]               buffer_lane_count,
-  output logic [1:0][5:0]               buffer_open_slot,
   output logic [1:0]                    buffer_start_valid,
   output logic [1:0][5:0]               buffer_start_slot,
   output logic [1:0][4:0]               buffer_start_lane,
   output logic [1:0][255:0]             buffer_descriptor,
   output logic [1:0][31:0][31:0]        buffer_lanes,
-  input  logic [1:0]                    buffer_free
+  output logic [1:0][31:0][5:0]         buffer_lane_slots,
+  input  logic [1:0]                    buffer_free,
+
+  output logic                          state_make,
+  output logic                          make_buffer,
+  output logic [5:0]                    make_id,
+  input  logic                          state_full
 );
 
   // Count the set bits of four flags as a thermometer
@@ -97,7 +105,6 @@ module addax_allocator #(
   logic [2:0]              cap_reach;
   logic                    open_buffer;
   logic [1:0]              buffer_busy;
-  logic [5:0]              open_slot;
 
   assign open_tag = open_id[1:0];
 
@@ -136,19 +143,35 @@ module addax_allocator #(
     end
   end
 
+  // Look up the next group's slot
+  // The loop input's own slot counts too, because its draw may already have released the slot, which the next draw
+  // can then load and reuse before this group is taken.
+  logic [63:0] wave_slots;
+  logic        next_same;
+  logic        next_in_open;
+  logic        draw_close;
+  logic        next_draw_close;
+
+  assign next_same = group_next_slot == group_slot;
+  assign next_in_open = wave_slots[group_next_slot] | next_same;
+  assign draw_close = group_end & (~group_next_present | next_in_open);
+  assign next_draw_close = group_end & (~group_next_present | next_same);
+
   // Take a group from registered state only
-  logic draw_close;
   logic open_free;
+  logic state_wait;
   logic loop_ready;
 
-  assign draw_close = group_end & (started | group_first | ~group_next_valid);
   assign open_free = ~buffer_busy[open_buffer];
+
+  // Wait for a held state beat
+  assign state_wait = state_full & group_first & started;
 
   // Wait one cycle after a double close
   // The wave table takes the second close of a group a cycle late, so no close may follow in the next cycle.
   logic after_double;
 
-  assign loop_ready = ~reset & ~bist_active & ~after_double & open_free & ids_available & return_space;
+  assign loop_ready = ~reset & ~bist_active & ~after_double & open_free & ids_available & return_space & ~state_wait;
   assign group_take = group_valid & loop_ready;
 
   // Count new vertices of both resolutions
@@ -182,7 +205,7 @@ module addax_allocator #(
   assign cap_last = cap_reach[triangles_open];
   assign close_middle = middle_point & (middle_full | cap_first);
   assign close_last_open = ~close_middle & last_point & (open_full | cap_last | draw_close);
-  assign close_last_next = close_middle & group_end & ~group_next_valid;
+  assign close_last_next = close_middle & next_draw_close;
   assign close_any = group_take & (close_middle | close_last_open);
   assign close_double = group_take & close_last_next;
 
@@ -446,6 +469,32 @@ module addax_allocator #(
     end
   end
 
+  // Track the open wave's slots
+  // A close at the group's end empties the set, and a close inside the group leaves the group's own slot.
+  logic keep_slots;
+  logic add_slot;
+  logic slots_clock;
+
+  assign keep_slots = ~close_middle & ~close_last_open;
+  assign add_slot = ~close_last_open & ~close_last_next;
+
+  addax_clock_gate u_slots_gate (
+    .clk         (clk),
+    .enable      (group_take | reset),
+    .test_enable (scan_en),
+    .gated_clk   (slots_clock)
+  );
+
+  always_ff @(posedge slots_clock) begin
+    if (reset) begin
+      wave_slots <= '0;
+    end else begin
+      for (int s = 0; s < 64; s++) begin
+        wave_slots[s] <= (wave_slots[s] & keep_slots) | ((group_slot == 6'(s)) & add_slot);
+      end
+    end
+  end
+
   // Register loop results for the crossbar and the triangles
   // Lanes are resolved from these registers, which keeps their logic off the loop. The registers hold until the next
   // group, because the wave opened inside a group may have to wait for its buffer.
@@ -457,8 +506,6 @@ module addax_allocator #(
   logic [3:0]       stage_next_new;
   logic [3:0][3:0]  stage_next_placed;
   logic [3:0][3:0]  stage_next_source;
-  logic [4:0]       stage_lane_count;
-  logic             stage_open_buffer;
   logic             stage_second_buffer;
   logic [5:0]       stage_second_lanes;
   logic             stage_split;
@@ -640,22 +687,23 @@ module addax_allocator #(
   assign buffer_ready = buffer_busy;
 
   // Record each closing wave in its buffer
-  // A wave opened by a close continues the group's draw, so its lanes before any draw start take that draw's slot.
   always_ff @(posedge clk) begin
     if (close_any) begin
-      open_slot <= group_slot;
       buffer_id[open_buffer] <= open_id;
       buffer_lane_count[open_buffer] <= first_lanes;
-      buffer_open_slot[open_buffer] <= open_slot;
     end
     if (second_write) begin
       buffer_id[stage_second_buffer] <= stage_first_id + 6'd1;
       buffer_lane_count[stage_second_buffer] <= stage_second_lanes;
-      buffer_open_slot[stage_second_buffer] <= stage_slot;
     end
   end
 
-  // Store the draw start of the open wave
+  // Make a state beat
+  assign state_make = group_take & group_first & started;
+  assign make_buffer = open_buffer;
+  assign make_id = open_id;
+
+  // Store the latest draw start of the open wave
   // The first index of a draw never hits, so the draw takes the next free lane.
   logic [1:0] start_write;
 
@@ -735,11 +783,12 @@ module addax_allocator #(
     end
   end
 
-  // Write each lane behind its own clock gate
+  // Write each lane and its slot
   for (genvar x = 0; x < 2; x++) begin : gen_buffer
     for (genvar l = 0; l < 32; l++) begin : gen_lane
       logic        lane_clock;
       logic [31:0] stored_vertex;
+      logic [5:0]  stored_slot;
 
       addax_clock_gate u_gate (
         .clk         (clk),
@@ -750,9 +799,11 @@ module addax_allocator #(
 
       always_ff @(posedge lane_clock) begin
         stored_vertex <= crossbar_bank[x][l % 4];
+        stored_slot <= stage_slot;
       end
 
       assign buffer_lanes[x][l] = stored_vertex;
+      assign buffer_lane_slots[x][l] = stored_slot;
     end
   end
 

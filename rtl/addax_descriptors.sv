@@ -12,6 +12,8 @@ module addax_descriptors (
   output logic         query_loaded,
   input  logic [5:0]   head_slot,
   output logic         head_loaded,
+  input  logic [5:0]   next_slot,
+  output logic         next_loaded,
 
   input  logic         desc_read,
   input  logic [5:0]   desc_read_slot,
@@ -62,5 +64,6 @@ module addax_descriptors (
 
   assign query_loaded = loaded[query_slot];
   assign head_loaded = loaded[head_slot];
+  assign next_loaded = loaded[next_slot];
 
 endmodule

@@ -30,7 +30,6 @@ module addax_pending (
   output logic [127:0] group_vertices,
   output logic [1:0]   group_count,
   output logic [5:0]   group_slot,
-  output logic [2:0]   group_tag,
   output logic         group_first,
   output logic         group_end,
   output logic [255:0] group_descriptor,
@@ -254,7 +253,6 @@ module addax_pending (
 
   // Head of the buffer
   logic       head_started;
-  logic [2:0] draw_tag;
   logic       first_in_stage;
   logic       stage_room;
   logic       conflict;
@@ -285,16 +283,10 @@ module addax_pending (
   always_ff @(posedge clk) begin
     if (reset) begin
       head_started <= 1'b0;
-      draw_tag <= '0;
-    end else begin
-      if (release_record) begin
-        head_started <= 1'b0;
-      end else if (read_start) begin
-        head_started <= 1'b1;
-      end
-      if (read_start) begin
-        draw_tag <= draw_tag + 3'd1;
-      end
+    end else if (release_record) begin
+      head_started <= 1'b0;
+    end else if (read_start) begin
+      head_started <= 1'b1;
     end
   end
 
@@ -304,7 +296,6 @@ module addax_pending (
     logic [31:0]  base;
     logic [1:0]   count;
     logic [5:0]   slot;
-    logic [2:0]   tag;
     logic         first;
     logic         last;
   } stage_entry;
@@ -314,7 +305,6 @@ module addax_pending (
   logic       flight_pair;
   logic [1:0] flight_count;
   logic [5:0] flight_slot;
-  logic [2:0] flight_tag;
   logic       flight_first;
   logic       flight_last;
 
@@ -331,7 +321,6 @@ module addax_pending (
       flight_pair <= read_pointer[0];
       flight_count <= head_count;
       flight_slot <= head_slot;
-      flight_tag <= read_start ? draw_tag + 3'd1 : draw_tag;
       flight_first <= read_start;
       flight_last <= head_last;
     end
@@ -359,7 +348,6 @@ module addax_pending (
   assign arrival.base = flight_first ? desc_read_data[31:0] : group_descriptor[31:0];
   assign arrival.count = flight_count;
   assign arrival.slot = flight_slot;
-  assign arrival.tag = flight_tag;
   assign arrival.first = flight_first;
   assign arrival.last = flight_last;
 
@@ -464,13 +452,11 @@ module addax_pending (
     if (reset) begin
       group_count <= '0;
       group_slot <= '0;
-      group_tag <= '0;
       group_first <= 1'b0;
       group_end <= 1'b0;
     end else begin
       group_count <= source.count;
       group_slot <= source.slot;
-      group_tag <= source.tag;
       group_first <= source.first;
       group_end <= source.last;
     end

@@ -8,7 +8,7 @@ module addax_reuse #(
   input  logic                          group_take,
   input  logic [127:0]                  group_indices,
   input  logic [1:0]                    group_count,
-  input  logic [2:0]                    group_tag,
+  input  logic                          group_first,
   input  logic [1:0]                    open_tag,
   input  logic [1:0]                    close_point,
   input  logic [WINDOW_DEPTH-1:0]       window_near,
@@ -35,7 +35,6 @@ module addax_reuse #(
   // Window entries
   logic [WINDOW_DEPTH-1:0]       entry_valid;
   logic [WINDOW_DEPTH-1:0][31:0] entry_index;
-  logic [WINDOW_DEPTH-1:0][2:0]  entry_tag;
   logic [WINDOW_DEPTH-1:0][4:0]  entry_lane;
   logic [WINDOW_DEPTH-1:0][1:0]  entry_wave;
 
@@ -52,11 +51,12 @@ module addax_reuse #(
     end
   end
 
-  // Classify entries by draw and wave
+  // Classify entries by wave
+  // A draw's first group finds no entry, since the window holds only entries of earlier draws then.
   logic [1:0]              previous_tag;
   logic [WINDOW_DEPTH-1:0] in_open;
   logic [WINDOW_DEPTH-1:0] in_previous;
-  logic [WINDOW_DEPTH-1:0] draw_match;
+  logic [WINDOW_DEPTH-1:0] live;
   logic [WINDOW_DEPTH-1:0] open_match;
   logic [WINDOW_DEPTH-1:0] previous_match;
   logic [WINDOW_DEPTH-1:0] any_match;
@@ -68,9 +68,9 @@ module addax_reuse #(
     for (int e = 0; e < WINDOW_DEPTH; e++) begin
       in_open[e] = entry_wave[e] == open_tag;
       in_previous[e] = entry_wave[e] == previous_tag;
-      draw_match[e] = entry_valid[e] & (entry_tag[e] == group_tag);
-      open_match[e] = draw_match[e] & in_open[e];
-      previous_match[e] = draw_match[e] & in_previous[e];
+      live[e] = entry_valid[e] & ~group_first;
+      open_match[e] = live[e] & in_open[e];
+      previous_match[e] = live[e] & in_previous[e];
       any_match[e] = open_match[e] | previous_match[e];
       for (int b = 0; b < 5; b++) begin
         lane_column[b][e] = entry_lane[e][b];
@@ -90,7 +90,7 @@ module addax_reuse #(
   end
 
   // Reduce window hits and their lanes
-  // At most one valid entry holds an index of a draw, so the lanes are ORed.
+  // At most one valid entry holds an index, so the lanes are ORed.
   logic [3:0] any_hit;
 
   always_comb begin
@@ -189,7 +189,6 @@ module addax_reuse #(
   for (genvar e = 0; e < WINDOW_DEPTH; e++) begin : gen_entry
     logic        entry_clock;
     logic [31:0] stored_index;
-    logic [2:0]  stored_tag;
     logic [4:0]  stored_lane;
     logic [1:0]  stored_wave;
 
@@ -202,20 +201,19 @@ module addax_reuse #(
 
     always_ff @(posedge entry_clock) begin
       stored_index <= bank_index[e % 4];
-      stored_tag <= group_tag;
       stored_lane <= bank_lane[e % 4];
       stored_wave <= bank_wave[e % 4];
     end
 
     assign entry_index[e] = stored_index;
-    assign entry_tag[e] = stored_tag;
     assign entry_lane[e] = stored_lane;
     assign entry_wave[e] = stored_wave;
   end
 
-  // Invalidate entries two waves back
+  // Invalidate stale entries
   // A close keeps only the entries of the wave that closes. After a double close these are already two back, but they
-  // match neither of the two live wave tags and fall at the next close, long before the tag wraps.
+  // match neither of the two live wave tags and fall at the next close, long before the tag wraps. A draw's first
+  // group keeps only the entries that it writes itself.
   logic [WINDOW_DEPTH-1:0] valid_next;
   logic                    valid_clock;
 
@@ -224,7 +222,7 @@ module addax_reuse #(
       if (window_write[e]) begin
         valid_next[e] = 1'b1;
       end else begin
-        valid_next[e] = entry_valid[e] & ~(close_any & ~in_open[e]);
+        valid_next[e] = live[e] & ~(close_any & ~in_open[e]);
       end
     end
   end

@@ -134,7 +134,6 @@ module addax_vwp #(
   logic [127:0] group_vertices;
   logic [1:0]   group_count;
   logic [5:0]   group_slot;
-  logic [2:0]   group_tag;
   logic         group_first;
   logic         group_end;
   logic [255:0] group_descriptor;
@@ -167,7 +166,6 @@ module addax_vwp #(
     .group_vertices   (group_vertices),
     .group_count      (group_count),
     .group_slot       (group_slot),
-    .group_tag        (group_tag),
     .group_first      (group_first),
     .group_end        (group_end),
     .group_descriptor (group_descriptor),
@@ -243,7 +241,7 @@ module addax_vwp #(
     .group_take    (group_take),
     .group_indices (group_indices),
     .group_count   (group_count),
-    .group_tag     (group_tag),
+    .group_first   (group_first),
     .open_tag      (open_tag),
     .close_point   (close_point),
     .window_near   (window_near),
