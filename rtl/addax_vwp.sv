@@ -275,15 +275,17 @@ module addax_vwp #(
   logic [7:0]                    stage_first_triangles;
   logic                          stage_second_empty;
   logic [7:0]                    stage_second_triangles;
+  logic                          stage_open_buffer;
+  logic [4:0]                    stage_lane_count;
   logic [1:0]                    buffer_ready;
   logic [1:0][5:0]               buffer_id;
   logic [1:0][5:0]               buffer_lane_count;
-  logic [1:0][5:0]               buffer_open_slot;
   logic [1:0]                    buffer_start_valid;
   logic [1:0][5:0]               buffer_start_slot;
   logic [1:0][4:0]               buffer_start_lane;
   logic [1:0][255:0]             buffer_descriptor;
   logic [1:0][31:0][31:0]        buffer_lanes;
+  logic [1:0][31:0][5:0]         buffer_lane_slots;
   logic [1:0]                    buffer_free;
 
   addax_allocator #(
@@ -336,15 +338,17 @@ module addax_vwp #(
     .stage_first_triangles  (stage_first_triangles),
     .stage_second_empty     (stage_second_empty),
     .stage_second_triangles (stage_second_triangles),
+    .stage_open_buffer      (stage_open_buffer),
+    .stage_lane_count       (stage_lane_count),
     .buffer_ready           (buffer_ready),
     .buffer_id              (buffer_id),
     .buffer_lane_count      (buffer_lane_count),
-    .buffer_open_slot       (buffer_open_slot),
     .buffer_start_valid     (buffer_start_valid),
     .buffer_start_slot      (buffer_start_slot),
     .buffer_start_lane      (buffer_start_lane),
     .buffer_descriptor      (buffer_descriptor),
     .buffer_lanes           (buffer_lanes),
+    .buffer_lane_slots      (buffer_lane_slots),
     .buffer_free            (buffer_free)
   );
 
@@ -392,13 +396,17 @@ module addax_vwp #(
     .buffer_ready       (buffer_ready),
     .buffer_id          (buffer_id),
     .buffer_lane_count  (buffer_lane_count),
-    .buffer_open_slot   (buffer_open_slot),
     .buffer_start_valid (buffer_start_valid),
     .buffer_start_slot  (buffer_start_slot),
     .buffer_start_lane  (buffer_start_lane),
     .buffer_descriptor  (buffer_descriptor),
     .buffer_lanes       (buffer_lanes),
+    .buffer_lane_slots  (buffer_lane_slots),
     .buffer_free        (buffer_free),
+    .stage_close_first  (stage_close_first),
+    .stage_open_buffer  (stage_open_buffer),
+    .stage_lane_count   (stage_lane_count),
+    .stage_slot         (stage_slot),
     .wave_sent          (wave_sent),
     .wave_sent_id       (wave_sent_id),
     .wave_valid         (wave_valid),
