@@ -65,7 +65,12 @@ module addax_allocator #(
   output logic [1:0][255:0]             buffer_descriptor,
   output logic [1:0][31:0][31:0]        buffer_lanes,
   output logic [1:0][31:0][5:0]         buffer_lane_slots,
-  input  logic [1:0]                    buffer_free
+  input  logic [1:0]                    buffer_free,
+
+  output logic                          state_make,
+  output logic                          make_buffer,
+  output logic [5:0]                    make_id,
+  input  logic                          state_full
 );
 
   // Count the set bits of four flags as a thermometer
@@ -140,16 +145,20 @@ module addax_allocator #(
   // Take a group from registered state only
   logic draw_close;
   logic open_free;
+  logic state_wait;
   logic loop_ready;
 
   assign draw_close = group_end & (started | group_first | ~group_next_valid);
   assign open_free = ~buffer_busy[open_buffer];
 
+  // Wait for a held state beat
+  assign state_wait = state_full & group_first & started;
+
   // Wait one cycle after a double close
   // The wave table takes the second close of a group a cycle late, so no close may follow in the next cycle.
   logic after_double;
 
-  assign loop_ready = ~reset & ~bist_active & ~after_double & open_free & ids_available & return_space;
+  assign loop_ready = ~reset & ~bist_active & ~after_double & open_free & ids_available & return_space & ~state_wait;
   assign group_take = group_valid & loop_ready;
 
   // Count new vertices of both resolutions
@@ -650,7 +659,12 @@ module addax_allocator #(
     end
   end
 
-  // Store the draw start of the open wave
+  // Make a state beat
+  assign state_make = group_take & group_first & started;
+  assign make_buffer = open_buffer;
+  assign make_id = open_id;
+
+  // Store the latest draw start of the open wave
   // The first index of a draw never hits, so the draw takes the next free lane.
   logic [1:0] start_write;
 

@@ -287,6 +287,10 @@ module addax_vwp #(
   logic [1:0][31:0][31:0]        buffer_lanes;
   logic [1:0][31:0][5:0]         buffer_lane_slots;
   logic [1:0]                    buffer_free;
+  logic                          state_make;
+  logic                          make_buffer;
+  logic [5:0]                    make_id;
+  logic                          state_full;
 
   addax_allocator #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
@@ -349,7 +353,11 @@ module addax_vwp #(
     .buffer_descriptor      (buffer_descriptor),
     .buffer_lanes           (buffer_lanes),
     .buffer_lane_slots      (buffer_lane_slots),
-    .buffer_free            (buffer_free)
+    .buffer_free            (buffer_free),
+    .state_make             (state_make),
+    .make_buffer            (make_buffer),
+    .make_id                (make_id),
+    .state_full             (state_full)
   );
 
   addax_triangles u_triangles (
@@ -407,6 +415,10 @@ module addax_vwp #(
     .stage_open_buffer  (stage_open_buffer),
     .stage_lane_count   (stage_lane_count),
     .stage_slot         (stage_slot),
+    .state_make         (state_make),
+    .make_buffer        (make_buffer),
+    .make_id            (make_id),
+    .state_full         (state_full),
     .wave_sent          (wave_sent),
     .wave_sent_id       (wave_sent_id),
     .wave_valid         (wave_valid),

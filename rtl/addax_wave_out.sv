@@ -21,6 +21,11 @@ module addax_wave_out (
   input  logic [4:0]              stage_lane_count,
   input  logic [5:0]              stage_slot,
 
+  input  logic                    state_make,
+  input  logic                    make_buffer,
+  input  logic [5:0]              make_id,
+  output logic                    state_full,
+
   output logic                    wave_sent,
   output logic [5:0]              wave_sent_id,
   output logic                    wave_valid,
@@ -31,8 +36,21 @@ module addax_wave_out (
   typedef enum logic [1:0] {
     BEAT_HEADER = 2'd0,
     BEAT_LOW    = 2'd1,
-    BEAT_HIGH   = 2'd2
+    BEAT_HIGH   = 2'd2,
+    BEAT_STATE  = 2'd3
   } beat_t;
+
+  // Format a state beat
+  function automatic logic [511:0] state_beat(input logic [5:0] id, input logic [5:0] slot, input logic [4:0] lane,
+                                              input logic [255:0] state);
+    state_beat = '0;
+    state_beat[5:0] = id;
+    state_beat[204] = 1'b1;
+    state_beat[210:205] = slot;
+    state_beat[215:211] = lane;
+    state_beat[471:216] = state;
+    state_beat[511] = 1'b1;
+  endfunction
 
   beat_t beat;
   logic  send_buffer;
@@ -106,20 +124,61 @@ module addax_wave_out (
     end
   end
 
+  // Hold a waiting state beat
+  logic         state_valid;
+  logic         state_buffer;
+  logic [5:0]   state_id;
+  logic [5:0]   state_slot;
+  logic [4:0]   state_lane;
+  logic [255:0] state_descriptor;
+  logic         state_clock;
+
+  addax_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_make | reset),
+    .test_enable (scan_en),
+    .gated_clk   (state_clock)
+  );
+
+  always_ff @(posedge state_clock) begin
+    state_buffer <= make_buffer;
+    state_id <= make_id;
+    state_slot <= buffer_start_slot[make_buffer];
+    state_lane <= buffer_start_lane[make_buffer];
+    state_descriptor <= buffer_descriptor[make_buffer];
+  end
+
+  assign state_full = state_valid;
+
   // Sequence the beats
-  // The buffer is freed as its last beat is loaded, since nothing reads it after that.
+  // The buffer is freed as its last beat is loaded, since nothing reads it after that. A state beat goes once every
+  // older wave has left, which holds when its buffer is the one being sent, and before its own wave's header.
   logic beat_valid;
   logic can_load;
   logic load_low;
   logic load_high;
+  logic first_free;
+  logic load_state;
+  logic load_made;
   logic load_header;
   logic load_any;
 
   assign can_load = ~bist_active & (~beat_valid | wave_ready);
   assign load_low = can_load & beat_valid & (beat == BEAT_HEADER);
   assign load_high = can_load & beat_valid & (beat == BEAT_LOW);
-  assign load_header = can_load & ~load_low & ~load_high & buffer_ready[send_buffer];
-  assign load_any = load_low | load_high | load_header;
+  assign first_free = can_load & ~load_low & ~load_high;
+  assign load_state = first_free & state_valid & (state_buffer == send_buffer);
+  assign load_made = first_free & state_make & (make_buffer == send_buffer);
+  assign load_header = first_free & ~load_state & buffer_ready[send_buffer];
+  assign load_any = load_low | load_high | load_state | load_made | load_header;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state_valid <= 1'b0;
+    end else begin
+      state_valid <= (state_valid & ~load_state) | (state_make & ~load_made);
+    end
+  end
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
@@ -141,6 +200,8 @@ module addax_wave_out (
       end else if (load_high) begin
         beat <= BEAT_HIGH;
         send_buffer <= ~send_buffer;
+      end else if (load_state | load_made) begin
+        beat <= BEAT_STATE;
       end else begin
         beat <= BEAT_HEADER;
       end
@@ -157,9 +218,24 @@ module addax_wave_out (
     .gated_clk   (output_clock)
   );
 
+  // Reuse the header for a new state beat
+  // A state beat made in this cycle leaves only from the open wave's own buffer, whose draw-start fields the header
+  // already carries.
+  logic [511:0] first_beat;
+
+  always_comb begin
+    first_beat = header;
+    if (load_made) begin
+      first_beat[203:0] = {198'd0, make_id};
+      first_beat[511] = 1'b1;
+    end
+  end
+
   always_ff @(posedge output_clock) begin
-    if (load_header) begin
-      wave_data <= header;
+    if (load_header | load_made) begin
+      wave_data <= first_beat;
+    end else if (load_state) begin
+      wave_data <= state_beat(state_id, state_slot, state_lane, state_descriptor);
     end else begin
       wave_data <= lanes;
     end
