@@ -16,7 +16,8 @@ module addax_allocator #(
   input  logic                          group_first,
   input  logic                          group_end,
   input  logic [255:0]                  group_descriptor,
-  input  logic                          group_next_valid,
+  input  logic                          group_next_present,
+  input  logic [5:0]                    group_next_slot,
 
   input  logic                          ids_available,
   input  logic                          return_space,
@@ -142,13 +143,25 @@ module addax_allocator #(
     end
   end
 
+  // Look up the next group's slot
+  // The loop input's own slot counts too, because its draw may already have released the slot, which the next draw
+  // can then load and reuse before this group is taken.
+  logic [63:0] wave_slots;
+  logic        next_same;
+  logic        next_in_open;
+  logic        draw_close;
+  logic        next_draw_close;
+
+  assign next_same = group_next_slot == group_slot;
+  assign next_in_open = wave_slots[group_next_slot] | next_same;
+  assign draw_close = group_end & (~group_next_present | next_in_open);
+  assign next_draw_close = group_end & (~group_next_present | next_same);
+
   // Take a group from registered state only
-  logic draw_close;
   logic open_free;
   logic state_wait;
   logic loop_ready;
 
-  assign draw_close = group_end & (started | group_first | ~group_next_valid);
   assign open_free = ~buffer_busy[open_buffer];
 
   // Wait for a held state beat
@@ -192,7 +205,7 @@ module addax_allocator #(
   assign cap_last = cap_reach[triangles_open];
   assign close_middle = middle_point & (middle_full | cap_first);
   assign close_last_open = ~close_middle & last_point & (open_full | cap_last | draw_close);
-  assign close_last_next = close_middle & group_end & ~group_next_valid;
+  assign close_last_next = close_middle & next_draw_close;
   assign close_any = group_take & (close_middle | close_last_open);
   assign close_double = group_take & close_last_next;
 
@@ -452,6 +465,32 @@ module addax_allocator #(
           lane_count <= open_lanes;
           triangle_count <= triangle_count + 8'(triangles_open);
         end
+      end
+    end
+  end
+
+  // Track the open wave's slots
+  // A close at the group's end empties the set, and a close inside the group leaves the group's own slot.
+  logic keep_slots;
+  logic add_slot;
+  logic slots_clock;
+
+  assign keep_slots = ~close_middle & ~close_last_open;
+  assign add_slot = ~close_last_open & ~close_last_next;
+
+  addax_clock_gate u_slots_gate (
+    .clk         (clk),
+    .enable      (group_take | reset),
+    .test_enable (scan_en),
+    .gated_clk   (slots_clock)
+  );
+
+  always_ff @(posedge slots_clock) begin
+    if (reset) begin
+      wave_slots <= '0;
+    end else begin
+      for (int s = 0; s < 64; s++) begin
+        wave_slots[s] <= (wave_slots[s] & keep_slots) | ((group_slot == 6'(s)) & add_slot);
       end
     end
   end

@@ -33,7 +33,9 @@ module addax_pending (
   output logic         group_first,
   output logic         group_end,
   output logic [255:0] group_descriptor,
-  output logic         group_next_valid,
+  output logic         group_next_present,
+  output logic [5:0]   group_next_slot,
+  input  logic         next_loaded,
 
   input  logic [13:0]  bist_bus,
   output logic [3:0]   bist_mismatch
@@ -418,8 +420,6 @@ module addax_pending (
     end
   end
 
-  assign group_next_valid = from_skid | flight_valid;
-
   // Add the base vertex ahead of the output register
   stage_entry   source;
   logic [127:0] source_vertices;
@@ -461,5 +461,61 @@ module addax_pending (
       group_end <= source.last;
     end
   end
+
+  // Find the next group of the coming cycle
+  // It is the read-stage group behind the one that the output register loads, else the head of the buffer, else a
+  // group pushed into the empty buffer. A head read in this cycle stays next, as it only moves into the read in
+  // flight.
+  logic [1:0] stage_behind;
+  logic       behind_front;
+  logic       behind_back;
+  logic       behind_flight;
+  logic       behind_head;
+  logic       behind_push;
+  logic       head_readable;
+
+  assign stage_behind = skid_fill + {1'b0, flight_valid} - {1'b0, output_load};
+  assign behind_front = (stage_behind != 2'd0) & ~output_load & from_skid;
+  assign behind_back = (stage_behind != 2'd0) & output_load & (skid_fill == 2'd2);
+  assign behind_flight = (stage_behind != 2'd0) & ~behind_front & ~behind_back;
+  assign behind_head = (stage_behind == 2'd0) & (occupancy != 10'd0);
+  assign behind_push = (stage_behind == 2'd0) & (occupancy == 10'd0) & push;
+  assign head_readable = head_started | head_loaded;
+
+  // Register the next group's presence
+  // A next group whose draw waits for its descriptor counts once its slot is loaded, which is looked up in the
+  // cycle of use, so a descriptor written in this cycle is not missed.
+  logic       next_present;
+  logic       next_waiting;
+  logic [5:0] next_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_present <= 1'b0;
+      next_waiting <= 1'b0;
+    end else begin
+      next_present <= (stage_behind != 2'd0) | (behind_head & head_readable) | (behind_push & ~push_first);
+      next_waiting <= (behind_head & ~head_readable) | (behind_push & push_first);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_slot <= '0;
+    end else if (behind_front) begin
+      next_slot <= skid_front.slot;
+    end else if (behind_back) begin
+      next_slot <= skid_back.slot;
+    end else if (behind_flight) begin
+      next_slot <= flight_slot;
+    end else if (behind_head) begin
+      next_slot <= head_slot;
+    end else begin
+      next_slot <= draw_slot;
+    end
+  end
+
+  assign group_next_present = next_present | (next_waiting & next_loaded);
+  assign group_next_slot = next_slot;
 
 endmodule
