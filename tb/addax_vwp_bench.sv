@@ -54,12 +54,29 @@ package addax_vwp_bench;
     // Dispatcher
     int           wave_beat;
     wave_c        current_wave;
-    bit           header_seen;
+    beat_c        current_beat;
+    bit           first_seen;
     int           header_cycle;
     int           sent_count;
     int           beat_end [$];
+    int           link_free_cycle;
+    int           link_free_stalls;
+    int           link_stalls;
+    int           wave_state_beats;
+    int           state_wave_id;
+    int           headers_taken;
+    int           state_beats_taken;
+    int           beats_taken;
+    bit [255:0]   slot_state [64];
+    bit           slot_state_valid [64];
+    bit [255:0]   seen_state [64][32];
     int           wave_end [int];
     int           wave_ready_percent;
+    int           wave_hold_from;
+    int           wave_hold_until;
+    int           wave_hold_period;
+    int           wave_hold_length;
+    longint       short_draw_index;
     report_c      reports [$];
     int           done_delay_max;
     bit           done_hold;
@@ -113,13 +130,16 @@ package addax_vwp_bench;
     // Latency bookkeeping
     int           link_time_of [$];
     int           loop_time_of [$];
+    int           last_start_loop_time;
     int           last_congested;
     bit           strict_latency;
     int           latency_checked;
     int           latency_waived;
     int           latency_worst;
     int           strict_checked;
+    int           strict_held;
     int           strict_worst;
+    int           header_delay [int];
     bit           previous_on_time;
 
     // Stop the run with a reason
@@ -145,9 +165,15 @@ package addax_vwp_bench;
       gap_left = 0;
       wave_beat = 0;
       current_wave = null;
-      header_seen = 0;
+      current_beat = null;
+      first_seen = 0;
       sent_count = 0;
       beat_end.delete();
+      link_free_cycle = cycle;
+      link_free_stalls = 0;
+      link_stalls = 0;
+      wave_state_beats = 0;
+      state_wave_id = -1;
       wave_end.delete();
       reports.delete();
       inject_early_report = 0;
@@ -158,6 +184,8 @@ package addax_vwp_bench;
         id_number[i] = -1;
         seen_lanes[i] = -1;
         seen_complete[i] = 0;
+        slot_state[i] = '0;
+        slot_state_valid[i] = 0;
       end
       next_start_draw = 0;
       start_wave.delete();
@@ -169,6 +197,7 @@ package addax_vwp_bench;
       clear_seen = 0;
       link_time_of.delete();
       loop_time_of.delete();
+      last_start_loop_time = -100;
       last_wave_valid = 0;
       last_tri_valid = 0;
       previous_on_time = 1;
@@ -370,6 +399,12 @@ package addax_vwp_bench;
           t = max2(t, link_time(descriptor) + 5);
         end
         t = max2(t, buffer_free);
+
+        // Space draw starts 3 cycles apart
+        if (model.draws[model.group_draw[g]].first_gid == g) begin
+          t = max2(t, last_start_loop_time + 3);
+          last_start_loop_time = t;
+        end
         loop_time_of.push_back(t);
       end
     endfunction
@@ -396,8 +431,9 @@ package addax_vwp_bench;
     endfunction
 
     // Check the latency rule. A wave's header must appear at most 8 cycles after the group with
-    // its last index was accepted, or 3 cycles after the previous wave's last beat if that is
-    // later, because the block cannot send while the link carries or stalls an earlier wave.
+    // its last index was accepted, or 3 cycles after the previous wave's last beat, the wave's own
+    // state beats and the cycles that wave_ready stalled them, if that is later, because the block
+    // cannot send while the link carries or stalls an earlier beat.
     // The rule counts only waves that the block was free to pack at once. A wave is waived when
     // any of its groups had to wait inside the block: behind earlier groups (a group takes the loop
     // at most once a cycle), for its draw's descriptor (5 cycles after the high half), for a held
@@ -407,13 +443,15 @@ package addax_vwp_bench;
     // bench cannot see it, so a wave later than the 6 cycles of one bubble waives the next one.
     function void check_latency(wave_c wave);
       bit held;
+      int queued;
       int bound;
       int arrival;
       int buffer_free;
       buffer_free = end_before(wave.number - 2) + 2;
       loop_times(wave.last_gid, buffer_free);
       arrival = model.group_cycle[wave.last_gid];
-      bound = max2(arrival + 8, (sent_count >= 1) ? beat_end[sent_count - 1] + 3 : 0);
+      queued = link_free_cycle + 3 + wave_state_beats + link_stalls - link_free_stalls;
+      bound = max2(arrival + 8, queued);
       if (verbose) begin
         $display("[%0d] header wave %0d id %0d lanes %0d start %0d, last group %0d accepted %0d, loop turn %0d, bound %0d",
                  cycle, wave.number, wave.id, wave.lane_count, wave.start_valid, wave.last_gid, arrival, loop_time_of[wave.last_gid], bound);
@@ -433,72 +471,94 @@ package addax_vwp_bench;
           latency_worst = max2(latency_worst, cycle - arrival);
         end
         if (cycle > bound) begin
-          fail($sformatf("wave %0d header %0d cycles after its last index (group %0d accepted in cycle %0d), allowed until cycle %0d (loop turn %0d, previous wave's last beat %0d, buffer free %0d)",
+          fail($sformatf("wave %0d header %0d cycles after its last index (group %0d accepted in cycle %0d), allowed until cycle %0d (loop turn %0d, previous wave's last beat %0d, %0d state beats, %0d stalls, buffer free %0d)",
                          wave.number, cycle - arrival, wave.last_gid, arrival, bound, loop_time_of[wave.last_gid],
-                         (sent_count >= 1) ? beat_end[sent_count - 1] : -1, buffer_free));
+                         link_free_cycle, wave_state_beats, link_stalls - link_free_stalls, buffer_free));
         end
       end
-      previous_on_time = (cycle - arrival <= 6) || (sent_count >= 1 && cycle <= beat_end[sent_count - 1] + 3);
+      previous_on_time = (cycle - arrival <= 6) || (cycle <= queued);
+      header_delay[wave.number] = cycle - arrival;
       if (strict_latency && early_descriptors(wave)) begin
+        int strict_bound;
+        strict_bound = arrival + 8;
+
+        // Count from the loop turn where the draw start spacing held the wave's groups
+        if (held) begin
+          strict_bound = max2(strict_bound, max2(loop_time_of[wave.last_gid] + 6, queued));
+          strict_held++;
+        end
+        else begin
+          strict_worst = max2(strict_worst, cycle - arrival);
+        end
         strict_checked++;
-        strict_worst = max2(strict_worst, cycle - arrival);
-        if (cycle - arrival > 8) begin
-          fail($sformatf("wave %0d header %0d cycles after its last index with no backpressure (group %0d accepted in cycle %0d)",
-                         wave.number, cycle - arrival, wave.last_gid, arrival));
+        if (cycle > strict_bound) begin
+          fail($sformatf("wave %0d header %0d cycles after its last index with no backpressure (group %0d accepted in cycle %0d, loop turn %0d, allowed until cycle %0d)",
+                         wave.number, cycle - arrival, wave.last_gid, arrival, loop_time_of[wave.last_gid], strict_bound));
         end
       end
     endfunction
 
-    // A wave left open at a draw end needs the next group loaded by the time the loop decides
+    // A wave left open at a draw end needs the next group present when the loop decides: in the read
+    // stage, its skid register, or written as the pending-batch head with its slot loaded
     function void check_next_present();
       int last;
       int arrival;
+      int turn;
       int descriptor;
       group_c next;
-      last = model.open.gids[model.open.gids.size() - 1];
+      last = model.pending_gid;
       arrival = model.group_cycle[last];
-      next = null;
-      foreach (model.queue[i]) begin
-        if (!model.queue[i].set_cap) begin
-          next = model.queue[i];
-          break;
-        end
-      end
+      turn = max2(arrival + 4, model.earliest_turn[last] + 1);
+      next = model.next_group();
       if (next == null) begin
         fail("wave left open at a draw end with no next group");
         return;
       end
       descriptor = model.descriptor_packet_of(next.draw);
-      if (model.group_cycle[next.gid] > arrival + 2 || descriptor < 0 || model.packet_cycle[descriptor] > arrival + 1) begin
+      if (model.group_cycle[next.gid] > turn - 2 || descriptor < 0 || model.packet_cycle[descriptor] > turn - 2) begin
         fail($sformatf("wave id %0d left open at the end of the draw in group %0d (cycle %0d) although the next group was not loaded",
                        model.open.id, last, arrival));
       end
     endfunction
 
-    // Find the next wave the model expects, settling open draw ends from what was seen
-    function wave_c expect_wave(bit [5:0] id, int lanes);
+    function string beat_kind(bit state);
+      if (state) begin
+        return "state beat";
+      end
+      return "header";
+    endfunction
+
+    // Find the next beat the model expects, settling open draw ends from what the block sends
+    function beat_c expect_beat(bit [511:0] observed);
+      bit       state;
+      bit [5:0] id;
+      int       lanes;
+      state = observed[511];
+      id = observed[5:0];
+      lanes = state ? -1 : int'(observed[11:6]);
       model.advance();
-      while (model.sent.size() == 0 && model.decision_pending) begin
+      while (model.outgoing.size() == 0 && model.decision_pending) begin
         if (model.open.lane_count > 0) begin
           bit close;
-          close = (id == model.open.id && lanes == model.open.lane_count);
+          close = !state && id == model.open.id && lanes == model.open.lane_count;
           if (!close && strict_latency) begin
             check_next_present();
             if (finished) return null;
           end
           model.decide(close);
         end
-        else if (id == model.open.id && lanes == 0) begin
+        else if (!state && id == model.open.id && lanes == 0) begin
           fail($sformatf("wave id %0d sent with no lanes", id));
+          return null;
         end
         else begin
           model.decide(id != model.open.id);
         end
       end
-      if (model.sent.size() == 0) begin
+      if (model.outgoing.size() == 0) begin
         return null;
       end
-      return model.sent.pop_front();
+      return model.outgoing.pop_front();
     endfunction
 
     function string field_diff(bit [511:0] expected, bit [511:0] observed);
@@ -509,25 +569,77 @@ package addax_vwp_bench;
       if (expected[203:12] != observed[203:12]) text = {text, " lane slots differ"};
       if (expected[215:204] != observed[215:204]) text = {text, $sformatf(" start exp %0d/%0d/%0d obs %0d/%0d/%0d", expected[204], expected[210:205], expected[215:211], observed[204], observed[210:205], observed[215:211])};
       if (expected[471:216] != observed[471:216]) text = {text, " descriptor differs"};
-      if (expected[511:472] != observed[511:472]) text = {text, " top bits not zero"};
+      if (expected[511] != observed[511]) text = {text, " kind exp ", beat_kind(expected[511]), " obs ", beat_kind(observed[511])};
+      if (expected[510:472] != observed[510:472]) text = {text, " top bits not zero"};
       return text;
     endfunction
 
-    // Check a header when it first appears
-    function void header_appears();
+    // Check a state beat or a header when it first appears
+    function void first_beat_appears();
       bit [511:0] expected;
-      int         lanes;
-      lanes = int'(vif.wave_data[11:6]);
-      current_wave = expect_wave(vif.wave_data[5:0], lanes);
+      bit [511:0] observed;
+      observed = vif.wave_data;
+      current_beat = expect_beat(observed);
       if (finished) return;
-      if (current_wave == null) begin
-        fail($sformatf("header of wave id %0d lanes %0d with no wave expected (model: %0d groups waiting, open wave id %0d with %0d lanes, %0d draws, %0d descriptors in slot 0, %0d packets, draw %0d)",
-                       vif.wave_data[5:0], lanes, model.queue.size(), model.open.id, model.open.lane_count, model.draws.size(), model.descriptors[0].size(), model.packets, model.draw));
+      if (current_beat == null) begin
+        fail($sformatf("%s of wave id %0d lanes %0d with nothing expected (model: %0d groups waiting, open wave id %0d with %0d lanes, %0d draws, %0d packets, draw %0d)",
+                       beat_kind(observed[511]), observed[5:0], observed[11:6], model.queue.size(), model.open.id,
+                       model.open.lane_count, model.draws.size(), model.packets, model.draw));
         return;
       end
-      expected = current_wave.header();
-      if (vif.wave_data !== expected) begin
-        fail($sformatf("header of wave %0d differs:%s", current_wave.number, field_diff(expected, vif.wave_data)));
+      expected = current_beat.word();
+      if (observed !== expected) begin
+        fail($sformatf("%s of wave %0d (draw %0d) differs:%s", beat_kind(current_beat.state), current_beat.wave.number,
+                       current_beat.draw, field_diff(expected, observed)));
+        return;
+      end
+      first_seen = 1;
+      if (current_beat.state) begin
+        state_appears(observed);
+      end
+      else begin
+        header_appears(observed);
+      end
+    endfunction
+
+    // Check a draw start against the draws in link order, and keep its state for the slot
+    function void take_start(bit [511:0] observed);
+      draw_c    d;
+      bit [5:0] slot;
+      if (next_start_draw >= model.draws.size()) begin
+        fail("draw start with no draw left");
+        return;
+      end
+      d = model.draws[next_start_draw];
+      slot = observed[210:205];
+      if (observed[471:216] != d.descriptor || slot != d.slot) begin
+        fail($sformatf("draw %0d descriptor or slot wrong in wave id %0d", next_start_draw, observed[5:0]));
+        return;
+      end
+      start_wave[next_start_draw] = int'(observed[5:0]);
+      start_lane[next_start_draw] = int'(observed[215:211]);
+      next_start_draw++;
+      slot_state[slot] = observed[471:216];
+      slot_state_valid[slot] = 1;
+    endfunction
+
+    function void state_appears(bit [511:0] observed);
+      if (wave_state_beats > 0 && int'(observed[5:0]) != state_wave_id) begin
+        fail($sformatf("state beat names wave id %0d after a state beat of wave id %0d", observed[5:0], state_wave_id));
+        return;
+      end
+      state_wave_id = int'(observed[5:0]);
+      take_start(observed);
+    endfunction
+
+    function void header_appears(bit [511:0] observed);
+      int       lanes;
+      bit [5:0] id;
+      current_wave = current_beat.wave;
+      id = observed[5:0];
+      lanes = int'(observed[11:6]);
+      if (wave_state_beats > 0 && int'(id) != state_wave_id) begin
+        fail($sformatf("state beats name wave id %0d, but the header after them is wave id %0d", state_wave_id, id));
         return;
       end
 
@@ -537,35 +649,49 @@ package addax_vwp_bench;
         return;
       end
 
-      // Check the draw start against the draws in link order
       if (current_wave.start_valid) begin
-        draw_c d;
-        if (next_start_draw >= model.draws.size()) begin
-          fail("draw start with no draw left");
-          return;
-        end
-        d = model.draws[next_start_draw];
-        if (vif.wave_data[471:216] != d.descriptor || vif.wave_data[210:205] != d.slot) begin
-          fail($sformatf("draw %0d descriptor or slot wrong in wave %0d", next_start_draw, current_wave.number));
-          return;
-        end
-        start_wave[next_start_draw] = int'(vif.wave_data[5:0]);
-        start_lane[next_start_draw] = int'(vif.wave_data[215:211]);
-        next_start_draw++;
+        take_start(observed);
+        if (finished) return;
       end
+
+      // Bind every lane to its slot's state
+      for (int i = 0; i < lanes; i++) begin
+        bit [5:0] slot;
+        draw_c    d;
+        slot = observed[12 + 6*i +: 6];
+        d = model.draws[current_wave.lane_draw[i]];
+        if (!slot_state_valid[slot]) begin
+          fail($sformatf("lane %0d of wave %0d has slot %0d, for which no state was given", i, current_wave.number, slot));
+          return;
+        end
+        if (slot_state[slot] != d.descriptor) begin
+          fail($sformatf("lane %0d of wave %0d binds to another state than that of its draw %0d (slot %0d)", i, current_wave.number, d.serial, slot));
+          return;
+        end
+        seen_state[id][i] = slot_state[slot];
+      end
+
       check_latency(current_wave);
-      seen_lanes[current_wave.id] = lanes;
-      seen_complete[current_wave.id] = 0;
+      wave_state_beats = 0;
+      seen_lanes[id] = lanes;
+      seen_complete[id] = 0;
       for (int i = 0; i < 32; i++) begin
-        seen_slot[current_wave.id][i] = vif.wave_data[12 + 6*i +: 6];
+        seen_slot[id][i] = observed[12 + 6*i +: 6];
       end
-      header_seen = 1;
       header_cycle = cycle;
     endfunction
 
     function void wave_transfer();
       bit [511:0] expected;
+      beats_taken++;
+      if (wave_beat == 0 && current_beat.state) begin
+        state_beats_taken++;
+        wave_state_beats++;
+        first_seen = 0;
+        return;
+      end
       if (wave_beat == 0) begin
+        headers_taken++;
         id_state[current_wave.id] = 1;
         id_sent_cycle[current_wave.id] = cycle;
         id_number[current_wave.id] = current_wave.number;
@@ -601,13 +727,15 @@ package addax_vwp_bench;
       if (wave_beat == 2) begin
         seen_complete[current_wave.id] = 1;
         beat_end.push_back(cycle);
+        link_free_cycle = cycle;
+        link_free_stalls = link_stalls;
         wave_end[current_wave.number] = cycle;
         sent_count++;
         if (!done_after_header) begin
           schedule_report(current_wave);
         end
         wave_beat = 0;
-        header_seen = 0;
+        first_seen = 0;
         return;
       end
       wave_beat = 2;
@@ -688,6 +816,10 @@ package addax_vwp_bench;
       if (seen_vertex[wave_id][lane] != expected || seen_slot[wave_id][lane] != d.slot) begin
         fail($sformatf("triangle of draw %0d corner %0d rebuilds to vertex %08x slot %0d, expected %08x slot %0d", triangle.draw, corner,
                        seen_vertex[wave_id][lane], seen_slot[wave_id][lane], expected, d.slot));
+        return;
+      end
+      if (seen_state[wave_id][lane] != d.descriptor) begin
+        fail($sformatf("triangle of draw %0d corner %0d names lane %0d of wave id %0d, which the dispatcher bound to another state", triangle.draw, corner, lane, wave_id));
       end
     endfunction
 
@@ -760,6 +892,17 @@ package addax_vwp_bench;
         words += model.closed[i].words();
       end
       return (model.closed.size() + 1 >= 56) || (words >= 1024 - 3 * 64);
+    endfunction
+
+    // Tell whether the dispatcher holds wave_ready low in this cycle
+    function bit wave_held();
+      if (cycle < wave_hold_from || cycle >= wave_hold_until) begin
+        return 0;
+      end
+      if (wave_hold_period == 0) begin
+        return 1;
+      end
+      return (cycle - wave_hold_from) % wave_hold_period < wave_hold_length;
     endfunction
 
     // One cycle of every partner, taken at the falling edge
@@ -923,13 +1066,16 @@ package addax_vwp_bench;
       note_zero_lane();
 
       // Dispatcher side
-      next_wave_ready = chance(wave_ready_percent);
-      if (vif.wave_valid === 1'b1 && wave_beat == 0 && !header_seen) begin
-        header_appears();
+      next_wave_ready = chance(wave_ready_percent) && !wave_held();
+      if (vif.wave_valid === 1'b1 && wave_beat == 0 && !first_seen) begin
+        first_beat_appears();
         if (finished) return;
       end
       note_zero_lane();
       vif.wave_ready = next_wave_ready;
+      if (vif.wave_valid === 1'b1 && !next_wave_ready) begin
+        link_stalls++;
+      end
       wave_transfer_now = (vif.wave_valid === 1'b1) && next_wave_ready;
       if (wave_transfer_now) begin
         wave_transfer();
@@ -1010,8 +1156,12 @@ package addax_vwp_bench;
       model.finish();
       note_zero_lane();
       previous_on_time = 1;
-      if (model.sent.size() > 0) begin
-        fail($sformatf("%s: wave %0d (id %0d, %0d lanes) expected but never sent", phase, model.sent[0].number, model.sent[0].id, model.sent[0].lane_count));
+      if (model.outgoing.size() > 0) begin
+        fail($sformatf("%s: %s of wave %0d (id %0d, %0d lanes) expected but never sent", phase, beat_kind(model.outgoing[0].state),
+                       model.outgoing[0].wave.number, model.outgoing[0].wave.id, model.outgoing[0].wave.lane_count));
+      end
+      if (next_start_draw != model.draws.size()) begin
+        fail($sformatf("%s: %0d draw states received for %0d draws", phase, next_start_draw, model.draws.size()));
       end
       if (model.closed.size() > 0) begin
         fail($sformatf("%s: triangles of wave %0d never retired", phase, model.closed[0].number));
@@ -1022,7 +1172,7 @@ package addax_vwp_bench;
       if (model.api_triangles.size() > 0) begin
         fail($sformatf("%s: %0d triangles never released", phase, model.api_triangles.size()));
       end
-      $display("[%0d] %s done: %0d waves, %0d triangles checked", cycle, phase, model.closes, triangles_checked);
+      $display("[%0d] %s done: %0d waves, %0d state beats, %0d triangles checked", cycle, phase, model.closes, model.state_beats, triangles_checked);
     endtask
 
     task expect_irq(bit value, string phase);
@@ -1896,7 +2046,7 @@ package addax_vwp_bench;
         end
       end
       drain("latency 48 draws");
-      $display("[%0d] latency: strict checks %0d, worst %0d cycles", cycle, strict_checked, strict_worst);
+      $display("[%0d] latency: strict checks %0d (%0d counted from a held loop turn), worst %0d cycles", cycle, strict_checked, strict_held, strict_worst);
     endtask
 
     task run_random();
@@ -1934,6 +2084,12 @@ package addax_vwp_bench;
       done_hold = 0;
       done_after_header = 0;
       strict_latency = 0;
+      strict_held = 0;
+      wave_hold_from = -1;
+      wave_hold_until = -1;
+      wave_hold_period = 0;
+      wave_hold_length = 0;
+      short_draw_index = 64'h10_0000;
       latency_checked = 0;
       latency_waived = 0;
       latency_worst = 0;
@@ -1975,6 +2131,7 @@ package addax_vwp_bench;
         $display("[%0d] %0d vertices not rebuilt because their wave was still in flight", cycle, vertex_skipped);
       end
       $display("[%0d] %0d triangles checked end to end", cycle, triangles_checked);
+      $display("[%0d] draw ends: %0d closed for a slot already in the wave, %0d kept open for a next group present", cycle, model.closes_for_slot, model.kept_open);
       $display("BENCH PASS");
       finished = 1;
       $finish;

@@ -8,6 +8,15 @@ package addax_vwp_model;
   localparam int LANES = 32;
   localparam int SLOTS = 64;
 
+  // Margins of a next group that is present for certain
+  // A group's loop turn comes at least 3 cycles after its acceptance, a cycle after the group before it and 3 cycles
+  // after the draw start before it. A next group accepted 5 cycles ahead of that earliest turn of the draw's last group,
+  // with its descriptor 8 cycles ahead and no held descriptor among the 8 packets before it, is written and readable
+  // by then whatever the skid buffer, bank-pair and descriptor port waits were.
+  localparam int PRESENT_GROUP_MARGIN = 5;
+  localparam int PRESENT_DESCRIPTOR_MARGIN = 8;
+  localparam int PRESENT_HOLD_DISTANCE = 8;
+
   // Pack an index group
   function automatic bit [159:0] group_word(bit [127:0] indices, bit [5:0] slot, bit last, int count);
     bit [159:0] word;
@@ -86,6 +95,8 @@ package addax_vwp_model;
     int         lane_count;
     bit [31:0]  vertex [LANES];
     bit [5:0]   slot [LANES];
+    int         lane_draw [LANES];
+    bit [63:0]  slots;
     bit         start_valid;
     bit [5:0]   start_slot;
     bit [4:0]   start_lane;
@@ -108,9 +119,11 @@ package addax_vwp_model;
       start_draw = -1;
       tri_count = 0;
       last_gid = -1;
+      slots = '0;
       for (int i = 0; i < LANES; i++) begin
         vertex[i] = '0;
         slot[i] = '0;
+        lane_draw[i] = -1;
       end
     endfunction
 
@@ -165,6 +178,32 @@ package addax_vwp_model;
     endfunction
   endclass
 
+  // One expected first beat, a state beat or a wave's header
+  class beat_c;
+    bit         state;
+    wave_c      wave;
+    int         draw;
+    bit [5:0]   slot;
+    bit [4:0]   lane;
+    bit [255:0] descriptor;
+
+    // Build the beat as the wave link carries it
+    function bit [511:0] word();
+      bit [511:0] beat;
+      if (!state) begin
+        return wave.header();
+      end
+      beat = '0;
+      beat[5:0] = wave.id;
+      beat[204] = 1'b1;
+      beat[210:205] = slot;
+      beat[215:211] = lane;
+      beat[471:216] = descriptor;
+      beat[511] = 1'b1;
+      return beat;
+    endfunction
+  endclass
+
   // One triangle in API order, for the end-to-end check
   class triangle_c;
     int        draw;
@@ -194,6 +233,8 @@ package addax_vwp_model;
     int         group_packet [$];
     int         group_cycle [$];
     int         group_draw [$];
+    int         earliest_turn [$];
+    int         last_start_turn;
     int         hold_gid [$];
     int         packet_cycle [$];
     string      last_error;
@@ -213,14 +254,18 @@ package addax_vwp_model;
     bit [4:0]   corner_lane [3];
     bit         corner_select [3];
     bit         decision_pending;
+    int         pending_gid;
     wave_c      last_record_wave;
     int         last_record_index;
-    wave_c      sent [$];
+    beat_c      outgoing [$];
     wave_c      closed [$];
     bit [5:0]   zero_lane_ids [$];
     int         closes;
     int         closes_inside_group;
     int         neighbors_across_close;
+    int         closes_for_slot;
+    int         kept_open;
+    int         state_beats;
 
     function new();
       for (int i = 0; i < WINDOW_DEPTH; i++) begin
@@ -251,6 +296,8 @@ package addax_vwp_model;
       group_packet.delete();
       group_cycle.delete();
       group_draw.delete();
+      earliest_turn.delete();
+      last_start_turn = -100;
       hold_gid.delete();
       packet_cycle.delete();
       api_triangles.delete();
@@ -267,14 +314,22 @@ package addax_vwp_model;
       base = '0;
       draw_slot = '0;
       decision_pending = 0;
+      pending_gid = -1;
       last_record_wave = null;
       last_record_index = -1;
-      sent.delete();
+      outgoing.delete();
       closed.delete();
       zero_lane_ids.delete();
       closes = 0;
       closes_inside_group = 0;
       neighbors_across_close = 0;
+      closes_for_slot = 0;
+      kept_open = 0;
+      state_beats = 0;
+    endfunction
+
+    function int max_int(int a, int b);
+      return (a > b) ? a : b;
     endfunction
 
     function void flag_error(int cycle, string reason);
@@ -373,12 +428,17 @@ package addax_vwp_model;
       group_c group;
       draw_c  current;
       int     count;
+      int     turn;
       bit     last;
       count = int'(word[136:135]) + 1;
       last = word[134];
       if (count < 4 && !last) begin
         flag_error(cycle, "short group without end of draw");
         return;
+      end
+      turn = cycle + 3;
+      if (earliest_turn.size() > 0) begin
+        turn = max_int(turn, earliest_turn[earliest_turn.size() - 1] + 1);
       end
       if (!in_draw) begin
         bit [5:0] slot;
@@ -387,7 +447,10 @@ package addax_vwp_model;
         started[slot]++;
         draws.push_back(current);
         in_draw = 1;
+        turn = max_int(turn, last_start_turn + 3);
+        last_start_turn = turn;
       end
+      earliest_turn.push_back(turn);
       current = draws[draws.size() - 1];
       group = new();
       group.gid = groups;
@@ -448,6 +511,7 @@ package addax_vwp_model;
     // Run the loop as far as the link's packets decide it
     function void advance();
       group_c group;
+      settle();
       while (!decision_pending && queue.size() > 0) begin
         group = queue[0];
         if (group.set_cap) begin
@@ -463,9 +527,11 @@ package addax_vwp_model;
         end
         void'(queue.pop_front());
         loop_group(group);
+        settle();
       end
     endfunction
 
+    // Start a draw with an empty window
     function void start_draw(int serial);
       draw_c d;
       d = draws[serial];
@@ -475,6 +541,9 @@ package addax_vwp_model;
       base = d.descriptor[31:0];
       draw_slot = d.slot;
       last_record_wave = null;
+      for (int i = 0; i < WINDOW_DEPTH; i++) begin
+        window[i].valid = 0;
+      end
     endfunction
 
     // Look an index up in the window as it stood at the group's start and among the group's new vertices
@@ -498,6 +567,20 @@ package addax_vwp_model;
       return 0;
     endfunction
 
+    // Queue the start that the open wave's header held as a state beat
+    function void push_state_beat();
+      beat_c beat;
+      beat = new();
+      beat.state = 1;
+      beat.wave = open;
+      beat.draw = open.start_draw;
+      beat.slot = open.start_slot;
+      beat.lane = open.start_lane;
+      beat.descriptor = open.descriptor;
+      outgoing.push_back(beat);
+      state_beats++;
+    endfunction
+
     function void loop_group(group_c group);
       entry_c added [$];
       bit [4:0] lane;
@@ -509,6 +592,7 @@ package addax_vwp_model;
         if (open.gids.size() == 0 || open.gids[open.gids.size() - 1] != group.gid) begin
           open.gids.push_back(group.gid);
         end
+        open.slots[draw_slot] = 1'b1;
 
         // Resolve the index or give it the next lane
         foreach (added[k]) begin
@@ -522,7 +606,11 @@ package addax_vwp_model;
           select = 0;
           open.vertex[open.lane_count] = group.index[i] + base;
           open.slot[open.lane_count] = draw_slot;
+          open.lane_draw[open.lane_count] = draw;
           if (draw_position == 0) begin
+            if (open.start_valid) begin
+              push_state_beat();
+            end
             open.start_valid = 1;
             open.start_slot = draw_slot;
             open.start_lane = lane;
@@ -565,12 +653,8 @@ package addax_vwp_model;
             last_record_wave = null;
           end
           if (!close && last_index) begin
-            if (open.start_valid) begin
-              close = 1;
-            end
-            else begin
-              decision_pending = 1;
-            end
+            decision_pending = 1;
+            pending_gid = group.gid;
           end
           if (close) begin
             close_wave(group.gid);
@@ -596,7 +680,12 @@ package addax_vwp_model;
       open.last_gid = gid;
       closed.push_back(open);
       if (open.lane_count > 0) begin
-        sent.push_back(open);
+        beat_c beat;
+        beat = new();
+        beat.state = 0;
+        beat.wave = open;
+        beat.draw = open.start_draw;
+        outgoing.push_back(beat);
       end
       else begin
         zero_lane_ids.push_back(open.id);
@@ -606,12 +695,70 @@ package addax_vwp_model;
       open = new(wave_number);
     endfunction
 
-    // Settle a draw end that the model could not decide alone
-    function void decide(bit close);
+    // Find the next index group on the link, past any TRI_CAP change
+    function group_c next_group();
+      foreach (queue[i]) begin
+        if (!queue[i].set_cap) begin
+          return queue[i];
+        end
+      end
+      return null;
+    endfunction
+
+    // Tell whether the next group is written and readable by the loop turn of the draw's last group, whatever the block's waits
+    function bit surely_present(group_c next);
+      int turn;
+      int packet;
+      int descriptor;
+      turn = earliest_turn[pending_gid];
+      packet = group_packet[next.gid];
+      if (group_cycle[next.gid] > turn - PRESENT_GROUP_MARGIN) begin
+        return 0;
+      end
+      descriptor = descriptor_packet_of(next.draw);
+      if (descriptor < 0 || hold_gid[descriptor] >= 0 || packet_cycle[descriptor] > turn - PRESENT_DESCRIPTOR_MARGIN) begin
+        return 0;
+      end
+      for (int p = max_int(0, packet - PRESENT_HOLD_DISTANCE); p < packet; p++) begin
+        if (hold_gid[p] >= 0) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Settle an open draw end from the next group where the link alone decides it
+    // A next draw whose slot has an index in the open wave closes it, present or not. Otherwise the wave closes only
+    // when no next group is present, which the model knows only when the group came early enough.
+    function void settle();
+      group_c next;
+      if (!decision_pending) begin
+        return;
+      end
+      next = next_group();
+      if (next == null) begin
+        return;
+      end
+      if (open.slots[draws[next.draw].slot]) begin
+        closes_for_slot++;
+        resolve(1);
+      end
+      else if (surely_present(next)) begin
+        kept_open++;
+        resolve(0);
+      end
+    endfunction
+
+    function void resolve(bit close);
       decision_pending = 0;
       if (close) begin
-        close_wave(open.gids.size() > 0 ? open.gids[open.gids.size() - 1] : -1);
+        close_wave(pending_gid);
       end
+    endfunction
+
+    // Settle a draw end that the model could not decide alone
+    function void decide(bit close);
+      resolve(close);
       advance();
     endfunction
 
