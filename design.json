@@ -57,8 +57,8 @@
       "+test=completion",
       "+test=errors",
       "+test=reset",
-      "+test=bist",
       "+test=latency",
+      "+test=short_draws",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -2049,6 +2049,127 @@ package addax_vwp_bench;
       $display("[%0d] latency: strict checks %0d (%0d counted from a held loop turn), worst %0d cycles", cycle, strict_checked, strict_held, strict_worst);
     endtask
 
+    // Take three indices that no draw has used
+    function index_q new_triangle();
+      index_q indices;
+      indices = unique_indices(3, short_draw_index);
+      return indices;
+    endfunction
+
+    // Load a descriptor into each of the 64 slots
+    task load_short_descriptors();
+      for (int s = 0; s < 64; s++) begin
+        push_descriptor(6'(s), random_descriptor());
+      end
+      wait_sent();
+      cycles(8);
+    endtask
+
+    // Offer one one-triangle draw per slot, one group a cycle, and count what the dispatcher takes
+    task offer_short_draws(string phase, output int waves, output int states, output int beats);
+      int headers_before;
+      int states_before;
+      int beats_before;
+      headers_before = headers_taken;
+      states_before = state_beats_taken;
+      beats_before = beats_taken;
+      for (int n = 0; n < 64; n++) begin
+        push_draw(6'(n), new_triangle(), 0, -2);
+      end
+      drain(phase);
+      waves = headers_taken - headers_before;
+      states = state_beats_taken - states_before;
+      beats = beats_taken - beats_before;
+    endtask
+
+    task check_short_draws(string phase, int waves, int states, int beats, int expected_waves, int expected_states);
+      if (waves != expected_waves || states != expected_states || beats != expected_states + 3 * expected_waves) begin
+        fail($sformatf("%s: %0d waves, %0d state beats and %0d beats, expected %0d, %0d and %0d", phase, waves, states, beats,
+                       expected_waves, expected_states, expected_states + 3 * expected_waves));
+      end
+    endtask
+
+    task run_short_draws();
+      int waves;
+      int states;
+      int beats;
+      $display("[%0d] short draws: 64 one-triangle draws, descriptors loaded first, one group a cycle", cycle);
+      set_traffic(0, 100, 100, 2, 0);
+      load_short_descriptors();
+      offer_short_draws("short draws", waves, states, beats);
+      $display("FIGURE short_draw_waves %0d", waves);
+      $display("[%0d] short draws: %0d waves, %0d state beats, %0d beats in all", cycle, waves, states, beats);
+      check_short_draws("short draws", waves, states, beats, 7, 57);
+
+      // Stall the loop behind a waiting state beat or a full wave buffer, at every phase over the rounds
+      $display("[%0d] short draws: wave_ready low for one to three cycles in every period of 7 to 17 cycles", cycle);
+      for (int length = 1; length <= 3; length++) begin
+        for (int period = 7; period <= 17; period += 2) begin
+          load_short_descriptors();
+          wave_hold_from = cycle + length;
+          wave_hold_until = cycle + 400;
+          wave_hold_period = period;
+          wave_hold_length = length;
+          offer_short_draws($sformatf("short draws, wave_ready low %0d of every %0d cycles", length, period), waves, states, beats);
+          check_short_draws("short draws with wave_ready stalls", waves, states, beats, 7, 57);
+        end
+      end
+
+      // Let each wave hold two draws, so that a wave buffer rather than the state beat stops the loop
+      $display("[%0d] short draws: TRI_CAP 2, wave_ready low for one to three cycles in every period of 5 to 9 cycles", cycle);
+      push_register(0, 2);
+      for (int length = 1; length <= 3; length++) begin
+        for (int period = 5; period <= 9; period += 2) begin
+          load_short_descriptors();
+          wave_hold_from = cycle + period;
+          wave_hold_until = cycle + 400;
+          wave_hold_period = period;
+          wave_hold_length = length;
+          offer_short_draws($sformatf("short draws, TRI_CAP 2, wave_ready low %0d of every %0d cycles", length, period), waves, states, beats);
+          check_short_draws("short draws, TRI_CAP 2, with wave_ready stalls", waves, states, beats, 32, 32);
+        end
+      end
+      wave_hold_period = 0;
+      wave_hold_until = -1;
+      push_register(0, 128);
+
+      // Hold the completion reports of 58 waves, then release one every period cycles while the draws arrive
+      $display("[%0d] short draws: the loop stalls for wave ids", cycle);
+      for (int round = 0; round < 8; round++) begin
+        int period;
+        int headers_before;
+        int states_before;
+        int beats_before;
+        int start;
+        period = 28 + round % 4;
+        done_hold = 1;
+        for (int n = 0; n < 58; n++) begin
+          push_draw(6'(n), new_triangle(), random_descriptor(), -1);
+          push_gap(8);
+        end
+        wait_held("short draws, wave ids held", 58, 58);
+        load_short_descriptors();
+        start = cycle + 40 + 3 * round;
+        foreach (reports[i]) begin
+          reports[i].due = start + i * period;
+          reports[i].forced = 1;
+        end
+        headers_before = headers_taken;
+        states_before = state_beats_taken;
+        beats_before = beats_taken;
+        for (int n = 0; n < 64; n++) begin
+          push_draw(6'(n), new_triangle(), 0, -2);
+        end
+        while (headers_taken - headers_before < 7 && cycle - start < 3000) begin
+          @(negedge vif.clk);
+        end
+        done_hold = 0;
+        drain($sformatf("short draws, one wave id freed every %0d cycles", period));
+        check_short_draws("short draws with wave id stalls", headers_taken - headers_before, state_beats_taken - states_before,
+                          beats_taken - beats_before, 7, 57);
+      end
+    endtask
+
     task run_random();
       $display("[%0d] random: every pattern with random backpressure and TRI_CAP", cycle);
       for (int round = 0; round < 6; round++) begin
@@ -2120,10 +2241,14 @@ package addax_vwp_bench;
         "backpressure": run_backpressure();
         "completion": run_completion();
         "errors": run_errors();
-        "reset": run_reset();
+        "reset": begin
+          run_reset();
+          run_bist();
+        end
         "bist": run_bist();
         "latency": run_latency();
         "random": run_random();
+        "short_draws": run_short_draws();
         default: fail($sformatf("unknown test %s", test));
       endcase
       $display("[%0d] latency rule: %0d waves checked, worst %0d cycles from last index while the wave link was free, %0d waived", cycle, latency_checked, latency_worst, latency_waived);
