@@ -1431,6 +1431,7 @@ package addax_vwp_bench;
       end
       wave_ready_percent = 100;
       drain("draws one slot held descriptors");
+      run_shared_draws();
     endtask
 
     task run_backpressure();
@@ -1466,6 +1467,25 @@ package addax_vwp_bench;
       end
       wave_ready_percent = 100;
       push_register(0, 128);
+
+      // Keep state beats waiting on a slow or stopped wave link while short draws share waves
+      $display("[%0d] backpressure: state beats under random wave_ready", cycle);
+      for (int round = 0; round < 4; round++) begin
+        int waves;
+        int states;
+        int beats;
+        set_traffic(0, 20 + 20 * round, 100, 4, 1);
+        load_short_descriptors();
+        if (round % 2 == 1) begin
+          wave_hold_from = cycle + 30 * round;
+          wave_hold_until = wave_hold_from + 60;
+          wave_hold_period = 0;
+        end
+        offer_short_draws($sformatf("backpressure short draws, wave_ready %0d%%", 20 + 20 * round), waves, states, beats);
+        check_short_draws("backpressure short draws", waves, states, beats, 7, 57);
+      end
+      wave_hold_until = -1;
+      set_traffic(0, 100, 100, 4, 0);
     endtask
 
     task run_completion();
@@ -1804,6 +1824,49 @@ package addax_vwp_bench;
       drain("errors final traffic");
     endtask
 
+    // Reset while a state beat waits for the wave link, then let draws of the same slots share a wave
+    task reset_state_beat();
+      int headers_before;
+      int states_before;
+      $display("[%0d] reset: a state beat waits for the wave link", cycle);
+      set_traffic(0, 0, 100, 4, 0);
+      for (int s = 0; s < 6; s++) begin
+        push_descriptor(6'(s), random_descriptor());
+      end
+      wait_sent();
+      for (int n = 0; n < 6; n++) begin
+        push_draw(6'(n), new_triangle(), 0, -2);
+      end
+      wait_sent();
+      for (int i = 0; i < 40 && !(vif.wave_valid === 1'b1 && vif.wave_data[511] === 1'b1); i++) begin
+        cycles(1);
+      end
+      if (vif.wave_valid !== 1'b1 || vif.wave_data[511] !== 1'b1) begin
+        fail("no state beat waiting before the reset");
+        return;
+      end
+      for_reset = 1;
+      for (int s = 0; s < 10; s++) begin
+        push_descriptor(6'(s), random_descriptor());
+      end
+      for_reset = 0;
+      apply_reset(4, 1);
+      set_traffic(0, 100, 100, 4, 0);
+      check_first_access();
+      wait_sent();
+      cycles(8);
+      headers_before = headers_taken;
+      states_before = state_beats_taken;
+      for (int n = 0; n < 10; n++) begin
+        push_draw(6'(n), new_triangle(), 0, -2);
+      end
+      drain("reset with a state beat waiting");
+      if (headers_taken - headers_before != 1 || state_beats_taken - states_before != 9) begin
+        fail($sformatf("ten one-triangle draws after the reset gave %0d waves and %0d state beats, expected 1 and 9",
+                       headers_taken - headers_before, state_beats_taken - states_before));
+      end
+    endtask
+
     task run_reset();
       $display("[%0d] reset: wave stalled, link idle, every enable low", cycle);
       poke_in_reset = 1;
@@ -1854,6 +1917,7 @@ package addax_vwp_bench;
         random_draws(20, 20, 20, 64);
         drain($sformatf("reset mid-traffic %0d", n));
       end
+      reset_state_beat();
     endtask
 
     task run_bist();
@@ -2046,6 +2110,7 @@ package addax_vwp_bench;
         end
       end
       drain("latency 48 draws");
+      run_shared_latency();
       $display("[%0d] latency: strict checks %0d (%0d counted from a held loop turn), worst %0d cycles", cycle, strict_checked, strict_held, strict_worst);
     endtask
 
@@ -2167,6 +2232,179 @@ package addax_vwp_bench;
         drain($sformatf("short draws, one wave id freed every %0d cycles", period));
         check_short_draws("short draws with wave id stalls", headers_taken - headers_before, state_beats_taken - states_before,
                           beats_taken - beats_before, 7, 57);
+      end
+    endtask
+
+    // Close a wave at the end of draw A, then let the next draw B close two waves in its last group
+    task run_shared_latency();
+      $display("[%0d] latency: TRI_CAP 3, a draw closes its wave at its end and the next draw closes two waves in one group", cycle);
+      set_traffic(0, 100, 100, 2, 0);
+      strict_latency = 1;
+      push_register(0, 3);
+      for (int ahead = 0; ahead < 6; ahead++) begin
+        int     count;
+        int     gap;
+        int     first_wave;
+        index_q first_indices;
+        index_q second_indices;
+
+        // Pick the one-group draws ahead and the size of draw A, so that A's end reaches TRI_CAP
+        count = (ahead < 4) ? ahead : 3 * (ahead - 3);
+        gap = (ahead == 4) ? 6 : 0;
+        first_indices = unique_indices((count % 3 == 0) ? 9 : 3 * (3 - count % 3), short_draw_index);
+        second_indices = unique_indices(12, short_draw_index);
+
+        // Load every descriptor first
+        for (int k = 0; k < count; k++) begin
+          push_descriptor(6'(32 + k), random_descriptor());
+        end
+        push_descriptor(6'd48, random_descriptor());
+        push_descriptor(6'd49, random_descriptor());
+        wait_sent();
+        cycles(20);
+        first_wave = model.wave_number;
+
+        // Send the draws one group a cycle
+        for (int k = 0; k < count; k++) begin
+          push_draw(6'(32 + k), new_triangle(), 0, -2);
+        end
+        if (gap > 0) begin
+          push_gap(gap);
+        end
+        push_draw(6'd48, first_indices, 0, -2);
+        push_draw(6'd49, second_indices, 0, -2);
+        drain($sformatf("latency TRI_CAP 3 double close, %0d one-group draws ahead, pause %0d", count, gap));
+        $display("[%0d] latency: header delays of waves %0d to %0d: %0d, %0d, %0d cycles", cycle, model.wave_number - 3, model.wave_number - 1,
+                 header_delay.exists(model.wave_number - 3) ? header_delay[model.wave_number - 3] : -1,
+                 header_delay.exists(model.wave_number - 2) ? header_delay[model.wave_number - 2] : -1,
+                 header_delay.exists(model.wave_number - 1) ? header_delay[model.wave_number - 1] : -1);
+        if (model.wave_number - first_wave < 3) begin
+          fail($sformatf("%0d waves closed, expected at least 3", model.wave_number - first_wave));
+        end
+      end
+      push_register(0, 128);
+      strict_latency = 0;
+    endtask
+
+    // Runs of draws that share waves, with slots reused within a wave's span
+    task run_shared_draws();
+      int closes_before;
+      set_traffic(0, 100, 100, 4, 0);
+
+      // Keep a group of slot 5 with end of draw in the loop input while both wave buffers wait
+      $display("[%0d] draws: a draw end of slot 5 waits in the loop with both wave buffers full, while slot 5 is released, loaded and read again", cycle);
+      for (int n = 0; n < 4; n++) begin
+        push_descriptor(6'd20, random_descriptor());
+        push_descriptor(6'd5, random_descriptor());
+        wait_sent();
+        cycles(10);
+        wave_ready_percent = 0;
+        push_draw(6'd20, unique_indices(60, short_draw_index), 0, -2);
+        push_draw(6'd5, unique_indices(3 + 3 * (n % 2), short_draw_index), 0, -2);
+        push_draw(6'd5, unique_indices(6, short_draw_index), random_descriptor(), -1);
+        push_draw(6'd21, unique_indices(9, short_draw_index), random_descriptor(), -1);
+        cycles(60 + 20 * n);
+        wave_ready_percent = 100;
+        drain($sformatf("draws slot 5 reloaded behind a stalled draw end, round %0d", n));
+      end
+
+      // Close a wave inside draw F's last group at TRI_CAP 4, then start a draw of the slot of draw E before F
+      $display("[%0d] draws: TRI_CAP 4, a close inside a draw's last group, then a draw of a slot used earlier in the closed wave", cycle);
+      push_register(0, 4);
+      for (int n = 0; n < 2; n++) begin
+        closes_before = model.closes;
+        for (int k = 0; k < 4 * n; k++) begin
+          push_descriptor(6'(50 + k), random_descriptor());
+        end
+        push_descriptor(6'd7, random_descriptor());
+        push_descriptor(6'd8, random_descriptor());
+        wait_sent();
+        cycles(20);
+        for (int k = 0; k < 4 * n; k++) begin
+          push_draw(6'(50 + k), new_triangle(), 0, -2);
+        end
+        push_draw(6'd7, new_triangle(), 0, -2);
+        push_draw(6'd8, unique_indices(12, short_draw_index), 0, -2);
+        push_descriptor(6'd7, random_descriptor());
+        push_draw(6'd7, new_triangle(), 0, -2);
+        drain($sformatf("draws close inside the last group, %0d draws ahead", 4 * n));
+        $display("[%0d] draws: %0d waves, expected %0d", cycle, model.closes - closes_before, 2 + n);
+        if (model.closes - closes_before != 2 + n) begin
+          fail($sformatf("%0d waves for the draws after a close inside a draw's last group, expected %0d", model.closes - closes_before, 2 + n));
+        end
+      end
+
+      // Let draw D's indices in the open wave all hit the wave before, then close before the next draw of D's slot
+      // Draws ahead keep D's slot loaded until D's last group is read, so the next draw of it comes just in time.
+      $display("[%0d] draws: TRI_CAP 4, a draw with only hits in the open wave, another draw, then a draw of the first one's slot", cycle);
+      for (int n = 1; n <= 2; n++) begin
+        index_q     indices;
+        bit [31:0]  first;
+        first = 32'(short_draw_index);
+        short_draw_index += 16;
+        indices = {};
+        for (int i = 0; i < 12; i++) begin
+          indices.push_back(first + 32'(i));
+        end
+        indices = {indices, first, first + 1, first + 2};
+        for (int k = 0; k < 4 * n; k++) begin
+          push_descriptor(6'(50 + k), random_descriptor());
+        end
+        push_descriptor(6'd3, random_descriptor());
+        push_descriptor(6'd4, random_descriptor());
+        wait_sent();
+        cycles(20);
+        for (int k = 0; k < 4 * n; k++) begin
+          push_draw(6'(50 + k), new_triangle(), 0, -2);
+        end
+        push_draw(6'd3, indices, 0, -2);
+        push_draw(6'd4, unique_indices(6, short_draw_index), 0, -2);
+        push_descriptor(6'd3, random_descriptor());
+        push_draw(6'd3, new_triangle(), 0, -2);
+        drain($sformatf("draws slot with only hits in the open wave, %0d draws ahead", 4 * n));
+      end
+      push_register(0, 128);
+
+      // Reuse the slot of a draw that spans two waves right after the draw behind it
+      $display("[%0d] draws: a draw spanning two waves, a short draw, then the first draw's slot again", cycle);
+      for (int n = 0; n < 3; n++) begin
+        push_descriptor(6'd3, random_descriptor());
+        push_descriptor(6'd4, random_descriptor());
+        wait_sent();
+        cycles(10);
+        push_draw(6'd3, unique_indices(36 + 3 * n, short_draw_index), 0, -2);
+        push_draw(6'd4, new_triangle(), 0, -2);
+        push_draw(6'd3, new_triangle(), random_descriptor(), -1);
+        push_draw(6'd4, unique_indices(6, short_draw_index), random_descriptor(), -1);
+        drain($sformatf("draws slot of a draw spanning two waves, round %0d", n));
+      end
+
+      $display("[%0d] draws: slot reuse within a wave's span, short draws over two to four slots", cycle);
+      for (int round = 0; round < 6; round++) begin
+        set_traffic(0, (round % 2 == 0) ? 100 : 35, 100, 4, 0);
+        random_draws(60, 3, 25, 2 + round % 3);
+        drain($sformatf("draws short draws over %0d slots", 2 + round % 3));
+      end
+      set_traffic(0, 100, 100, 4, 0);
+
+      // Write descriptors while the loop reads a draw start every three cycles
+      $display("[%0d] draws: descriptor writes during a burst of draw-start reads", cycle);
+      for (int round = 0; round < 2; round++) begin
+        for (int s = 0; s < 32; s++) begin
+          push_descriptor(6'(s), random_descriptor());
+        end
+        wait_sent();
+        cycles(10);
+        for (int n = 0; n < 32; n++) begin
+          push_draw(6'(n), new_triangle(), 0, -2);
+        end
+        for (int n = 0; n < 32; n++) begin
+          push_draw(6'(32 + n), new_triangle(), random_descriptor(), -1);
+          if (round == 1 && n % 4 == 3) begin
+            push_draw(6'(n / 4), new_triangle(), random_descriptor(), -1);
+          end
+        end
+        drain($sformatf("draws descriptor writes during draw-start reads, round %0d", round));
       end
     endtask
 
