@@ -498,8 +498,8 @@ package addax_vwp_bench;
       end
     endfunction
 
-    // A wave left open at a draw end needs the next group present when the loop decides: in the read
-    // stage, its skid register, or written as the pending-batch head with its slot loaded
+    // Check that a wave left open at a draw end had its next group present when the loop decided: in
+    // the read stage, its skid register, or written as the pending-batch head with its slot loaded
     function void check_next_present();
       int last;
       int arrival;
@@ -2198,7 +2198,8 @@ package addax_vwp_bench;
       wave_hold_until = -1;
       push_register(0, 128);
 
-      // Hold the completion reports of 58 waves, then release one every period cycles while the draws arrive
+      // Hold the completion reports of 60 waves, so that every close waits for an id, then release one report every
+      // period cycles while the draws arrive
       $display("[%0d] short draws: the loop stalls for wave ids", cycle);
       for (int round = 0; round < 8; round++) begin
         int period;
@@ -2208,11 +2209,11 @@ package addax_vwp_bench;
         int start;
         period = 28 + round % 4;
         done_hold = 1;
-        for (int n = 0; n < 58; n++) begin
+        for (int n = 0; n < 60; n++) begin
           push_draw(6'(n), new_triangle(), random_descriptor(), -1);
           push_gap(8);
         end
-        wait_held("short draws, wave ids held", 58, 58);
+        wait_held("short draws, wave ids held", 60, 60);
         load_short_descriptors();
         start = cycle + 40 + 3 * round;
         foreach (reports[i]) begin
@@ -2286,7 +2287,7 @@ package addax_vwp_bench;
       strict_latency = 0;
     endtask
 
-    // Runs of draws that share waves, with slots reused within a wave's span
+    // Share waves among draws that reuse slots
     task run_shared_draws();
       int closes_before;
       set_traffic(0, 100, 100, 4, 0);
@@ -2379,6 +2380,7 @@ package addax_vwp_bench;
         drain($sformatf("draws slot of a draw spanning two waves, round %0d", n));
       end
 
+      // Draw over two to four slots, with the wave link slow in every other round
       $display("[%0d] draws: slot reuse within a wave's span, short draws over two to four slots", cycle);
       for (int round = 0; round < 6; round++) begin
         set_traffic(0, (round % 2 == 0) ? 100 : 35, 100, 4, 0);

@@ -8,14 +8,16 @@ package addax_vwp_model;
   localparam int LANES = 32;
   localparam int SLOTS = 64;
 
-  // Margins of a next group that is present for certain
+  // Bound a next group that is present for certain
   // A group's loop turn comes at least 3 cycles after its acceptance, a cycle after the group before it and 3 cycles
   // after the draw start before it. A next group accepted 5 cycles ahead of that earliest turn of the draw's last group,
-  // with its descriptor 8 cycles ahead and no held descriptor among the 8 packets before it, is written and readable
-  // by then whatever the skid buffer, bank-pair and descriptor port waits were.
+  // with its descriptor 8 cycles ahead, is written and readable by then whatever the skid buffer, bank-pair and
+  // descriptor port waits were, unless a held descriptor stops the input stage. A descriptor held for a group at least
+  // 6 groups ahead of the draw's last group was released early enough, since the head is read once a cycle at most.
   localparam int PRESENT_GROUP_MARGIN = 5;
   localparam int PRESENT_DESCRIPTOR_MARGIN = 8;
   localparam int PRESENT_HOLD_DISTANCE = 8;
+  localparam int PRESENT_RELEASE_GROUPS = 6;
 
   // Pack an index group
   function automatic bit [159:0] group_word(bit [127:0] indices, bit [5:0] slot, bit last, int count);
@@ -716,15 +718,20 @@ package addax_vwp_model;
         return 0;
       end
       descriptor = descriptor_packet_of(next.draw);
-      if (descriptor < 0 || hold_gid[descriptor] >= 0 || packet_cycle[descriptor] > turn - PRESENT_DESCRIPTOR_MARGIN) begin
+      if (descriptor < 0 || late_release(descriptor) || packet_cycle[descriptor] > turn - PRESENT_DESCRIPTOR_MARGIN) begin
         return 0;
       end
       for (int p = max_int(0, packet - PRESENT_HOLD_DISTANCE); p < packet; p++) begin
-        if (hold_gid[p] >= 0) begin
+        if (late_release(p)) begin
           return 0;
         end
       end
       return 1;
+    endfunction
+
+    // Tell whether a packet may still be held by the time the draw's last group is read
+    function bit late_release(int packet);
+      return hold_gid[packet] >= 0 && hold_gid[packet] > pending_gid - PRESENT_RELEASE_GROUPS;
     endfunction
 
     // Settle an open draw end from the next group where the link alone decides it
