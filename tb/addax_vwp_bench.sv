@@ -1159,18 +1159,23 @@ package addax_vwp_bench;
       if (model.outgoing.size() > 0) begin
         fail($sformatf("%s: %s of wave %0d (id %0d, %0d lanes) expected but never sent", phase, beat_kind(model.outgoing[0].state),
                        model.outgoing[0].wave.number, model.outgoing[0].wave.id, model.outgoing[0].wave.lane_count));
+        return;
       end
       if (next_start_draw != model.draws.size()) begin
         fail($sformatf("%s: %0d draw states received for %0d draws", phase, next_start_draw, model.draws.size()));
+        return;
       end
       if (model.closed.size() > 0) begin
         fail($sformatf("%s: triangles of wave %0d never retired", phase, model.closed[0].number));
+        return;
       end
       if (model.queue.size() > 0 || !model.idle()) begin
         fail($sformatf("%s: %0d groups never packed", phase, model.queue.size()));
+        return;
       end
       if (model.api_triangles.size() > 0) begin
         fail($sformatf("%s: %0d triangles never released", phase, model.api_triangles.size()));
+        return;
       end
       $display("[%0d] %s done: %0d waves, %0d state beats, %0d triangles checked", cycle, phase, model.closes, model.state_beats, triangles_checked);
     endtask
@@ -2111,6 +2116,7 @@ package addax_vwp_bench;
       end
       drain("latency 48 draws");
       run_shared_latency();
+      run_double_close_after_stall();
       $display("[%0d] latency: strict checks %0d (%0d counted from a held loop turn), worst %0d cycles", cycle, strict_checked, strict_held, strict_worst);
     endtask
 
@@ -2234,6 +2240,78 @@ package addax_vwp_bench;
         check_short_draws("short draws with wave id stalls", headers_taken - headers_before, state_beats_taken - states_before,
                           beats_taken - beats_before, 7, 57);
       end
+    endtask
+
+    // Close two waves in one group, the second a zero-lane wave closed for slot reuse, after a wave id stall
+    // The pause before the closing group lets the id count catch up, and the stall that follows lets the next draw of
+    // the slot be read while the closing group waits in the loop. That draw is then ready for the cycle right after the
+    // double close, in which the wave table still takes the second close.
+    task run_double_close_after_stall();
+      index_q     indices;
+      bit [31:0]  first;
+      int         zero_lane_before;
+      int         headers_before;
+      $display("[%0d] latency: a double close for slot reuse with a zero-lane second wave right after a wave id stall", cycle);
+      set_traffic(0, 100, 100, 2, 0);
+      push_register(0, 2);
+      for (int round = 0; round < 3; round++) begin
+        zero_lane_before = zero_lane_count;
+
+        // Hold 58 waves, so that the second close below takes the 61st held id
+        done_hold = 1;
+        for (int n = 0; n < 58; n++) begin
+          push_draw(6'(n), new_triangle(), random_descriptor(), -1);
+          push_gap(8);
+        end
+        wait_held("latency double close, wave ids held", 58, 58);
+        for (int s = 60; s < 63; s++) begin
+          push_descriptor(6'(s), random_descriptor());
+        end
+        push_descriptor(6'd5, random_descriptor());
+        wait_sent();
+        cycles(10);
+
+        // Send two one-triangle draws, a third, then draw D of slot 5 whose first triangle closes the third's wave
+        // and whose last group closes two waves
+        first = 32'(short_draw_index);
+        short_draw_index += 16;
+        indices = {};
+        for (int i = 0; i < 9; i++) begin
+          indices.push_back(first + 32'(i));
+        end
+        indices = {indices, first + 6, first + 7, first + 8};
+        headers_before = headers_taken;
+        push_draw(6'd60, new_triangle(), 0, -2);
+        push_draw(6'd61, new_triangle(), 0, -2);
+        push_draw(6'd62, new_triangle(), 0, -2);
+        for (int g = 0; g < 3; g++) begin
+          bit [127:0] payload;
+          for (int i = 0; i < 4; i++) begin
+            payload[32*i +: 32] = indices[4*g + i];
+          end
+          if (g == 2) begin
+            push_gap(8 + round);
+          end
+          push_word(group_word(payload, 5, g == 2, 4));
+        end
+        push_draw(6'd5, new_triangle(), random_descriptor(), -1);
+        wait_sent();
+        while (headers_taken - headers_before < 2) begin
+          cycles(1);
+        end
+        cycles(20 + 3 * round);
+
+        // Free one wave id
+        reports[0].due = cycle + 1;
+        reports[0].forced = 1;
+        cycles(40);
+        done_hold = 0;
+        drain($sformatf("latency double close after a wave id stall, round %0d", round));
+        if (zero_lane_count != zero_lane_before + 1) begin
+          fail($sformatf("%0d zero-lane waves, expected 1", zero_lane_count - zero_lane_before));
+        end
+      end
+      push_register(0, 128);
     endtask
 
     // Close a wave at the end of draw A, then let the next draw B close two waves in its last group
