@@ -1684,6 +1684,21 @@ package addax_vwp_bench;
       push_draw(4, mesh(2, 2, 60), random_descriptor(), -1);
       drain("errors after partial");
 
+      // Keep the wave open at a partial triangle's draw end, with the next draw present behind it
+      $display("[%0d] errors: partial triangle at a draw end with the next draw already present", cycle);
+      for (int s = 24; s < 28; s++) begin
+        push_descriptor(6'(s), random_descriptor());
+      end
+      wait_sent();
+      cycles(10);
+      push_draw(24, new_triangle(), 0, -2);
+      push_draw(25, new_triangle(), 0, -2);
+      push_draw(26, unique_indices(5, short_draw_index), 0, -2);
+      push_draw(27, new_triangle(), 0, -2);
+      drain("errors partial triangle with the next draw present");
+      expect_irq(1, "partial triangle with the next draw present");
+      clear_errors();
+
       $display("[%0d] errors: descriptor halves out of order", cycle);
       descriptor = random_descriptor();
       push_word(config_word(1, 5, descriptor[255:128]));
