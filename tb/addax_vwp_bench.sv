@@ -2201,6 +2201,31 @@ package addax_vwp_bench;
         end
       end
 
+      // Offer the slots in a random order, so that a slot follows slots that differ from it in one bit
+      $display("[%0d] short draws: slots in a random order", cycle);
+      for (int round = 0; round < 16; round++) begin
+        int order [64];
+        for (int n = 0; n < 64; n++) begin
+          order[n] = n;
+        end
+        order.shuffle();
+        load_short_descriptors();
+        begin
+          int headers_before;
+          int states_before;
+          int beats_before;
+          headers_before = headers_taken;
+          states_before = state_beats_taken;
+          beats_before = beats_taken;
+          for (int n = 0; n < 64; n++) begin
+            push_draw(6'(order[n]), new_triangle(), 0, -2);
+          end
+          drain($sformatf("short draws in a random slot order, round %0d", round), 24);
+          check_short_draws("short draws in a random slot order", headers_taken - headers_before, state_beats_taken - states_before,
+                            beats_taken - beats_before, 7, 57);
+        end
+      end
+
       // Let each wave hold two draws, so that a wave buffer rather than the state beat stops the loop
       $display("[%0d] short draws: TRI_CAP 2, wave_ready low for one to three cycles in every period of 5 to 9 cycles", cycle);
       push_register(0, 2);
@@ -2471,6 +2496,31 @@ package addax_vwp_bench;
         push_draw(6'd3, new_triangle(), random_descriptor(), -1);
         push_draw(6'd4, unique_indices(6, short_draw_index), random_descriptor(), -1);
         drain($sformatf("draws slot of a draw spanning two waves, round %0d", n));
+      end
+
+      // Reuse the slot of an earlier draw in the open wave, for every slot, behind a backlog
+      // Four one-group draws ahead keep the last draw's group present, and a draw between the two of the slot lets
+      // the slot's entry age in the wave's slot register.
+      $display("[%0d] draws: the slot of an earlier draw in the open wave, for every slot", cycle);
+      for (int slot = 0; slot < 64; slot++) begin
+        int closes_before;
+        closes_before = model.closes;
+        for (int k = 0; k <= 6; k++) begin
+          push_descriptor(6'(slot + k), random_descriptor());
+        end
+        wait_sent();
+        cycles(6);
+        for (int k = 1; k <= 4; k++) begin
+          push_draw(6'(slot + k), new_triangle(), 0, -2);
+        end
+        push_draw(6'(slot), new_triangle(), 0, -2);
+        push_draw(6'(slot + 5), new_triangle(), 0, -2);
+        push_draw(6'(slot + 6), new_triangle(), 0, -2);
+        push_draw(6'(slot), new_triangle(), random_descriptor(), -1);
+        drain($sformatf("draws slot %0d again after two draws in the open wave", slot), 24);
+        if (model.closes - closes_before != 2) begin
+          fail($sformatf("%0d waves for seven draws and a second draw of slot %0d, expected 2", model.closes - closes_before, slot));
+        end
       end
 
       // Draw over two to four slots, with the wave link slow in every other round
