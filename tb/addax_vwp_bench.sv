@@ -1473,6 +1473,34 @@ package addax_vwp_bench;
       wave_ready_percent = 100;
       push_register(0, 128);
 
+      // Fill the pending-batch buffer while the wave link is stopped
+      $display("[%0d] backpressure: the pending-batch buffer fills while wave_ready is low", cycle);
+      begin
+        longint counter;
+        int     start;
+        int     groups_before;
+        counter = 64'h4000_0000;
+        push_descriptor(6'd9, random_descriptor());
+        wait_sent();
+        wave_ready_percent = 0;
+        start = cycle;
+        groups_before = model.groups;
+        push_draw(6'd9, unique_indices(4 * 560, counter), 0, -2);
+        while (vif.idx_ready === 1'b1 || cycle - start < 600) begin
+          cycles(1);
+          if (cycle - start > 3000) begin
+            fail("idx_ready never fell with the wave link stopped");
+          end
+        end
+        $display("[%0d] backpressure: idx_ready low after %0d groups", cycle, model.groups - groups_before);
+        if (model.groups - groups_before < 512) begin
+          fail($sformatf("idx_ready low after %0d groups, before the pending-batch buffer can be full", model.groups - groups_before));
+        end
+        cycles(50);
+        wave_ready_percent = 100;
+        drain("backpressure pending-batch buffer full");
+      end
+
       // Keep state beats waiting on a slow or stopped wave link while short draws share waves
       $display("[%0d] backpressure: state beats under random wave_ready", cycle);
       for (int round = 0; round < 4; round++) begin
@@ -2223,6 +2251,54 @@ package addax_vwp_bench;
           drain($sformatf("short draws in a random slot order, round %0d", round), 24);
           check_short_draws("short draws in a random slot order", headers_taken - headers_before, state_beats_taken - states_before,
                             beats_taken - beats_before, 7, 57);
+        end
+      end
+
+      // End with a draw of several groups and a one-group draw, which the read stage holds with nothing behind it
+      $display("[%0d] short draws: a draw of several groups, then a last one-group draw already read", cycle);
+      for (int round = 0; round < 8; round++) begin
+        int closes_before;
+        int ahead;
+        int size;
+        ahead = round % 4;
+        size = 6 + 3 * (round / 2);
+        closes_before = model.closes;
+        for (int k = 0; k < ahead + 2; k++) begin
+          push_descriptor(6'(20 + k), random_descriptor());
+        end
+        wait_sent();
+        cycles(6);
+        for (int k = 0; k < ahead; k++) begin
+          push_draw(6'(20 + k), new_triangle(), 0, -2);
+        end
+        push_draw(6'(20 + ahead), unique_indices(size, short_draw_index), 0, -2);
+        push_draw(6'(21 + ahead), new_triangle(), 0, -2);
+        drain($sformatf("short draws, %0d one-group draws, a draw of %0d indices and a last one-group draw", ahead, size), 24);
+        if (model.closes - closes_before != 1) begin
+          fail($sformatf("%0d waves for draws that fit one wave, expected 1", model.closes - closes_before));
+        end
+      end
+
+      // Stop the loop inside the first group of the draw before the last, at a close whose new wave finds both
+      // wave buffers full, so that the last draw waits in the read stage with nothing behind it
+      $display("[%0d] short draws: the last draw waits in the read stage while the loop stops for a wave buffer", cycle);
+      for (int round = 0; round < 4; round++) begin
+        int closes_before;
+        closes_before = model.closes;
+        for (int k = 0; k < 3; k++) begin
+          push_descriptor(6'(20 + k), random_descriptor());
+        end
+        wait_sent();
+        cycles(6);
+        wave_ready_percent = 0;
+        push_draw(6'd20, unique_indices(57, short_draw_index), 0, -2);
+        push_draw(6'd21, unique_indices(6 + 3 * round, short_draw_index), 0, -2);
+        push_draw(6'd22, new_triangle(), 0, -2);
+        cycles(60);
+        wave_ready_percent = 100;
+        drain($sformatf("short draws, last draw behind a stopped loop, round %0d", round), 24);
+        if (model.closes - closes_before != 3) begin
+          fail($sformatf("%0d waves for two full waves and two draws that fit a third, expected 3", model.closes - closes_before));
         end
       end
 
