@@ -1183,7 +1183,8 @@ package addax_vwp_bench;
     task expect_irq(bit value, string phase);
       cycles(12);
       if (vif.irq_error !== value) begin
-        fail($sformatf("%s: irq_error is %b, expected %b", phase, vif.irq_error, value));
+        fail($sformatf("%s: irq_error is %b, expected %b (model: %0d errors, last in cycle %0d: %s)", phase, vif.irq_error, value,
+                       model.errors, model.error_cycle, model.last_error));
       end
     endtask
 
@@ -1485,7 +1486,7 @@ package addax_vwp_bench;
         wave_ready_percent = 0;
         start = cycle;
         groups_before = model.groups;
-        push_draw(6'd9, unique_indices(4 * 560, counter), 0, -2);
+        push_draw(6'd9, unique_indices(3 * 746, counter), 0, -2);
         while (vif.idx_ready === 1'b1 || cycle - start < 600) begin
           cycles(1);
           if (cycle - start > 3000) begin
@@ -1500,6 +1501,40 @@ package addax_vwp_bench;
         wave_ready_percent = 100;
         drain("backpressure pending-batch buffer full");
       end
+
+      // Fill the 64 run records with the wave link stopped, then send a descriptor for every slot whose draw waits
+      // Each of these descriptors is held until its slot's waiting draw is read. They come ahead of their draws, so
+      // that each meets its slot still loaded and every run record answers whether its draw has ended on the link.
+      $display("[%0d] backpressure: every run record in use, and a held descriptor for each", cycle);
+      for (int round = 0; round < 8; round++) begin
+
+        // Move the draws onto other run records in each round
+        for (int n = 0; n < 5 * round; n++) begin
+          push_draw(6'(n), new_triangle(), random_descriptor(), -1);
+        end
+        load_short_descriptors();
+        wave_ready_percent = 0;
+        for (int n = 0; n < 64; n++) begin
+          push_draw(6'(n), new_triangle(), 0, -2);
+        end
+        for (int n = 0; n < 8; n++) begin
+          push_draw(6'(n), new_triangle(), 0, -2);
+        end
+        for (int n = 0; n < 8; n++) begin
+          push_descriptor(6'(n), random_descriptor());
+        end
+        for (int n = 8; n < 64; n++) begin
+          push_descriptor(6'(n), random_descriptor());
+        end
+        for (int n = 8; n < 64; n++) begin
+          push_draw(6'(n), new_triangle(), 0, -2);
+        end
+        cycles(200);
+        wave_ready_percent = (round == 0) ? 100 : 50;
+        drain($sformatf("backpressure run records full, round %0d", round));
+        expect_irq(0, "run records full");
+      end
+      wave_ready_percent = 100;
 
       // Keep state beats waiting on a slow or stopped wave link while short draws share waves
       $display("[%0d] backpressure: state beats under random wave_ready", cycle);
