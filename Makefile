@@ -20,7 +20,7 @@ VARIANTS := build/flow/results/asap7/addax_vwp
 SIGNOFF_RUNS := build/signoff
 
 .PHONY: synth floorplan place cts route final signoff early model ci test check-floorplan check-fails \
-        vt-share units power-sources clean
+        vt-share units power-sources outline clean
 
 # Stages
 # Each stage reruns when its inputs or its own scripts change, and throws away only its own results first.
@@ -39,7 +39,7 @@ STAMPS := build/flow/stamps/$(FLOW_VARIANT)
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS := $(FLOW_SDC) flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/port_buffers.tcl flow/port_buffer_insert.tcl
-CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/skew_balance.tcl flow/scan_restitch.tcl flow/clock_tree_walk.tcl flow/shift_hold.tcl constraints/shift.sdc constraints/core_period.sdc
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/skew_balance.tcl flow/scan_restitch.tcl flow/shift_hold.tcl constraints/shift.sdc constraints/core_period.sdc
 ROUTE_INPUTS := flow/route.mk flow/route.tcl
 FINAL_INPUTS := flow/final_report.tcl
 
@@ -237,6 +237,11 @@ build/checks/addax_vwp_850/summary.txt: $(SIGNOFF_RUNS)/addax_vwp_850.status $(S
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/addax_vwp.toml -j 8 -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff/addax_vwp.early
+
+# Derive the outline from the synthesized cells with their scan twins
+# It prints the lines of flow/floorplan.mk, which are set by hand at RTL freeze.
+outline: $(RESULTS)/2_floorplan.odb
+	OUTLINE_ODB=$(RESULTS)/2_1_floorplan.odb $(OPENROAD) scripts/outline.tcl
 
 # Write the bump feed points into the sign-off configuration
 power-sources: $(RESULTS)/2_floorplan.odb

@@ -171,19 +171,21 @@ Second plan review
      - serious
      - Settled in the specification. A draw start redefines its slot only from its
        start lane onward, and the dispatcher binds a wave's state when it receives
-       the header.
+       the header. Since release 1.2 a wave holds at most one draw of each slot,
+       and the dispatcher binds each lane by its slot and wave.
      - ``test=draws``.
-     - passed, F1
+     - passed, F1 and F2
    * - C-4
      - Short consecutive draws never share a wave, so one-triangle draws give one
        wave each and pass at one draw per three output beats.
      - serious
-     - Open. The header has room for one descriptor, and state beats on the wave
-       link would break the 8-cycle limit for a double close. The fix needs a
-       change of the architecture and a new review.
-     - None yet. The bench checks such draws end to end but does not measure
-       their rate.
-     - open
+     - Fixed in release 1.2, whose change had its own review (below).
+       Consecutive draws share a wave, the header carries the latest draw start of
+       the wave, and each earlier draw of the wave goes out as a state beat before
+       the header. The 64 one-triangle draws now fill 7 waves with 78 beats.
+     - ``test=short_draws`` and its figure ``short_draw_waves``, at most 7 by the
+       limits at both speed grades.
+     - passed, F2
    * - C-5
      - A wave closed with triangles and no lanes, and was sent empty.
      - serious
@@ -199,3 +201,88 @@ Second plan review
      - Fixed by the skid bypass, which gives headers in cycles 5 and 8.
      - The wave latency assertion (every run), ``test=latency``.
      - passed, F1 and R2
+
+
+Review of the release 1.2 change
+--------------------------------
+
+The change by which consecutive draws share a wave (case C-4) was reviewed against
+the requirements, the plan's change and the specification and interface as they
+stood, by working concrete cases through them cycle by cycle. The specification
+carries every fix. Run F2 is the sign-off of the function checks of release 1.2,
+M2 the protocol models with the state beat, and R20 the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - R12-1
+     - The 64 one-triangle draws of C-4 still gave 64 waves. One draw start at a
+       time passes between the head read and the loop, so at each draw end the
+       read stage and its skid register were empty, and the close without a next
+       group closed every wave after 3 lanes.
+     - serious
+     - The pending-batch head counts as a next group when it is written and can
+       be read, and the slot close takes its slot from the head's run record when
+       the read stage is empty. Draw starts then run at one every three cycles.
+     - ``test=short_draws``, with the figure ``short_draw_waves`` held to at most
+       7 at both speed grades.
+     - passed, F2
+   * - R12-2
+     - After a loop stall of odd length, a bank-pair bubble left the read stage
+       empty while a draw's last group was in the loop, and the wave closed early.
+       C-4 gave 8 waves or 7, depending on the stall's parity.
+     - serious
+     - The same fix as R12-1: the readable head counts as present.
+     - ``test=short_draws`` with forced loop stalls of one and two cycles (wave
+       buffer and wave id stalls).
+     - passed, F2
+   * - R12-3
+     - With ``TRI_CAP`` at 3, a draw closing W-1 was followed by a draw that
+       started in W and closed W and W+1 in one group. W's state beat went out
+       after W-1's lane beats and pushed W+1's header to 9 cycles after its last
+       index, with nothing waiting ahead.
+     - serious
+     - The header keeps the draw start of the latest draw of the wave, and only
+       earlier draws of the wave leave as state beats. The headers then come in
+       cycles 8 and 11 for last indices in cycle 3. The specification derives the
+       largest backlog of state beats under Latency.
+     - ``test=latency`` with this case, alone and behind one-group draws, and the
+       8-cycle latency assertion in every run.
+     - passed, F2
+   * - R12-4
+     - After a loop stall with both wave buffers full, a slot-5 group with end of
+       draw waited in the loop input while slot 5 was released, loaded again and
+       its next draw read. The slot register did not hold slot 5 yet, so both
+       draws of slot 5 shared a wave and one draw's lanes took the other's state.
+     - serious
+     - The slot close also compares the next group's slot with the slot of the
+       group in the loop input register.
+     - ``test=draws`` with ``wave_ready`` low until both wave buffers are
+       full, the bench's dispatcher checking the descriptor of every lane.
+     - passed, F2
+   * - R12-5
+     - After a close inside a draw's last group, the slot close was taken from the
+       closed wave's slots, so the new wave also closed after one triangle, with a
+       double-close stall, though it held only the group's own slot.
+     - minor
+     - For the wave that a close inside the group opens, only the compare with
+       the loop input applies, and the close selects between the two results.
+     - ``test=draws`` with ``TRI_CAP`` at 4, a close inside a draw's last
+       group and then a draw of a slot used earlier in the closed wave, with the
+       wave count checked.
+     - passed, F2
+
+The same reading found sound: dropping the close at a second draw start, one draw
+of each slot in a wave, clearing the window at a draw start with the first group's
+compares masked, the beat formats and the kind bit, binding across waves, a state
+beat on ``wave_data`` in cycle 4, the descriptor port order, the sustained rate,
+wave ids named in early state beats, zero-lane waves, the reset of the new
+registers, and the unchanged triangle records, return map, wave table and
+retirement.

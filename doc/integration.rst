@@ -11,9 +11,10 @@ Outline and pins
 ----------------
 
 The block is a rectangle of 1.5:1 with its long edges west and east. The die is
-131.220 um by 196.560 um (25,793 um²) with the core at (1.296, 2.160) to
-(129.924, 194.400) um, fixed in the flow since RTL freeze (the Addax-VWP
-specification, section Area and outline). The LEF abstract among the hand-off views
+133.056 um by 198.720 um (26,441 um²) with the core at (1.296, 2.160) to
+(131.760, 196.560) um, fixed in the flow at the RTL freeze of release 1.2 (the
+Addax-VWP specification, section Area and outline). Releases up to 1.1.1 had a die
+of 131.220 um by 196.560 um. The LEF abstract among the hand-off views
 is the reference.
 
 Each link has its pins on the edge that faces its partner.
@@ -107,9 +108,9 @@ Reset and partners
 
 Index fetch, the shader dispatcher and primitive assembly share ``rst_n`` with the
 block and must reset with it, because the links carry no framing. Hold ``rst_n`` low
-for at least three cycles of ``clk``. The dispatcher must bind a wave's state when
-it receives the header, and it must keep a slot's previous descriptor for the lanes
-and waves that came before a new draw start on that slot. Primitive assembly must
+for at least three cycles of ``clk``. The dispatcher must accept state beats ahead
+of a header, keep one descriptor per slot, and bind each lane by its slot and wave
+as the Addax-VWP interface, section Wave link, states. Primitive assembly must
 keep a wave's vertex outputs until it has received the next wave's triangles,
 because a triangle can name the previous wave's lanes. Completion reports may name
 only waves whose header was taken in an earlier cycle.

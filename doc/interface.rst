@@ -281,15 +281,70 @@ table states, and it can only hang or give wrong results where the table says so
 Wave link
 ---------
 
-A wave is sent as three beats in this order, with no framing: the header, lanes 0
-to 15, and lanes 16 to 31. ``wave_valid`` stays high from the header until the third
-beat is taken, and the next wave's header can follow in the next cycle.
+A wave is sent as its state beats, if it has any, then its header, lanes 0 to 15,
+and lanes 16 to 31, with no framing. Bit 511 tells the two kinds of first beat
+apart: 1 marks a state beat and 0 a header. The two lane beats that follow a header
+carry no kind bit. ``wave_valid`` stays high from the header until the third beat
+is taken. A state beat is a single transfer, and the next beat can follow it in the
+next cycle.
 
 Waves are sent in the order of their ids. Each closed wave takes the next id
 modulo 64, and the first wave after reset takes id 0. A wave closed with no lanes is
 not sent, so the ids in headers skip its id. When nothing waits ahead of it, a
 wave's header comes 5 to 8 cycles after its last index is accepted, as the
 Addax-VWP specification, section Latency, states.
+
+Draws and their states
+~~~~~~~~~~~~~~~~~~~~~~
+
+Consecutive draws share a wave. A wave holds at most one draw of each slot, so a
+lane's slot names exactly one draw within its wave. Every draw's descriptor reaches
+the dispatcher exactly once, in the wave that holds the draw's first vertex:
+
+* The header carries the latest draw that started in the wave.
+* Each earlier draw that started in the same wave is sent as a state beat before
+  the header. The state beats of a wave come in the order in which their draws
+  started, which is the order of their start lanes.
+
+A wave in which one draw starts, or none, has no state beats. State beats never
+come between a header and its two lane beats, and every state beat names the wave
+that follows it.
+
+Bind each lane to a descriptor as follows. A lane of slot *s* in wave *w* takes the
+descriptor that a state beat or the header of wave *w* gives for slot *s*. If wave
+*w* gives none for slot *s*, the lane belongs to a draw that started in an earlier
+wave, and it takes the latest descriptor given for slot *s* before wave *w*. Keep
+one descriptor per slot, and update it from each state beat and header as it
+arrives.
+
+State beat
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 5:0
+     - Wave id of the wave that holds the draw's first vertex.
+   * - 203:6
+     - Zero.
+   * - 204
+     - One.
+   * - 210:205
+     - Draw slot.
+   * - 215:211
+     - Start lane, the lane of the draw's first vertex.
+   * - 471:216
+     - Descriptor of the draw, descriptor bit *n* in bit 216+\ *n*.
+   * - 510:472
+     - Zero.
+   * - 511
+     - One, the state beat kind.
+
+The draw-start fields lie where the header has them, so a state beat is a header
+with bit 511 set, no lane count and no lane slots.
 
 Header
 ~~~~~~
@@ -310,19 +365,18 @@ Header
    * - 204
      - Draw-start valid, set when a draw starts in this wave.
    * - 210:205
-     - Draw-start slot.
+     - Draw-start slot of the latest draw that started in this wave.
    * - 215:211
-     - Draw-start lane, the lane of the draw's first vertex.
+     - Draw-start lane, the lane of that draw's first vertex.
    * - 471:216
-     - Descriptor of the starting draw, descriptor bit *n* in bit 216+\ *n*.
-   * - 511:472
+     - Descriptor of that draw, descriptor bit *n* in bit 216+\ *n*.
+   * - 510:472
      - Zero.
+   * - 511
+     - Zero, the header kind.
 
-Bits 471:205 are zero when draw-start valid is 0. A wave holds at most one draw
-start. The draw-start descriptor applies to the lanes of its slot from the start
-lane onward. Lanes below the start lane that carry the same slot belong to the
-slot's previous draw, and the dispatcher keeps that draw's descriptor for them and
-for earlier waves.
+Bits 471:205 are zero when draw-start valid is 0. Lanes of the header's slot below
+its start lane cannot occur, since the wave holds one draw of that slot.
 
 Lane beats
 ~~~~~~~~~~
@@ -415,6 +469,14 @@ Requests that meet
    * - A descriptor write and a head read on the descriptor store in one cycle
      - The head read goes first. The write waits a cycle, and its packet stays in
        the input stage meanwhile.
+   * - A draw start whose slot already has an index in the open wave
+     - The open wave closes after the previous draw's last index, and the new
+       draw starts in the next wave. This holds also when the earlier draw of the
+       slot has already left the pending-batch buffer and released the slot.
+   * - A second draw start in one wave
+     - The draw that the open wave's header fields held leaves as a state beat,
+       and the new draw takes the header fields. The loop waits while an earlier
+       state beat still waits for the wave link.
    * - A return-map write and read on one bank
      - The write goes first, and the read waits a cycle. Triangle order is kept.
    * - Two closes in one group

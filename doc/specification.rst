@@ -52,11 +52,13 @@ Units and data flow
        six compares between the indices of a group, and the hit encoding.
    * - Allocator
      - ``addax_allocator``
-     - Lane counter, close decision, the crossbar from four indices to 32 lanes,
-       and two wave buffers with their header fields.
+     - Lane counter, close decision, the open wave's slot register, the crossbar
+       from four indices to 32 lanes, and two wave buffers with their header fields
+       and a draw slot per lane.
    * - Wave output
      - ``addax_wave_out``
-     - Sends each closed wave as a header and two lane beats.
+     - Sends the state beats of each wave's earlier draws, then its header and two
+       lane beats.
    * - Triangle builder
      - ``addax_triangles``
      - Forms lane triples in index order and stages two records a word.
@@ -86,9 +88,11 @@ when its draw's slot is loaded. At a draw's first group the descriptor store is 
 as well, and the draw's base vertex is kept for its later groups. The group then
 enters the loop that the reuse unit and the allocator form together. The loop
 resolves each index against the window, gives each new vertex a lane, inserts the
-new vertices into the window, and decides where waves close. The allocator writes
-the lanes into a wave buffer, and the wave output sends each closed wave on the
-wave link.
+new vertices into the window, and decides where waves close. Consecutive draws
+share a wave, one draw of each slot at most. The allocator writes the lanes and
+their draw slots into a wave buffer, and the wave output sends each closed wave on
+the wave link, with a state beat ahead of the header for each draw but the latest
+that started in the wave.
 
 The triangle builder turns each complete triangle into a record of three lanes and
 writes the records into the return map. At each close the retire unit writes the
@@ -125,7 +129,8 @@ cycle 0).
      - The loop (compare, hit and neighbor resolution, lane assignment, window
        insert and close decision).
    * - 4
-     - Crossbar write into the wave buffer, triangle records staged.
+     - Crossbar write into the wave buffer, triangle records staged. A state beat
+       made in the loop is registered on ``wave_data``.
    * - 5
      - Header registered on ``wave_data``, ``wave_valid`` high.
 
@@ -148,8 +153,9 @@ the port budgets below allow for.
 reset. The loop stalls from registered state only, so no stall signal enters the
 one-cycle loop. It stalls when more than 60 wave ids are held (see Waves in flight),
 when more than 1,018 return-map words are in use, counting those still in staging,
-when no wave buffer is free for the open wave, and for one cycle after a double
-close, because the wave table takes the second close of that group a cycle late. A
+when no wave buffer is free for the open wave, for a draw start that would make a
+state beat while another state beat waits, and for one cycle after a double close, because the wave table takes the
+second close of that group a cycle late. A
 wave opened by a close inside a group may find its buffer still sending the wave
 before it. Its first lanes then wait in the crossbar registers until the buffer is
 free, and the loop waits with them.
@@ -160,15 +166,18 @@ The window and its hit rules
 
 The window holds ``WINDOW_DEPTH`` entries, filled in circular order with the new
 vertices of each group in API order. Each entry holds a valid bit, the 32-bit index,
-a 3-bit draw tag, the 5-bit lane and a 2-bit wave tag. The draw tag counts draw
-starts at the head, and it travels with every group of the draw.
+the 5-bit lane and a 2-bit wave tag.
 
-An index hits an entry when the entry is valid and both the index and the draw tag
-are equal. Comparing the draw tag rather than the slot matters, because a slot is
-reused as soon as its previous draw has left the pending-batch buffer, and the new
-draw can repeat the old indices with another base vertex. An index that matches an
-earlier index of its own group takes that index's resolution, through six compares
-between the four indices of the group.
+A draw start clears the window. Every entry becomes invalid at the end of the loop
+cycle of the draw's first group, apart from the entries that this group inserts,
+and the first group's compares against the window are masked. An index hits an
+entry when the entry is valid and the index is equal. Entries of an earlier draw
+can never hit, which matters because a slot is reused as soon as its previous draw
+has left the pending-batch buffer, and the new draw can repeat the old indices with
+another base vertex. Nothing is lost by the clear, since an index of one draw never
+names a vertex of another. An index that matches an earlier index of its own group
+takes that index's resolution, through six compares between the four indices of the
+group.
 
 The window only ever holds entries of the open wave W and of the wave before it,
 W-1. The wave tag tells them apart, and a hit on an entry of W-1 gives the triangle
@@ -202,27 +211,57 @@ waits for a later group. A wave closes:
 
 * after a triangle's last index, when fewer than 3 lanes are free (30 or more are
   used) or the wave's triangle count has reached ``TRI_CAP``,
-* after a draw's last index, when a draw has started in this wave, or when no next
-  group is present in the read stage or its skid register.
+* after a draw's last index, when no next group is present,
+* after a draw's last index, when the next group starts a draw whose slot already
+  has an index in the wave.
 
 A draw end counts as a triangle end, and closes happen only at triangle ends, so
 every triangle lies in one wave, and every wave holds at least one triangle unless
-a partial triangle at a draw end was dropped. A wave holds at most one draw start,
-because the header has room for one descriptor, and the dispatcher therefore
-receives every draw's state exactly once.
+a partial triangle at a draw end was dropped.
+
+A next group is present when it is in the read stage or its skid register, or when
+it is the head of the pending-batch buffer and can be read, that is, the head is
+written and its draw has started or its slot is loaded. The close without a next
+group keeps the latency limit, since a wave whose next draw waits for its
+descriptor would otherwise stay open. Counting the head matters because the
+pending-batch buffer lets one draw start at a time pass between the head read and
+the loop. Without it, a stream of one-group draws finds nothing in the read stage
+at each draw end, and every wave closes after one draw. A bank-pair bubble after a
+loop stall has the same effect.
+
+Consecutive draws share a wave, but a wave holds at most one draw of each slot, so
+that each lane's slot names one draw within its wave. The open wave's slot register
+holds 64 bits, one for each slot that has an index in the wave. At each group that
+the loop takes, the register gains the group's slot. A close at the end of the group
+clears it, and a close inside the group leaves only the group's slot, which is then
+the only slot of the new wave. The slot close is decided from registered state: the
+next group's slot, taken from the read stage or, when that is empty, from the head's
+run record, is looked up in the slot register and compared with the slot of the
+group in the loop input register. The compare is needed because the slot register
+gains that group's slot only when the loop takes it, while the slot is released at
+the head read, so after a loop stall a draw of the same slot can be loaded and read
+while the group that released it still waits in the loop input. For the wave that a
+close inside the group opens, only the compare applies, and the close selects
+between the two results as it selects between the two resolutions.
 
 A group can close two waves only at a draw end. A group spans at most two triangle
 ends, and with ``TRI_CAP`` at 2 or more the wave opened at the first one cannot
-reach its cap or its lane limit at the second. The second close is therefore the
+reach its cap or its lane limit at the second. The second close is therefore a
 draw-end close of a wave that was opened inside the group. After a double close the
 loop stalls until a wave buffer is free, and the wave table takes the second write
 a cycle after the first. The second header follows the first wave's two lane beats
 (see Latency).
 
-A draw start redefines its slot only from its start lane onward. Lanes below the
-start lane that carry the same slot belong to the slot's previous draw. The
-dispatcher binds a wave's state when it receives the header, and it keeps the
-slot's previous descriptor for those earlier lanes and for earlier waves.
+Each wave buffer keeps the draw slot of every lane, and the header carries the draw
+start of the latest draw that started in the wave: its slot, its start lane and its
+descriptor. When a second draw starts in the open wave, the draw that the header
+fields held leaves as a state beat, and the new draw takes the fields. The state
+beat goes out in the next cycle when the wave link is free. Otherwise it waits in
+one register of the wave output, which sends beats in the order in which the loop
+makes them: the beats of every wave closed earlier, then the state beat, and later
+the wave's header. While a state beat waits, the loop takes no draw start that would
+make another. The dispatcher receives every draw's state exactly once and binds each
+lane by its slot and wave, as the Addax-VWP interface, section Wave link, states.
 
 
 Zero-lane waves
@@ -232,7 +271,7 @@ A wave whose triangles all hit the previous wave closes with a lane count of 0.
 Such a wave is not sent. It still takes a wave id and a wave table entry, and its
 done flag is set at close, so that its triangles retire in order with the rest. A
 zero-lane wave never carries a draw start, because a draw's first index never hits
-the window. The wave after it cannot be a zero-lane wave too, since it has no
+the window, so it has no state beats either. The wave after it cannot be a zero-lane wave too, since it has no
 previous-wave entries to hit. The ids in headers therefore increase by one per
 closed wave and skip the ids of zero-lane waves.
 
@@ -325,11 +364,15 @@ reset. The internal reset is ORed into the enable of every clock gate, so that i
 also reaches registers whose clock is gated off.
 
 While the internal reset is active, no port accepts a transfer and all valid state
-is cleared: the skid buffer, the pointers and occupancy, the run records, the
-loaded flags, the window valid bits, the wave buffers, the done and outstanding
-flags, the record staging and the wave id counter. ``TRI_CAP`` returns to 128,
-``irq_error`` to 0, and the BIST is idle. The contents of the ten macros survive,
-but no valid state refers to them after reset.
+is cleared: the skid buffer, the pointers and occupancy, the run records, the loaded
+flags, the window valid bits, the open wave's slot register, the registers that
+record the next group, the wave buffers, the state beat's valid bit, the done and
+outstanding flags, the record staging and the wave id counter. ``TRI_CAP`` returns
+to 128, ``irq_error`` to 0, and the BIST is idle. The contents of the ten macros
+survive, but no valid state refers to them after reset. The same holds for the data
+fields of a waiting state beat and for the lanes and lane slots of the wave buffers,
+which are not cleared, because each is written before a valid bit or a lane count
+refers to it.
 
 The wave and completion links carry no framing, so a partner that kept its state
 across a reset of the block alone would lose step (a dispatcher holding one beat of
@@ -443,7 +486,7 @@ Outline
 
 The core is a 1.5:1 rectangle with its long edges west and east, at 56%
 utilization, and its size is derived under Area and outline in Sizes and margins.
-The outline is frozen at RTL freeze: the die is 131.220 um by 196.560 um.
+The outline is fixed at RTL freeze: the die is 133.056 um by 198.720 um.
 
 Macro rows
 ~~~~~~~~~~
@@ -542,6 +585,16 @@ The sustained rate is four indices a cycle. With every index unique, this fills 
 32-lane wave every 8 cycles, of which the wave link needs 3. The same stream forms
 4/3 triangles a cycle, and the triangle link carries 2.
 
+Short draws are limited by draw starts. The pending-batch buffer passes one draw
+start at a time between the head read and the loop, so draw starts enter the loop
+at most once every three cycles. That is the index link's own rate for draws that
+bring their descriptors, two configuration packets and one group a draw. Take 64
+draws of one triangle of three new indices, offered one group a cycle with their 64
+descriptors loaded first. Ten such draws fill a wave to 30 lanes, which closes it,
+so the 64 draws give 7 waves, 57 state beats and 78 wave beats in all, at one draw
+every three cycles. With one draw start in each wave the same stream would take 64
+waves and 192 beats. The bench measures this case in ``test=short_draws``.
+
 Pending-batch buffer and the 384-group rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -564,13 +617,6 @@ while the head waits for a descriptor. The sender therefore starts at most 48 fu
 draws after a draw's first group before that draw's descriptor is complete. While
 the head waits, at most 49 records are in use, and 15 remain as margin, the same
 quarter as for the groups.
-
-Draw tag
-~~~~~~~~
-
-The window holds entries of two waves, and each wave holds at most one draw start,
-so the live entries belong to at most three draws. A 3-bit draw tag cannot wrap onto
-a live entry.
 
 Return map and TRI_CAP
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -617,12 +663,44 @@ its first output beat to 8 cycles without backpressure. The pipeline gives:
    * - Second wave of a double close
      - 8
 
+State beats do not change these figures. A state beat is made in the loop cycle in
+which a second draw starts in the open wave, and it can be on ``wave_data`` in the
+next cycle. Draw starts enter the loop at most once every three cycles, and while a
+state beat waits the loop takes no draw start that would make another, so at most
+one state beat is ever waiting.
+Take a wave whose last index is accepted in cycle 0 and reaches the loop in
+cycle 3. Its latest draw started in cycle 3 or earlier, so its last state beat can
+go out in cycle 4, ahead of the header in cycle 5. A wave opened by a close inside a
+group holds no draw start of that group, since a draw starts at a group's first
+index, so the second wave of a double close has no state beat of its own, and its
+header still comes in cycle 8.
+
+A state beat waits only behind the beats of an earlier wave. The first draw start
+of a wave comes at least one cycle after the close of the wave before, and the
+second at least three cycles later, so its state beat is ready four cycles after
+that close, when the earlier wave's three beats (cycles 2 to 4 after its close) are
+out. After a double close the second wave's lane beats come 6 and 7 cycles after
+the close, and the next wave's first draw start comes at least two cycles after the
+close (the loop stalls for one), so its state beat can wait two cycles. This is the
+largest backlog: one beat, for at most two cycles. The wave that the beat belongs to
+has its last index in the loop no earlier than the beat is made, in cycle 5 after
+the double close or later, and its header follows the beat, so it comes at most
+7 cycles after that last index is accepted. For example, with ``TRI_CAP`` at 3, a draw
+that closes wave W-1 with its last index in cycle 0, followed by a draw that starts
+in W and closes W and W+1 in one group whose last index is accepted in cycle 3,
+gives W-1's header in cycle 5 and the headers of W and W+1 in cycles 8 and 11.
+The bench's latency assertion checks the limit in every run.
+
 These figures hold when nothing waits ahead of the wave: ``wave_ready`` stays high,
 the wave's groups meet no backlog in the skid or pending-batch buffer (which a late
 descriptor leaves until the input pauses), and the loop does not stall for wave ids,
 return-map words or a wave buffer. The wave link carries at most one wave every
 three cycles, so waves that close faster than that queue. A queued wave's header
-follows the previous wave's last lane beat in the next cycle.
+follows the previous wave's last lane beat in the next cycle. Draw starts queue in
+the same way. One-group draws that arrive one a cycle enter the loop at one every
+three cycles, so each waits behind the draws ahead of it. Its wave's header then
+follows the group's loop cycle by the 2 to 5 cycles of the table, counted from that
+cycle rather than from cycle 3 after the group was accepted.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -720,16 +798,21 @@ core at depth 32 is 24,655 um² in a die of 130.84 um by 196.56 um, with 6,629 u
 cells and 7,262 um² of macros. The 16 scan chains hold 513 flops each. These
 figures change with the frozen netlist.
 
-The outline is frozen at RTL freeze, as numbers in the flow's floorplan settings, so
-that no later netlist moves it. It is derived once, from the frozen netlist as
-synthesized (run R2): its cells take 6,585 um² once each of the 8,208 flops is
-counted with its scan twin, and the ten macros 7,262 um², so that 56% utilization
-calls for a core of (6,585 + 7,262) / 0.56 = 24,727 um². At 1.5:1 the core height is
-the nearest whole number of 2.16 um steps (eight rows) to the square root of 1.5
-times that area, 89 steps or 192.240 um, and the width the nearest whole number of
-0.054 um sites to the area over that height, 2,382 sites or 128.628 um. A margin of
-1.296 um (six sites) west and east and 2.16 um (eight rows) south and north keeps the
-edge pins clear of the core straps. The frozen outline is therefore:
+The outline is fixed at RTL freeze, as numbers in the flow's floorplan settings, so
+that no later layout moves it. It is derived from the netlist as synthesized by
+``make outline`` (``scripts/outline.tcl``), which prints the settings' two lines. The
+synthesized cells count once each flop is counted with its scan twin, and the ten
+macros take 7,262 um², so 56% utilization calls for a core of (cells + macros) /
+0.56. At 1.5:1 the core height is the nearest whole number of 2.16 um steps (eight
+rows) to the square root of 1.5 times that area, and the width the nearest whole
+number of 0.054 um sites to the area over that height. A margin of 1.296 um (24
+sites) west and east and 2.16 um (eight rows) south and north keeps the edge pins
+clear of the core straps.
+
+The RTL of release 1.2, in which consecutive draws share a wave, moved the outline.
+Its cells take 6,938.5 um² (46,471 cells, 8,810 flops, run P2), against 6,586.9 um²
+(44,621 cells, 8,208 flops) for the RTL frozen at run R2, so the core grows from
+24,730 um² to (6,938.5 + 7,261.8) / 0.56 = 25,358 um², or 90 steps by 2,416 sites.
 
 .. list-table::
    :header-rows: 1
@@ -738,15 +821,17 @@ edge pins clear of the core straps. The frozen outline is therefore:
    * - Outline
      - Corners, um
    * - Die
-     - (0, 0) to (131.220, 196.560): 131.220 um by 196.560 um, 25,792.6 um²
+     - (0, 0) to (133.056, 198.720): 133.056 um by 198.720 um, 26,440.9 um²
    * - Core
-     - (1.296, 2.160) to (129.924, 194.400): 128.628 um by 192.240 um, 24,727 um²
+     - (1.296, 2.160) to (131.760, 196.560): 130.464 um by 194.400 um, 25,362 um²
+   * - Die before release 1.2
+     - (0, 0) to (131.220, 196.560): 131.220 um by 196.560 um, 25,792.6 um²
 
 The floorplan check holds the flow's settings and each database to these numbers.
 Utilization is 56.0% at the start, on the synthesized netlist with its scan twins
-and the macros. Placement, with its taps, port buffers and repair, gave 56.1% in run
-R2, and the clock tree and timing repair raise it to the final figure that each run
-record gives; in run R2 that was 59.1%, with 5,279 hold buffers.
+and the macros. Placement, with its taps, port buffers and repair, and then the
+clock tree and timing repair raise it to the final figure that each run record
+gives.
 
 IR drop and macro power
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1103,18 +1188,19 @@ the floor of 8 ps leaves 3 ps above the 5 ps margin.
 RTL freeze
 ----------
 
-The RTL is frozen at commit fb87b21, which is the RTL of run R2 and of every later
-run. The reports of run R2 call for no RTL change, since each of its open items lies
-in the layout. From freeze on, an RTL change needs a reason from a report, a review
+The RTL was frozen at commit fb87b21, the RTL of run R2 and of every run up to
+release 1.1.1. From freeze on, an RTL change needs a reason from a report, a review
 or a failing test, written in its commit.
+
+Release 1.2 unfroze the RTL for one functional change, with case C-4 of the second
+plan review as its reason: short consecutive draws did not share a wave, so a stream
+of one-triangle draws sent one wave per draw at one draw every three wave beats. The
+change was reviewed before it was built (the Addax-VWP design review, section Review
+of the release 1.2 change). The RTL is frozen again at commit 3553fd6, the last
+commit of that change, and the outline with it (run P2).
 
 
 Open items
 ----------
 
-Short consecutive draws do not share a wave. A wave holds at most one draw start,
-because the header carries one descriptor, so a stream of one-triangle draws gives
-one wave per draw, and the wave link then passes one draw for every three output
-beats. The fix would send draw states as extra beats on the wave link, but those
-beats would break the 8-cycle limit for a double close. It is not built in this
-version, and it needs a change of the architecture with a new review.
+None in the function. Case C-4 passes in ``test=short_draws`` (run F2).

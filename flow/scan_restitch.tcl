@@ -92,40 +92,6 @@ proc leaf_net {inst} {
   return [[$inst findITerm CLK] getNet]
 }
 
-source [file join [file dirname [info script]] clock_tree_walk.tcl]
-
-# The tree's cells below the point where the paths of two leaf nets part, on the deeper side
-# A step between two leaves pays the clock derates on these cells in its hold check.
-proc parted_depth {above_a above_b} {
-  set depth 0
-  foreach cell $above_a {
-    set other [lsearch -exact $above_b $cell]
-    if {$other >= 0} {
-      return [expr {max($depth, $other)}]
-    }
-    incr depth
-  }
-  return [expr {max([llength $above_a], [llength $above_b])}]
-}
-
-# Tree-aware order of the leaf groups (SCAN_ORDER_TREE_WINDOW, 0 or unset for the order by place alone)
-# With a window of N, each next group is chosen among the next N groups in the order by place as the one whose leaf
-# parts from the previous group's leaf lowest in the tree, the earliest of equals first. A step between two leaves
-# pays the clock derates on the tree below the point where the two paths part, and most hold cells on scan steps
-# sit on such steps (run R10). The flow does not set the window. From run R10's placed database, a window of 6 took
-# the hold cells at the tree stage from 1,418 to 1,209 and the scan input nets from 51,376 um to 56,773 um of
-# half-perimeter, and global route came out at +23.3 ps of setup slack against +30.5 ps.
-set tree_window [expr {[info exists ::env(SCAN_ORDER_TREE_WINDOW)] && $::env(SCAN_ORDER_TREE_WINDOW) ne "" ? \
-  $::env(SCAN_ORDER_TREE_WINDOW) : 0}]
-set ::tree_cache {}
-proc leaf_above {name} {
-  if {![dict exists $::tree_cache $name]} {
-    set above [clock_tree_above [[ord::get_db_block] findNet $name]]
-    dict set ::tree_cache $name [lmap driver $above {[$driver getInst] getName}]
-  }
-  return [dict get $::tree_cache $name]
-}
-
 set max_step [expr {20 * [$block getDbUnitsPerMicron]}]
 set total_before 0
 set total_after 0
@@ -195,7 +161,6 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   # of its leaf's group starts a new group of that leaf, so that no scan step spans the column: in run R6, without
   # this split, the scan input nets doubled in length.
   set groups {}
-  set leaf_of {}
   set index 0
   set last {}
   set split 0
@@ -211,7 +176,6 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
       set key $leaf
     }
     dict set last $leaf [list $key $x $y]
-    dict set leaf_of $key $leaf
     dict lappend groups $key $unit
     dict lappend places $key $index
     incr index
@@ -225,28 +189,6 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   # Leaves interleave along a chain, so a group that always ran in the old order would start back where the previous
   # group started and leave a step as long as the stretch they share.
   set by_place [lsort -real -index 0 $keyed]
-  if {$tree_window > 0} {
-    set chosen {}
-    set previous_key ""
-    while {[llength $by_place]} {
-      set pick 0
-      if {$previous_key ne ""} {
-        set best ""
-        for {set i 0} {$i < min($tree_window, [llength $by_place])} {incr i} {
-          set depth [parted_depth [leaf_above [dict get $leaf_of $previous_key]] \
-            [leaf_above [dict get $leaf_of [lindex $by_place $i 1]]]]
-          if {$best eq "" || $depth < $best} {
-            set best $depth
-            set pick $i
-          }
-        }
-      }
-      set previous_key [lindex $by_place $pick 1]
-      lappend chosen [lindex $by_place $pick]
-      set by_place [lreplace $by_place $pick $pick]
-    }
-    set by_place $chosen
-  }
   set new_order {}
   set previous ""
   foreach entry $by_place {

@@ -15,7 +15,7 @@
 # It returns the names of the new buffers and of the cells whose clock input net changed, so that their nets are
 # routed again. Hold and setup are repaired after it, in the same session.
 
-# Name of the new buffers: the tree stage and the timing ECO each balance, and their buffers keep apart
+# Name of the new buffers, unless the caller names them
 if {![info exists ::skew_buffer_prefix]} {
   set ::skew_buffer_prefix skewbuf
 }

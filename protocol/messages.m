@@ -19,6 +19,7 @@ const
   -- block rules
   DROP_EARLY_DESCRIPTOR: true;
   HOLD_WAVE_ID: true;
+  ONE_DRAW_PER_SLOT: true;
 
 type
   Slot: 0..SLOTS-1;
@@ -76,12 +77,23 @@ type
     draw: Draw;
   end;
 
+  -- draws with groups in a wave, draws that start in it
+  WaveDraws: array[Draw] of boolean;
+
   OpenWave: record
     used: boolean;
-    draw_start: boolean;
     continued: boolean;
     first: GroupNumber;
     last: GroupNumber;
+    shares: WaveDraws;
+    starts: WaveDraws;
+  end;
+
+  -- closed wave at the wave output
+  OutputWave: record
+    id: WaveId;
+    shares: WaveDraws;
+    starts: WaveDraws;
   end;
 
   TableEntry: record
@@ -137,8 +149,12 @@ var
   closed: WaveCount;
   held: boolean;
   table: array[WaveId] of TableEntry;
-  send_queue: array[QueueIndex] of WaveId;
+  send_queue: array[QueueIndex] of OutputWave;
   send_count: QueueCount;
+
+  -- dispatcher's descriptor of each slot, DRAWS before the first
+  slot_state: array[Slot] of DrawCount;
+  states_received: DrawCount;
 
   -- dispatcher and primitive assembly
   running: array[WaveId] of Outputs;
@@ -214,6 +230,46 @@ begin
   return records[0].started | slots[records[0].slot].loaded;
 end;
 
+function wave_has_start(): boolean;
+begin
+  if !open.used then
+    return false;
+  end;
+  for d: Draw do
+    if open.starts[d] then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Slot register of the open wave
+function wave_has_slot(s: Slot): boolean;
+begin
+  if !open.used then
+    return false;
+  end;
+  for d: Draw do
+    if open.shares[d] & slot_of[d] = s then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function start_count(w: OutputWave): DrawCount;
+var
+  count: DrawCount;
+begin
+  count := 0;
+  for d: Draw do
+    if w.starts[d] then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 -- The run record search of the input stage
 function ended_record(s: Slot): boolean;
 begin
@@ -272,12 +328,23 @@ begin
   assert staged.slot = p.slot & staged.draw = p.draw "high half for another slot";
 end;
 
+procedure open_wave(group: GroupNumber; continued: boolean);
+begin
+  open.used := true;
+  open.continued := continued;
+  open.first := group;
+  for d: Draw do
+    open.shares[d] := false;
+    open.starts[d] := false;
+  end;
+end;
+
 procedure close_wave(zero: boolean);
 var
   lanes: boolean;
 begin
   -- A zero-lane wave only hits the wave before, so it needs one with lanes.
-  lanes := !zero | open.draw_start | !last_lanes;
+  lanes := !zero | wave_has_start() | !last_lanes;
   assert free_ids() > 0 "no free wave id";
   table[next_id].valid := true;
   table[next_id].done := !lanes;
@@ -288,7 +355,9 @@ begin
   table[next_id].first := open.first;
   table[next_id].last := open.last;
   if lanes then
-    send_queue[send_count] := next_id;
+    send_queue[send_count].id := next_id;
+    send_queue[send_count].shares := open.shares;
+    send_queue[send_count].starts := open.starts;
     send_count := send_count + 1;
   end;
   last_lanes := lanes;
@@ -301,7 +370,6 @@ begin
   end;
   undefine open;
   open.used := false;
-  open.draw_start := false;
 end;
 
 -- Start with every slot assignment of the draws. Draw 0 takes slot 0,
@@ -347,7 +415,6 @@ ruleset pattern: 0..SLOT_PATTERNS-1 do
 
     undefine open;
     open.used := false;
-    open.draw_start := false;
     last_lanes := false;
     next_id := 0;
     next_lap := false;
@@ -363,6 +430,10 @@ ruleset pattern: 0..SLOT_PATTERNS-1 do
     undefine send_queue;
     send_count := 0;
 
+    for s: Slot do
+      slot_state[s] := DRAWS;
+    end;
+    states_received := 0;
     undefine running;
     undefine outputs;
     for w: WaveId do
@@ -584,21 +655,21 @@ ruleset split: boolean; close_end: boolean; zero_first: boolean; zero_second: bo
   var
     entry: Entry;
     s: Slot;
+    starting: boolean;
     forced: boolean;
   begin
     entry := buffer[0];
     assert record_count > 0 "head group without a run record";
     assert records[0].draw = entry.draw "head group outside the oldest run record";
 
-    -- Start draw
-    if !records[0].started then
+    -- Read descriptor at draw start
+    starting := !records[0].started;
+    if starting then
       s := records[0].slot;
       assert slots[s].loaded & slots[s].owner = entry.draw "draw starts with another draw's descriptor";
       assert entry.draw = next_start "draws start out of order";
-      assert !open.draw_start "two draw starts in one wave";
       next_start := next_start + 1;
       records[0].started := true;
-      open.draw_start := true;
     end;
 
     -- Pop head
@@ -631,23 +702,32 @@ ruleset split: boolean; close_end: boolean; zero_first: boolean; zero_second: bo
 
     -- Add group to open wave
     if !open.used then
-      open.used := true;
-      open.continued := false;
-      open.first := entry.group;
+      open_wave(entry.group, false);
     end;
     open.last := entry.group;
+    open.shares[entry.draw] := true;
+    if starting then
+      open.starts[entry.draw] := true;
+    end;
 
     -- Close inside the group
     if split then
       close_wave(zero_first);
-      open.used := true;
-      open.continued := true;
-      open.first := entry.group;
+      open_wave(entry.group, true);
       open.last := entry.group;
+      open.shares[entry.draw] := true;
     end;
 
-    -- Close at the group end
-    forced := entry.last & (open.draw_start | !head_ready());
+    -- Close at a draw end when no next group is present, or when the
+    -- next draw's slot already has lanes in the wave.
+    forced := false;
+    if entry.last then
+      if !head_ready() then
+        forced := true;
+      elsif ONE_DRAW_PER_SLOT & wave_has_slot(records[0].slot) then
+        forced := true;
+      end;
+    end;
     if forced | (close_end & !split) then
       close_wave(zero_second);
     end;
@@ -656,21 +736,63 @@ end;
 
 -- Wave output and dispatcher
 
-rule "send wave"
-  send_count > 0
-==>
-var
-  w: WaveId;
+procedure pop_output();
 begin
-  w := send_queue[0];
-  assert !running[w].valid "wave id sent twice";
-  running[w].valid := true;
-  running[w].lap := table[w].lap;
   if send_count = 2 then
     send_queue[0] := send_queue[1];
   end;
   send_count := send_count - 1;
   undefine send_queue[send_count];
+end;
+
+-- Take descriptor into the dispatcher's slot table
+procedure receive_state(d: Draw);
+begin
+  assert d >= states_received "draw state sent twice";
+  assert d = states_received "draw states out of order";
+  slot_state[slot_of[d]] := d;
+  states_received := states_received + 1;
+end;
+
+-- Send earliest draw start as a state beat
+rule "send state beat"
+  send_count > 0 & start_count(send_queue[0]) > 1
+==>
+var
+  earliest: DrawCount;
+begin
+  earliest := DRAWS;
+  for d: Draw do
+    if send_queue[0].starts[d] & earliest = DRAWS then
+      earliest := d;
+    end;
+  end;
+  receive_state(earliest);
+  send_queue[0].starts[earliest] := false;
+end;
+
+-- Send header with the latest draw start, bind lanes by slot
+rule "send wave"
+  send_count > 0 & start_count(send_queue[0]) <= 1
+==>
+var
+  w: WaveId;
+begin
+  w := send_queue[0].id;
+  assert !running[w].valid "wave id sent twice";
+  for d: Draw do
+    if send_queue[0].starts[d] then
+      receive_state(d);
+    end;
+  end;
+  for d: Draw do
+    if send_queue[0].shares[d] then
+      assert slot_state[slot_of[d]] = d "lane bound to another draw's descriptor";
+    end;
+  end;
+  running[w].valid := true;
+  running[w].lap := table[w].lap;
+  pop_output();
 end;
 
 ruleset w: WaveId do
@@ -757,6 +879,7 @@ rule "finished"
 ==>
 begin
   assert retired_next = group_next "groups lost";
+  assert states_received = DRAWS "draw state never sent";
   assert !staged.valid "low half left staged";
 end;
 

@@ -88,6 +88,8 @@ check messages_groups_ahead messages stuck deadlock \
     's/^  GROUPS_AHEAD: 3;/  GROUPS_AHEAD: 4;/' || failures=$((failures + 1))
 check messages_wave_id_freed messages stuck "previous wave's vertex outputs replaced" \
     's/^  HOLD_WAVE_ID: true;/  HOLD_WAVE_ID: false;/' || failures=$((failures + 1))
+check messages_slot_shared messages stuck "lane bound to another draw's descriptor" \
+    's/^  ONE_DRAW_PER_SLOT: true;/  ONE_DRAW_PER_SLOT: false;/' || failures=$((failures + 1))
 
 # Retire pipeline model and its stall variants
 check retire_pipeline retire_pipeline off pass || failures=$((failures + 1))

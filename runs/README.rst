@@ -251,3 +251,33 @@ run R19's figures of the base database, of the ECO database and of the ECO datab
      - 0
      - 7,067 / 25,793
      - Run R19: release run of release 1.1.1
+   * - M2
+     - 7fd840a
+     - protocol models with the state beat and the binding rule
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Run M2: protocol models of release 1.2
+   * - F2
+     - 7fd840a
+     - function checks of release 1.2 (consecutive draws share a wave)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Run F2: function checks of release 1.2
+   * - P2
+     - 3553fd6
+     - synthesis, outline and detailed placement of release 1.2
+     - -13.0 at 850 MHz
+     - -822
+     - not repaired
+     - not routed
+     - not routed
+     - 7,052 / 26,441
+     - Run P2: synthesis and placement of release 1.2

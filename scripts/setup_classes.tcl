@@ -1,4 +1,4 @@
-# Setup endpoints by class at SS, on extracted wires
+# Setup endpoints by class at SS
 
 fconfigure stdout -buffering line
 proc stop {message} {
@@ -31,17 +31,28 @@ if {![file isfile $::env(CLASSES_ODB)]} {
   stop "no database $::env(CLASSES_ODB)"
 }
 read_db $::env(CLASSES_ODB)
-set spef $::env(CLASSES_PARASITICS)/SS.spef
-if {![file isfile $spef]} {
-  stop "no extracted parasitics $spef"
+
+# Take extracted wires, or estimate them on a placed database before the tree
+# With CLASSES_PARASITICS set to placement the clocks stay ideal, as the flow's placement sees them.
+if {$::env(CLASSES_PARASITICS) eq "placement"} {
+  source constraints/$mode.sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set wires "wires estimated at placement, ideal clocks"
+} else {
+  set spef $::env(CLASSES_PARASITICS)/SS.spef
+  if {![file isfile $spef]} {
+    stop "no extracted parasitics $spef"
+  }
+  set ::clock_tree_built 1
+  source constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  set wires [file tail $spef]
 }
-set ::clock_tree_built 1
-source constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
 sta::find_timing
 set period [get_property [get_clocks clk] period]
-puts [format "Mode %s at SS, clk period %.0f ps, %s" $mode $period [file tail $spef]]
+puts [format "Mode %s at SS, clk period %.0f ps, %s" $mode $period $wires]
 
 # Group the endpoints below the bound
 # A class is the endpoint's name with its bit and entry indices and its bank number taken out.

@@ -68,377 +68,380 @@ reason = "rst_n is asynchronous and enters only the two-flop reset synchronizer"
 [power]
 # Bump feed points, written by scripts/power_sources.tcl from the floorplan database; do not edit
 sources.VDD = [
-  ["M9", 127.310, 174.980],
-  ["M8", 117.310, 184.980],
-  ["M9", 127.310, 177.480],
-  ["M8", 119.810, 184.980],
-  ["M9", 127.310, 179.980],
-  ["M8", 122.310, 184.980],
-  ["M9", 127.310, 182.480],
-  ["M8", 124.810, 184.980],
-  ["M9", 127.310, 184.980],
-  ["M9", 127.310, 187.480],
-  ["M9", 127.310, 189.980],
-  ["M9", 127.310, 192.480],
-  ["M9", 77.310, 174.980],
-  ["M8", 67.310, 184.980],
-  ["M9", 77.310, 177.480],
-  ["M8", 69.810, 184.980],
-  ["M9", 77.310, 179.980],
-  ["M8", 72.310, 184.980],
-  ["M9", 77.310, 182.480],
-  ["M8", 74.810, 184.980],
-  ["M9", 77.310, 184.980],
-  ["M9", 77.310, 187.480],
-  ["M8", 79.810, 184.980],
-  ["M9", 77.310, 189.980],
-  ["M8", 82.310, 184.980],
-  ["M9", 77.310, 192.480],
-  ["M8", 84.810, 184.980],
-  ["M8", 87.310, 184.980],
-  ["M9", 27.310, 174.980],
-  ["M8", 17.310, 184.980],
-  ["M9", 27.310, 177.480],
-  ["M8", 19.810, 184.980],
-  ["M9", 27.310, 179.980],
-  ["M8", 22.310, 184.980],
-  ["M9", 27.310, 182.480],
-  ["M8", 24.810, 184.980],
-  ["M9", 27.310, 184.980],
-  ["M9", 27.310, 187.480],
-  ["M8", 29.810, 184.980],
-  ["M9", 27.310, 189.980],
-  ["M8", 32.310, 184.980],
-  ["M9", 27.310, 192.480],
-  ["M8", 34.810, 184.980],
-  ["M8", 37.310, 184.980],
-  ["M9", 127.310, 124.980],
-  ["M8", 117.310, 134.980],
-  ["M9", 127.310, 127.480],
-  ["M8", 119.810, 134.980],
-  ["M9", 127.310, 129.980],
-  ["M8", 122.310, 134.980],
-  ["M9", 127.310, 132.480],
-  ["M8", 124.810, 134.980],
-  ["M9", 127.310, 134.980],
-  ["M9", 127.310, 137.480],
-  ["M9", 127.310, 139.980],
-  ["M9", 127.310, 142.480],
-  ["M9", 127.310, 144.980],
-  ["M9", 77.310, 124.980],
-  ["M8", 67.310, 134.980],
-  ["M9", 77.310, 127.480],
-  ["M8", 69.810, 134.980],
-  ["M9", 77.310, 129.980],
-  ["M8", 72.310, 134.980],
-  ["M9", 77.310, 132.480],
-  ["M8", 74.810, 134.980],
-  ["M9", 77.310, 134.980],
-  ["M9", 77.310, 137.480],
-  ["M8", 79.810, 134.980],
-  ["M9", 77.310, 139.980],
-  ["M8", 82.310, 134.980],
-  ["M9", 77.310, 142.480],
-  ["M8", 84.810, 134.980],
-  ["M9", 77.310, 144.980],
-  ["M8", 87.310, 134.980],
-  ["M9", 27.310, 124.980],
-  ["M8", 17.310, 134.980],
-  ["M9", 27.310, 127.480],
-  ["M8", 19.810, 134.980],
-  ["M9", 27.310, 129.980],
-  ["M8", 22.310, 134.980],
-  ["M9", 27.310, 132.480],
-  ["M8", 24.810, 134.980],
-  ["M9", 27.310, 134.980],
-  ["M9", 27.310, 137.480],
-  ["M8", 29.810, 134.980],
-  ["M9", 27.310, 139.980],
-  ["M8", 32.310, 134.980],
-  ["M9", 27.310, 142.480],
-  ["M8", 34.810, 134.980],
-  ["M9", 27.310, 144.980],
-  ["M8", 37.310, 134.980],
-  ["M9", 127.310, 74.980],
-  ["M8", 117.310, 84.980],
-  ["M9", 127.310, 77.480],
-  ["M8", 119.810, 84.980],
-  ["M9", 127.310, 79.980],
-  ["M8", 122.310, 84.980],
-  ["M9", 127.310, 82.480],
-  ["M8", 124.810, 84.980],
-  ["M9", 127.310, 84.980],
-  ["M9", 127.310, 87.480],
-  ["M9", 127.310, 89.980],
-  ["M9", 127.310, 92.480],
-  ["M9", 127.310, 94.980],
-  ["M9", 77.310, 74.980],
-  ["M8", 67.310, 84.980],
-  ["M9", 77.310, 77.480],
-  ["M8", 69.810, 84.980],
-  ["M9", 77.310, 79.980],
-  ["M8", 72.310, 84.980],
-  ["M9", 77.310, 82.480],
-  ["M8", 74.810, 84.980],
-  ["M9", 77.310, 84.980],
-  ["M9", 77.310, 87.480],
-  ["M8", 79.810, 84.980],
-  ["M9", 77.310, 89.980],
-  ["M8", 82.310, 84.980],
-  ["M9", 77.310, 92.480],
-  ["M8", 84.810, 84.980],
-  ["M9", 77.310, 94.980],
-  ["M8", 87.310, 84.980],
-  ["M9", 27.310, 74.980],
-  ["M8", 17.310, 84.980],
-  ["M9", 27.310, 77.480],
-  ["M8", 19.810, 84.980],
-  ["M9", 27.310, 79.980],
-  ["M8", 22.310, 84.980],
-  ["M9", 27.310, 82.480],
-  ["M8", 24.810, 84.980],
-  ["M9", 27.310, 84.980],
-  ["M9", 27.310, 87.480],
-  ["M8", 29.810, 84.980],
-  ["M9", 27.310, 89.980],
-  ["M8", 32.310, 84.980],
-  ["M9", 27.310, 92.480],
-  ["M8", 34.810, 84.980],
-  ["M9", 27.310, 94.980],
-  ["M8", 37.310, 84.980],
-  ["M9", 127.310, 24.980],
-  ["M8", 117.310, 34.980],
-  ["M9", 127.310, 27.480],
-  ["M8", 119.810, 34.980],
-  ["M9", 127.310, 29.980],
-  ["M8", 122.310, 34.980],
-  ["M9", 127.310, 32.480],
-  ["M8", 124.810, 34.980],
-  ["M9", 127.310, 34.980],
-  ["M9", 127.310, 37.480],
-  ["M9", 127.310, 39.980],
-  ["M9", 127.310, 42.480],
-  ["M9", 127.310, 44.980],
-  ["M9", 77.310, 24.980],
-  ["M8", 67.310, 34.980],
-  ["M9", 77.310, 27.480],
-  ["M8", 69.810, 34.980],
-  ["M9", 77.310, 29.980],
-  ["M8", 72.310, 34.980],
-  ["M9", 77.310, 32.480],
-  ["M8", 74.810, 34.980],
-  ["M9", 77.310, 34.980],
-  ["M9", 77.310, 37.480],
-  ["M8", 79.810, 34.980],
-  ["M9", 77.310, 39.980],
-  ["M8", 82.310, 34.980],
-  ["M9", 77.310, 42.480],
-  ["M8", 84.810, 34.980],
-  ["M9", 77.310, 44.980],
-  ["M8", 87.310, 34.980],
-  ["M9", 27.310, 24.980],
-  ["M8", 17.310, 34.980],
-  ["M9", 27.310, 27.480],
-  ["M8", 19.810, 34.980],
-  ["M9", 27.310, 29.980],
-  ["M8", 22.310, 34.980],
-  ["M9", 27.310, 32.480],
-  ["M8", 24.810, 34.980],
-  ["M9", 27.310, 34.980],
-  ["M9", 27.310, 37.480],
-  ["M8", 29.810, 34.980],
-  ["M9", 27.310, 39.980],
-  ["M8", 32.310, 34.980],
-  ["M9", 27.310, 42.480],
-  ["M8", 34.810, 34.980],
-  ["M9", 27.310, 44.980],
-  ["M8", 37.310, 34.980],
+  ["M9", 128.228, 176.060],
+  ["M8", 118.228, 186.060],
+  ["M9", 128.228, 178.560],
+  ["M8", 120.728, 186.060],
+  ["M9", 128.228, 181.060],
+  ["M8", 123.228, 186.060],
+  ["M9", 128.228, 183.560],
+  ["M8", 125.728, 186.060],
+  ["M9", 128.228, 186.060],
+  ["M9", 128.228, 188.560],
+  ["M9", 128.228, 191.060],
+  ["M9", 128.228, 193.560],
+  ["M9", 128.228, 196.060],
+  ["M9", 78.228, 176.060],
+  ["M8", 68.228, 186.060],
+  ["M9", 78.228, 178.560],
+  ["M8", 70.728, 186.060],
+  ["M9", 78.228, 181.060],
+  ["M8", 73.228, 186.060],
+  ["M9", 78.228, 183.560],
+  ["M8", 75.728, 186.060],
+  ["M9", 78.228, 186.060],
+  ["M9", 78.228, 188.560],
+  ["M8", 80.728, 186.060],
+  ["M9", 78.228, 191.060],
+  ["M8", 83.228, 186.060],
+  ["M9", 78.228, 193.560],
+  ["M8", 85.728, 186.060],
+  ["M9", 78.228, 196.060],
+  ["M8", 88.228, 186.060],
+  ["M9", 28.228, 176.060],
+  ["M8", 18.228, 186.060],
+  ["M9", 28.228, 178.560],
+  ["M8", 20.728, 186.060],
+  ["M9", 28.228, 181.060],
+  ["M8", 23.228, 186.060],
+  ["M9", 28.228, 183.560],
+  ["M8", 25.728, 186.060],
+  ["M9", 28.228, 186.060],
+  ["M9", 28.228, 188.560],
+  ["M8", 30.728, 186.060],
+  ["M9", 28.228, 191.060],
+  ["M8", 33.228, 186.060],
+  ["M9", 28.228, 193.560],
+  ["M8", 35.728, 186.060],
+  ["M9", 28.228, 196.060],
+  ["M8", 38.228, 186.060],
+  ["M9", 128.228, 126.060],
+  ["M8", 118.228, 136.060],
+  ["M9", 128.228, 128.560],
+  ["M8", 120.728, 136.060],
+  ["M9", 128.228, 131.060],
+  ["M8", 123.228, 136.060],
+  ["M9", 128.228, 133.560],
+  ["M8", 125.728, 136.060],
+  ["M9", 128.228, 136.060],
+  ["M9", 128.228, 138.560],
+  ["M9", 128.228, 141.060],
+  ["M9", 128.228, 143.560],
+  ["M9", 128.228, 146.060],
+  ["M9", 78.228, 126.060],
+  ["M8", 68.228, 136.060],
+  ["M9", 78.228, 128.560],
+  ["M8", 70.728, 136.060],
+  ["M9", 78.228, 131.060],
+  ["M8", 73.228, 136.060],
+  ["M9", 78.228, 133.560],
+  ["M8", 75.728, 136.060],
+  ["M9", 78.228, 136.060],
+  ["M9", 78.228, 138.560],
+  ["M8", 80.728, 136.060],
+  ["M9", 78.228, 141.060],
+  ["M8", 83.228, 136.060],
+  ["M9", 78.228, 143.560],
+  ["M8", 85.728, 136.060],
+  ["M9", 78.228, 146.060],
+  ["M8", 88.228, 136.060],
+  ["M9", 28.228, 126.060],
+  ["M8", 18.228, 136.060],
+  ["M9", 28.228, 128.560],
+  ["M8", 20.728, 136.060],
+  ["M9", 28.228, 131.060],
+  ["M8", 23.228, 136.060],
+  ["M9", 28.228, 133.560],
+  ["M8", 25.728, 136.060],
+  ["M9", 28.228, 136.060],
+  ["M9", 28.228, 138.560],
+  ["M8", 30.728, 136.060],
+  ["M9", 28.228, 141.060],
+  ["M8", 33.228, 136.060],
+  ["M9", 28.228, 143.560],
+  ["M8", 35.728, 136.060],
+  ["M9", 28.228, 146.060],
+  ["M8", 38.228, 136.060],
+  ["M9", 128.228, 76.060],
+  ["M8", 118.228, 86.060],
+  ["M9", 128.228, 78.560],
+  ["M8", 120.728, 86.060],
+  ["M9", 128.228, 81.060],
+  ["M8", 123.228, 86.060],
+  ["M9", 128.228, 83.560],
+  ["M8", 125.728, 86.060],
+  ["M9", 128.228, 86.060],
+  ["M9", 128.228, 88.560],
+  ["M9", 128.228, 91.060],
+  ["M9", 128.228, 93.560],
+  ["M9", 128.228, 96.060],
+  ["M9", 78.228, 76.060],
+  ["M8", 68.228, 86.060],
+  ["M9", 78.228, 78.560],
+  ["M8", 70.728, 86.060],
+  ["M9", 78.228, 81.060],
+  ["M8", 73.228, 86.060],
+  ["M9", 78.228, 83.560],
+  ["M8", 75.728, 86.060],
+  ["M9", 78.228, 86.060],
+  ["M9", 78.228, 88.560],
+  ["M8", 80.728, 86.060],
+  ["M9", 78.228, 91.060],
+  ["M8", 83.228, 86.060],
+  ["M9", 78.228, 93.560],
+  ["M8", 85.728, 86.060],
+  ["M9", 78.228, 96.060],
+  ["M8", 88.228, 86.060],
+  ["M9", 28.228, 76.060],
+  ["M8", 18.228, 86.060],
+  ["M9", 28.228, 78.560],
+  ["M8", 20.728, 86.060],
+  ["M9", 28.228, 81.060],
+  ["M8", 23.228, 86.060],
+  ["M9", 28.228, 83.560],
+  ["M8", 25.728, 86.060],
+  ["M9", 28.228, 86.060],
+  ["M9", 28.228, 88.560],
+  ["M8", 30.728, 86.060],
+  ["M9", 28.228, 91.060],
+  ["M8", 33.228, 86.060],
+  ["M9", 28.228, 93.560],
+  ["M8", 35.728, 86.060],
+  ["M9", 28.228, 96.060],
+  ["M8", 38.228, 86.060],
+  ["M9", 128.228, 26.060],
+  ["M8", 118.228, 36.060],
+  ["M9", 128.228, 28.560],
+  ["M8", 120.728, 36.060],
+  ["M9", 128.228, 31.060],
+  ["M8", 123.228, 36.060],
+  ["M9", 128.228, 33.560],
+  ["M8", 125.728, 36.060],
+  ["M9", 128.228, 36.060],
+  ["M9", 128.228, 38.560],
+  ["M9", 128.228, 41.060],
+  ["M9", 128.228, 43.560],
+  ["M9", 128.228, 46.060],
+  ["M9", 78.228, 26.060],
+  ["M8", 68.228, 36.060],
+  ["M9", 78.228, 28.560],
+  ["M8", 70.728, 36.060],
+  ["M9", 78.228, 31.060],
+  ["M8", 73.228, 36.060],
+  ["M9", 78.228, 33.560],
+  ["M8", 75.728, 36.060],
+  ["M9", 78.228, 36.060],
+  ["M9", 78.228, 38.560],
+  ["M8", 80.728, 36.060],
+  ["M9", 78.228, 41.060],
+  ["M8", 83.228, 36.060],
+  ["M9", 78.228, 43.560],
+  ["M8", 85.728, 36.060],
+  ["M9", 78.228, 46.060],
+  ["M8", 88.228, 36.060],
+  ["M9", 28.228, 26.060],
+  ["M8", 18.228, 36.060],
+  ["M9", 28.228, 28.560],
+  ["M8", 20.728, 36.060],
+  ["M9", 28.228, 31.060],
+  ["M8", 23.228, 36.060],
+  ["M9", 28.228, 33.560],
+  ["M8", 25.728, 36.060],
+  ["M9", 28.228, 36.060],
+  ["M9", 28.228, 38.560],
+  ["M8", 30.728, 36.060],
+  ["M9", 28.228, 41.060],
+  ["M8", 33.228, 36.060],
+  ["M9", 28.228, 43.560],
+  ["M8", 35.728, 36.060],
+  ["M9", 28.228, 46.060],
+  ["M8", 38.228, 36.060],
 ]
 sources.VSS = [
-  ["M9", 102.310, 149.980],
-  ["M8", 92.310, 159.980],
-  ["M9", 102.310, 152.480],
-  ["M8", 94.810, 159.980],
-  ["M9", 102.310, 154.980],
-  ["M8", 97.310, 159.980],
-  ["M9", 102.310, 157.480],
-  ["M8", 99.810, 159.980],
-  ["M9", 102.310, 159.980],
-  ["M9", 102.310, 162.480],
-  ["M8", 104.810, 159.980],
-  ["M9", 102.310, 164.980],
-  ["M8", 107.310, 159.980],
-  ["M9", 102.310, 167.480],
-  ["M8", 109.810, 159.980],
-  ["M9", 102.310, 169.980],
-  ["M8", 112.310, 159.980],
-  ["M9", 52.310, 149.980],
-  ["M8", 42.310, 159.980],
-  ["M9", 52.310, 152.480],
-  ["M8", 44.810, 159.980],
-  ["M9", 52.310, 154.980],
-  ["M8", 47.310, 159.980],
-  ["M9", 52.310, 157.480],
-  ["M8", 49.810, 159.980],
-  ["M9", 52.310, 159.980],
-  ["M9", 52.310, 162.480],
-  ["M8", 54.810, 159.980],
-  ["M9", 52.310, 164.980],
-  ["M8", 57.310, 159.980],
-  ["M9", 52.310, 167.480],
-  ["M8", 59.810, 159.980],
-  ["M9", 52.310, 169.980],
-  ["M8", 62.310, 159.980],
-  ["M9", 2.310, 149.980],
-  ["M9", 2.310, 152.480],
-  ["M9", 2.310, 154.980],
-  ["M9", 2.310, 157.480],
-  ["M9", 2.310, 159.980],
-  ["M9", 2.310, 162.480],
-  ["M8", 4.810, 159.980],
-  ["M9", 2.310, 164.980],
-  ["M8", 7.310, 159.980],
-  ["M9", 2.310, 167.480],
-  ["M8", 9.810, 159.980],
-  ["M9", 2.310, 169.980],
-  ["M8", 12.310, 159.980],
-  ["M9", 102.310, 99.980],
-  ["M8", 92.310, 109.980],
-  ["M9", 102.310, 102.480],
-  ["M8", 94.810, 109.980],
-  ["M9", 102.310, 104.980],
-  ["M8", 97.310, 109.980],
-  ["M9", 102.310, 107.480],
-  ["M8", 99.810, 109.980],
-  ["M9", 102.310, 109.980],
-  ["M9", 102.310, 112.480],
-  ["M8", 104.810, 109.980],
-  ["M9", 102.310, 114.980],
-  ["M8", 107.310, 109.980],
-  ["M9", 102.310, 117.480],
-  ["M8", 109.810, 109.980],
-  ["M9", 102.310, 119.980],
-  ["M8", 112.310, 109.980],
-  ["M9", 52.310, 99.980],
-  ["M8", 42.310, 109.980],
-  ["M9", 52.310, 102.480],
-  ["M8", 44.810, 109.980],
-  ["M9", 52.310, 104.980],
-  ["M8", 47.310, 109.980],
-  ["M9", 52.310, 107.480],
-  ["M8", 49.810, 109.980],
-  ["M9", 52.310, 109.980],
-  ["M9", 52.310, 112.480],
-  ["M8", 54.810, 109.980],
-  ["M9", 52.310, 114.980],
-  ["M8", 57.310, 109.980],
-  ["M9", 52.310, 117.480],
-  ["M8", 59.810, 109.980],
-  ["M9", 52.310, 119.980],
-  ["M8", 62.310, 109.980],
-  ["M9", 2.310, 99.980],
-  ["M9", 2.310, 102.480],
-  ["M9", 2.310, 104.980],
-  ["M9", 2.310, 107.480],
-  ["M9", 2.310, 109.980],
-  ["M9", 2.310, 112.480],
-  ["M8", 4.810, 109.980],
-  ["M9", 2.310, 114.980],
-  ["M8", 7.310, 109.980],
-  ["M9", 2.310, 117.480],
-  ["M8", 9.810, 109.980],
-  ["M9", 2.310, 119.980],
-  ["M8", 12.310, 109.980],
-  ["M9", 102.310, 49.980],
-  ["M8", 92.310, 59.980],
-  ["M9", 102.310, 52.480],
-  ["M8", 94.810, 59.980],
-  ["M9", 102.310, 54.980],
-  ["M8", 97.310, 59.980],
-  ["M9", 102.310, 57.480],
-  ["M8", 99.810, 59.980],
-  ["M9", 102.310, 59.980],
-  ["M9", 102.310, 62.480],
-  ["M8", 104.810, 59.980],
-  ["M9", 102.310, 64.980],
-  ["M8", 107.310, 59.980],
-  ["M9", 102.310, 67.480],
-  ["M8", 109.810, 59.980],
-  ["M9", 102.310, 69.980],
-  ["M8", 112.310, 59.980],
-  ["M9", 52.310, 49.980],
-  ["M8", 42.310, 59.980],
-  ["M9", 52.310, 52.480],
-  ["M8", 44.810, 59.980],
-  ["M9", 52.310, 54.980],
-  ["M8", 47.310, 59.980],
-  ["M9", 52.310, 57.480],
-  ["M8", 49.810, 59.980],
-  ["M9", 52.310, 59.980],
-  ["M9", 52.310, 62.480],
-  ["M8", 54.810, 59.980],
-  ["M9", 52.310, 64.980],
-  ["M8", 57.310, 59.980],
-  ["M9", 52.310, 67.480],
-  ["M8", 59.810, 59.980],
-  ["M9", 52.310, 69.980],
-  ["M8", 62.310, 59.980],
-  ["M9", 2.310, 49.980],
-  ["M9", 2.310, 52.480],
-  ["M9", 2.310, 54.980],
-  ["M9", 2.310, 57.480],
-  ["M9", 2.310, 59.980],
-  ["M9", 2.310, 62.480],
-  ["M8", 4.810, 59.980],
-  ["M9", 2.310, 64.980],
-  ["M8", 7.310, 59.980],
-  ["M9", 2.310, 67.480],
-  ["M8", 9.810, 59.980],
-  ["M9", 2.310, 69.980],
-  ["M8", 12.310, 59.980],
-  ["M8", 92.310, 9.980],
-  ["M9", 102.310, 2.480],
-  ["M8", 94.810, 9.980],
-  ["M9", 102.310, 4.980],
-  ["M8", 97.310, 9.980],
-  ["M9", 102.310, 7.480],
-  ["M8", 99.810, 9.980],
-  ["M9", 102.310, 9.980],
-  ["M9", 102.310, 12.480],
-  ["M8", 104.810, 9.980],
-  ["M9", 102.310, 14.980],
-  ["M8", 107.310, 9.980],
-  ["M9", 102.310, 17.480],
-  ["M8", 109.810, 9.980],
-  ["M9", 102.310, 19.980],
-  ["M8", 112.310, 9.980],
-  ["M8", 42.310, 9.980],
-  ["M9", 52.310, 2.480],
-  ["M8", 44.810, 9.980],
-  ["M9", 52.310, 4.980],
-  ["M8", 47.310, 9.980],
-  ["M9", 52.310, 7.480],
-  ["M8", 49.810, 9.980],
-  ["M9", 52.310, 9.980],
-  ["M9", 52.310, 12.480],
-  ["M8", 54.810, 9.980],
-  ["M9", 52.310, 14.980],
-  ["M8", 57.310, 9.980],
-  ["M9", 52.310, 17.480],
-  ["M8", 59.810, 9.980],
-  ["M9", 52.310, 19.980],
-  ["M8", 62.310, 9.980],
-  ["M9", 2.310, 2.480],
-  ["M9", 2.310, 4.980],
-  ["M9", 2.310, 7.480],
-  ["M9", 2.310, 9.980],
-  ["M9", 2.310, 12.480],
-  ["M8", 4.810, 9.980],
-  ["M9", 2.310, 14.980],
-  ["M8", 7.310, 9.980],
-  ["M9", 2.310, 17.480],
-  ["M8", 9.810, 9.980],
-  ["M9", 2.310, 19.980],
-  ["M8", 12.310, 9.980],
+  ["M9", 103.228, 151.060],
+  ["M8", 93.228, 161.060],
+  ["M9", 103.228, 153.560],
+  ["M8", 95.728, 161.060],
+  ["M9", 103.228, 156.060],
+  ["M8", 98.228, 161.060],
+  ["M9", 103.228, 158.560],
+  ["M8", 100.728, 161.060],
+  ["M9", 103.228, 161.060],
+  ["M9", 103.228, 163.560],
+  ["M8", 105.728, 161.060],
+  ["M9", 103.228, 166.060],
+  ["M8", 108.228, 161.060],
+  ["M9", 103.228, 168.560],
+  ["M8", 110.728, 161.060],
+  ["M9", 103.228, 171.060],
+  ["M8", 113.228, 161.060],
+  ["M9", 53.228, 151.060],
+  ["M8", 43.228, 161.060],
+  ["M9", 53.228, 153.560],
+  ["M8", 45.728, 161.060],
+  ["M9", 53.228, 156.060],
+  ["M8", 48.228, 161.060],
+  ["M9", 53.228, 158.560],
+  ["M8", 50.728, 161.060],
+  ["M9", 53.228, 161.060],
+  ["M9", 53.228, 163.560],
+  ["M8", 55.728, 161.060],
+  ["M9", 53.228, 166.060],
+  ["M8", 58.228, 161.060],
+  ["M9", 53.228, 168.560],
+  ["M8", 60.728, 161.060],
+  ["M9", 53.228, 171.060],
+  ["M8", 63.228, 161.060],
+  ["M9", 3.228, 151.060],
+  ["M9", 3.228, 153.560],
+  ["M9", 3.228, 156.060],
+  ["M9", 3.228, 158.560],
+  ["M9", 3.228, 161.060],
+  ["M9", 3.228, 163.560],
+  ["M8", 5.728, 161.060],
+  ["M9", 3.228, 166.060],
+  ["M8", 8.228, 161.060],
+  ["M9", 3.228, 168.560],
+  ["M8", 10.728, 161.060],
+  ["M9", 3.228, 171.060],
+  ["M8", 13.228, 161.060],
+  ["M9", 103.228, 101.060],
+  ["M8", 93.228, 111.060],
+  ["M9", 103.228, 103.560],
+  ["M8", 95.728, 111.060],
+  ["M9", 103.228, 106.060],
+  ["M8", 98.228, 111.060],
+  ["M9", 103.228, 108.560],
+  ["M8", 100.728, 111.060],
+  ["M9", 103.228, 111.060],
+  ["M9", 103.228, 113.560],
+  ["M8", 105.728, 111.060],
+  ["M9", 103.228, 116.060],
+  ["M8", 108.228, 111.060],
+  ["M9", 103.228, 118.560],
+  ["M8", 110.728, 111.060],
+  ["M9", 103.228, 121.060],
+  ["M8", 113.228, 111.060],
+  ["M9", 53.228, 101.060],
+  ["M8", 43.228, 111.060],
+  ["M9", 53.228, 103.560],
+  ["M8", 45.728, 111.060],
+  ["M9", 53.228, 106.060],
+  ["M8", 48.228, 111.060],
+  ["M9", 53.228, 108.560],
+  ["M8", 50.728, 111.060],
+  ["M9", 53.228, 111.060],
+  ["M9", 53.228, 113.560],
+  ["M8", 55.728, 111.060],
+  ["M9", 53.228, 116.060],
+  ["M8", 58.228, 111.060],
+  ["M9", 53.228, 118.560],
+  ["M8", 60.728, 111.060],
+  ["M9", 53.228, 121.060],
+  ["M8", 63.228, 111.060],
+  ["M9", 3.228, 101.060],
+  ["M9", 3.228, 103.560],
+  ["M9", 3.228, 106.060],
+  ["M9", 3.228, 108.560],
+  ["M9", 3.228, 111.060],
+  ["M9", 3.228, 113.560],
+  ["M8", 5.728, 111.060],
+  ["M9", 3.228, 116.060],
+  ["M8", 8.228, 111.060],
+  ["M9", 3.228, 118.560],
+  ["M8", 10.728, 111.060],
+  ["M9", 3.228, 121.060],
+  ["M8", 13.228, 111.060],
+  ["M9", 103.228, 51.060],
+  ["M8", 93.228, 61.060],
+  ["M9", 103.228, 53.560],
+  ["M8", 95.728, 61.060],
+  ["M9", 103.228, 56.060],
+  ["M8", 98.228, 61.060],
+  ["M9", 103.228, 58.560],
+  ["M8", 100.728, 61.060],
+  ["M9", 103.228, 61.060],
+  ["M9", 103.228, 63.560],
+  ["M8", 105.728, 61.060],
+  ["M9", 103.228, 66.060],
+  ["M8", 108.228, 61.060],
+  ["M9", 103.228, 68.560],
+  ["M8", 110.728, 61.060],
+  ["M9", 103.228, 71.060],
+  ["M8", 113.228, 61.060],
+  ["M9", 53.228, 51.060],
+  ["M8", 43.228, 61.060],
+  ["M9", 53.228, 53.560],
+  ["M8", 45.728, 61.060],
+  ["M9", 53.228, 56.060],
+  ["M8", 48.228, 61.060],
+  ["M9", 53.228, 58.560],
+  ["M8", 50.728, 61.060],
+  ["M9", 53.228, 61.060],
+  ["M9", 53.228, 63.560],
+  ["M8", 55.728, 61.060],
+  ["M9", 53.228, 66.060],
+  ["M8", 58.228, 61.060],
+  ["M9", 53.228, 68.560],
+  ["M8", 60.728, 61.060],
+  ["M9", 53.228, 71.060],
+  ["M8", 63.228, 61.060],
+  ["M9", 3.228, 51.060],
+  ["M9", 3.228, 53.560],
+  ["M9", 3.228, 56.060],
+  ["M9", 3.228, 58.560],
+  ["M9", 3.228, 61.060],
+  ["M9", 3.228, 63.560],
+  ["M8", 5.728, 61.060],
+  ["M9", 3.228, 66.060],
+  ["M8", 8.228, 61.060],
+  ["M9", 3.228, 68.560],
+  ["M8", 10.728, 61.060],
+  ["M9", 3.228, 71.060],
+  ["M8", 13.228, 61.060],
+  ["M8", 93.228, 11.060],
+  ["M9", 103.228, 3.560],
+  ["M8", 95.728, 11.060],
+  ["M9", 103.228, 6.060],
+  ["M8", 98.228, 11.060],
+  ["M9", 103.228, 8.560],
+  ["M8", 100.728, 11.060],
+  ["M9", 103.228, 11.060],
+  ["M9", 103.228, 13.560],
+  ["M8", 105.728, 11.060],
+  ["M9", 103.228, 16.060],
+  ["M8", 108.228, 11.060],
+  ["M9", 103.228, 18.560],
+  ["M8", 110.728, 11.060],
+  ["M9", 103.228, 21.060],
+  ["M8", 113.228, 11.060],
+  ["M8", 43.228, 11.060],
+  ["M9", 53.228, 3.560],
+  ["M8", 45.728, 11.060],
+  ["M9", 53.228, 6.060],
+  ["M8", 48.228, 11.060],
+  ["M9", 53.228, 8.560],
+  ["M8", 50.728, 11.060],
+  ["M9", 53.228, 11.060],
+  ["M9", 53.228, 13.560],
+  ["M8", 55.728, 11.060],
+  ["M9", 53.228, 16.060],
+  ["M8", 58.228, 11.060],
+  ["M9", 53.228, 18.560],
+  ["M8", 60.728, 11.060],
+  ["M9", 53.228, 21.060],
+  ["M8", 63.228, 11.060],
+  ["M9", 3.228, 3.560],
+  ["M9", 3.228, 6.060],
+  ["M9", 3.228, 8.560],
+  ["M9", 3.228, 11.060],
+  ["M9", 3.228, 13.560],
+  ["M8", 5.728, 11.060],
+  ["M9", 3.228, 16.060],
+  ["M8", 8.228, 11.060],
+  ["M9", 3.228, 18.560],
+  ["M8", 10.728, 11.060],
+  ["M9", 3.228, 21.060],
+  ["M8", 13.228, 11.060],
 ]
 # End of bump feed points

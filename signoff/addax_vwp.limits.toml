@@ -82,9 +82,19 @@ load_ff = 10.0
 figure = "bench_indices_per_kcycle"
 min = 4000
 
-# outline frozen at RTL freeze: 56% utilization of the synthesized cells with
-# their scan twins and the ten macros, 1.5:1, die 131.22 x 196.56 um
+# consecutive short draws share waves: 64 draws of one triangle of three new
+# indices, offered one group a cycle with their 64 descriptors loaded first, fill at
+# most 7 waves, measured by the testbench
+[[goal]]
+figure = "bench_short_draw_waves"
+max = 7
+
+# outline at 56% utilization of the synthesized cells with their scan twins
+# and the ten macros, 1.5:1, long edges west and east; release 1.1's outline
+# is 131.22 x 196.56 um (25,793 um2), and the bounds take the outline that 56%
+# gives after the change in which consecutive draws share a wave, which may
+# grow the synthesized cells by up to about 4%
 [[goal]]
 figure = "die_area_um2"
 min = 25530
-max = 25800
+max = 26600

@@ -1,6 +1,6 @@
 # Addax-VWP sign-off configuration of the base database
 # The base database is the flow's routed layout after the Vt swap of its slowest paths (variant vt); -D variant=base
-# judges the flow's layout before it, and -D variant=closed the timing ECO on that.
+# judges the flow's layout before it.
 
 include = ["signoff/addax_vwp.limits.toml", "signoff/addax_vwp.common.toml", "signoff/addax_vwp.modes.toml"]
 
