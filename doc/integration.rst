@@ -11,8 +11,8 @@ Outline and pins
 ----------------
 
 The block is a rectangle of 1.5:1 with its long edges west and east. The die is
-132.840 um by 198.720 um (26,398 um²) with the core at (1.296, 2.160) to
-(131.544, 196.560) um, fixed in the flow at the RTL freeze of release 1.2 (the
+133.056 um by 198.720 um (26,441 um²) with the core at (1.296, 2.160) to
+(131.760, 196.560) um, fixed in the flow at the RTL freeze of release 1.2 (the
 Addax-VWP specification, section Area and outline). Releases up to 1.1.1 had a die
 of 131.220 um by 196.560 um. The LEF abstract among the hand-off views
 is the reference.

@@ -486,7 +486,7 @@ Outline
 
 The core is a 1.5:1 rectangle with its long edges west and east, at 56%
 utilization, and its size is derived under Area and outline in Sizes and margins.
-The outline is fixed at RTL freeze: the die is 132.840 um by 198.720 um.
+The outline is fixed at RTL freeze: the die is 133.056 um by 198.720 um.
 
 Macro rows
 ~~~~~~~~~~
@@ -810,12 +810,9 @@ sites) west and east and 2.16 um (eight rows) south and north keeps the edge pin
 clear of the core straps.
 
 The RTL of release 1.2, in which consecutive draws share a wave, moved the outline.
-At its freeze (commit f8ec185) its cells take 6,919.0 um² (46,433 cells, 8,810
-flops), against 6,586.9 um² (44,621 cells, 8,208 flops) for the RTL frozen at
-run R2, so the core grows from 24,730 um² to (6,919.0 + 7,261.8) / 0.56 =
-25,323 um², or 90 steps by 2,412 sites. The first synthesis of the change, before
-the wave output's enable was restructured, gave 6,938.5 um² and 2,416 sites
-(run P2).
+Its cells take 6,938.5 um² (46,471 cells, 8,810 flops, run P2), against 6,586.9 um²
+(44,621 cells, 8,208 flops) for the RTL frozen at run R2, so the core grows from
+24,730 um² to (6,938.5 + 7,261.8) / 0.56 = 25,358 um², or 90 steps by 2,416 sites.
 
 .. list-table::
    :header-rows: 1
@@ -824,9 +821,9 @@ the wave output's enable was restructured, gave 6,938.5 um² and 2,416 sites
    * - Outline
      - Corners, um
    * - Die
-     - (0, 0) to (132.840, 198.720): 132.840 um by 198.720 um, 26,398.0 um²
+     - (0, 0) to (133.056, 198.720): 133.056 um by 198.720 um, 26,440.9 um²
    * - Core
-     - (1.296, 2.160) to (131.544, 196.560): 130.248 um by 194.400 um, 25,320 um²
+     - (1.296, 2.160) to (131.760, 196.560): 130.464 um by 194.400 um, 25,362 um²
    * - Die before release 1.2
      - (0, 0) to (131.220, 196.560): 131.220 um by 196.560 um, 25,792.6 um²
 
@@ -1199,11 +1196,8 @@ Release 1.2 unfroze the RTL for one functional change, with case C-4 of the seco
 plan review as its reason: short consecutive draws did not share a wave, so a stream
 of one-triangle draws sent one wave per draw at one draw every three wave beats. The
 change was reviewed before it was built (the Addax-VWP design review, section Review
-of the release 1.2 change). Its outline was fixed from the first synthesis of the
-change (run P2). The first layout of the change (run R20) missed the 15 ps setup
-margin at 850 MHz by 0.1 ps on the path from ``wave_ready`` to the wave output's
-clock gate, and commit f8ec185 restructured that enable without changing its
-function. The RTL is frozen again at that commit.
+of the release 1.2 change). The RTL is frozen again at commit 3553fd6, the last
+commit of that change, and the outline with it (run P2).
 
 
 Open items

@@ -209,21 +209,11 @@ module addax_wave_out (
   end
 
   // Load the output register behind its clock gate
-  // The enable takes wave_ready only in its last two gates, since the gate's clock arrives well before the registers'
-  // and the port budget counts from the registers. The wanted load is the same as load_any without can_load.
-  logic want_first;
-  logic want_any;
-  logic output_enable;
   logic output_clock;
-
-  assign want_first = (state_valid & (state_buffer == send_buffer)) | (state_make & (make_buffer == send_buffer))
-                    | buffer_ready[send_buffer];
-  assign want_any = ~bist_active & ((beat_valid & ((beat == BEAT_HEADER) | (beat == BEAT_LOW))) | want_first);
-  assign output_enable = (want_any & (wave_ready | ~beat_valid)) | reset;
 
   addax_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_enable),
+    .enable      (load_any | reset),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );

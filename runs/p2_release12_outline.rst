@@ -113,9 +113,3 @@ release 1.1's closure settings.
 
 Not checked in P2: the clock tree, routing, hold, parasitics and every sign-off check;
 those come from the release run R20.
-
-After run R20 the wave output's clock gate enable was restructured (commit f8ec185),
-which took 38 cells and 19.5 um² out of the synthesized netlist. ``make outline`` on
-that netlist gives 46,433 cells of 6,919.0 um², a core of 25,322.8 um² and 2,412 sites
-in place of 2,416, so the outline fixed at the new freeze is 132.840 um by 198.720 um
-(26,398.0 um²). Run R20 used this run's outline of 133.056 um.

@@ -38,8 +38,8 @@ if {abs($aspect - 1.5) <= 0.02} {
 }
 
 # The outline frozen at RTL freeze (specification, Area and outline), in the flow's settings and in the database
-set frozen_die {0.000 0.000 132.840 198.720}
-set frozen_core {1.296 2.160 131.544 196.560}
+set frozen_die {0.000 0.000 133.056 198.720}
+set frozen_core {1.296 2.160 131.760 196.560}
 set settings [read [open flow/floorplan.mk]]
 if {![regexp -line {^export DIE_AREA = (.*)$} $settings -> flow_die]
     || ![regexp -line {^export CORE_AREA = (.*)$} $settings -> flow_core]} {

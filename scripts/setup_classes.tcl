@@ -44,10 +44,12 @@ if {$::env(CLASSES_PARASITICS) eq "placement"} {
   if {![file isfile $spef]} {
     stop "no extracted parasitics $spef"
   }
+  # Read the wires before the constraints, since the port budgets take their reference pin from the clock arrivals
+  # that the constraints measure as they are read
+  read_spef $spef
   set ::clock_tree_built 1
   source constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-  read_spef $spef
   set wires [file tail $spef]
 }
 sta::find_timing

@@ -42,7 +42,7 @@ summaries. The Run column names the run that gave each figure.
 | Sustained rate | 4 indices a cycle | 4,000 per 1,000 cycles | the same | F2 |
 | Short draws (64 one-triangle draws) | at most 7 waves | 7 waves, 78 beats (release 1.1.1: 64 waves, 192 beats) | the same | F2 |
 | Last index to first wave beat | 8 cycles | 5, and 8 for a double close | the same | F2 |
-| Outline | 1.5:1, 25,530 to 26,600 um² | 132.84 x 198.72 um, 26,398 um² (release 1.1.1: 131.22 x 196.56 um) | the same | P2 |
+| Outline | 1.5:1, 25,530 to 26,600 um² | 133.06 x 198.72 um, 26,441 um² (release 1.1.1: 131.22 x 196.56 um) | the same | P2 |
 | Placed cells | about 50,000 | 47,782 | the same | R19 |
 | Hold cells | few | 1,474 | the same | R19 |
 | SLVT share | at most 35% | 20.9% | the same | R19 |
