@@ -132,10 +132,12 @@ read_db $odb
 set swaps_file [vt_setting VT_SWAPS]
 set exclude_file [vt_setting VT_EXCLUDE]
 set applied [vt_apply $swaps_file]
+# Read the wires before the constraints
+# The port budgets take their reference pin from the clock arrivals that the constraints measure as they are read.
+read_spef $spef
 set ::clock_tree_built 1
 source constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
 sta::find_timing
 set period [get_property [get_clocks [expr {$mode eq "shift" ? "scan_clk" : "clk"}]] period]
 puts [format "Vt swap %s: mode %s at %s, period %.0f ps, %d swaps of %s applied" $role $mode $corner $period $applied \

@@ -281,3 +281,13 @@ run R19's figures of the base database, of the ECO database and of the ECO datab
      - not routed
      - 7,052 / 26,441
      - Run P2: synthesis and placement of release 1.2
+   * - R20
+     - fb3afd8
+     - first layout of release 1.2 in the working build, sign-off chain without --record: every check passed but record and rebuilt (release 1.1.1's figures and views) and the base database's drop; clock skew 75.0 ps over the 70 ps margin
+     - +101.4 at 800 MHz, +27.4 at 850 MHz
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 7,477 / 26,441
+     - Run R20: first layout of release 1.2

@@ -13,10 +13,12 @@ SRAM macros and about 50,000 placed cells, and the chip instantiates it four tim
 
 **Status.** Release 1.2 changes the function so that consecutive draws share a wave.
 Its specification, RTL, testbench and protocol model are in place, and its function
-checks pass (run F2). Its outline is fixed (run P2), but its layout has not yet been
-built and signed off. Until that run, the layout handed over is release 1.1.1's
-(run R19): its ECO database ends in SIGNOFF PASS at 800 MHz and at 850 MHz, each also
-with `--release`, and the base database is open only on its static drop.
+checks pass (run F2). Its first layout (run R20) passed every sign-off check except
+those that compare with release 1.1.1's recorded figures and views, but its clock
+skew of 75.0 ps is over the 70 ps margin, so release 1.2 is not signed off and has no
+release run yet. Until then the layout handed over is release 1.1.1's (run R19): its
+ECO database ends in SIGNOFF PASS at 800 MHz and at 850 MHz, each also with
+`--release`, and the base database is open only on its static drop.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
@@ -30,8 +32,9 @@ signoff`.
 
 ## Targets
 
-Figures of the ECO database, from its sign-off `report.json` and the own checks'
-summaries. The Run column names the run that gave each figure.
+Layout figures are those of the ECO database handed over, release 1.1.1's (run R19),
+from its sign-off `report.json` and the own checks. Rows that name runs F2 and P2 give
+release 1.2's function and outline. Run R20 gives release 1.2's first layout.
 
 | Target | Specification | 800 MHz | 850 MHz | Run |
 |---|---|---|---|---|
@@ -55,10 +58,12 @@ summaries. The Run column names the run that gave each figure.
 
 ## Open items
 
-- The layout of release 1.2 has not been built and signed off.
+- Release 1.2 is not signed off. Its first layout's clock skew (75.0 ps at SS, run
+  R20) is over the 70 ps margin; a tree stage with leaf clusters of at most 25 um is
+  under trial. Its views are not committed and its release run has not been made.
 - The base database's static drop stays over the limit; the IR ECO is its fix
   (`signoff/pending`).
-- Surviving mutants are listed in run F2.
+- One mutant survives the bench (run F2).
 - The release run commits no views; `make views-commit` does.
 
 ## Tools
