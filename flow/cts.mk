@@ -4,10 +4,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Leaf clusters of at most 25 um
-# In run R20 a window entry's gated clock had a leaf net of 85 um half-perimeter across that entry's scattered flops,
-# whose routed delay made its registers the latest of the block (skew 75 ps at SS against the 70 ps margin).
-export CTS_CLUSTER_DIAMETER = 25
 
 # Repair margins in ps
 # Sign-off must keep 15 ps of setup and 5 ps of hold for the IR ECO (specification, Closure). Run R2 repaired with

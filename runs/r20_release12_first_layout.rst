@@ -147,12 +147,30 @@ near the allocator (y = 90 um). The tree stage balanced on wires estimated befor
 routing, judged the lane flops early and put a balance buffer in front of one
 (``clkbuf_balance_1000``), and the routed leaf then came out late. The window entries
 place their index and lane flops further apart than in release 1.1, since the draw
-tag no longer ties them. The fix under trial caps the leaf clusters at 25 um
-(``CTS_CLUSTER_DIAMETER`` in the tree stage's settings), so that no leaf spans an
-entry's scattered flops.
+tag no longer ties them. The flow's own extraction of the base database
+(``6_final.spef``) gives the same 78.1 ps in the own skew script as sign-off's
+parasitics, so a trial can be judged on the flow's database.
+
+A trial capped the leaf clusters at 25 um (``CTS_CLUSTER_DIAMETER``), so that no leaf
+would span an entry's scattered flops, and ran the flow again from the tree stage in
+a variant of its own. The tree stage then read 108.9 ps before its balancing and
+73.2 ps after, against 87.5 ps and 57.5 ps in run R20, already over the margin before
+routing. The trial was stopped there and the setting taken back. The skew margin
+stays open. The next step is at its cause: the balance buffers are chosen on wires
+estimated before routing, and a leaf that spans two groups of an entry's flops is
+where that estimate fails.
+
+.. code-block:: text
+
+   R20:   Skew balance: 87.5 ps at the slow corner before, from 370.6 to 458.1 ps (late arrival)
+          Skew balance: 57.5 ps at the slow corner after, from 400.6 to 458.1 ps, 0 buffers out, 53 in front of
+          gates and macros, 12 in front of leaves, 1 in front of register pins (new nets unextracted)
+   trial: Skew balance: 108.9 ps at the slow corner before, from 361.0 to 470.0 ps (late arrival)
+          Skew balance: 73.2 ps at the slow corner after, from 371.6 to 444.9 ps, 1 buffers out, 46 in front of
+          gates and macros, 19 in front of leaves, 2 in front of register pins (new nets unextracted)
 
 Not done in R20
 ---------------
 
-The views were not committed, since the Vt swap and the tree change alter the
-layout. The release run of release 1.2 has not been made.
+The views were not committed, since the Vt swap's fix alters the layout and the skew
+margin is still missed. The release run of release 1.2 has not been made.
