@@ -138,27 +138,35 @@ Clock skew
 ----------
 
 Skew is 75.0 ps at SS in sign-off and 78.0 ps in the own script, within the 80 ps
-limit but over the 70 ps margin, and clock slew rose to 52.4 ps. The latest pins are
-the lane flops of one window entry, ``u_reuse/gen_entry[9].stored_lane[*]`` at
-437.7 ps against a mean of 382.1 ps, 25 ps after the next latest. That entry's gated
-clock feeds four leaf buffers, and one leaf net spans 85 um of half-perimeter, from
-the entry's index flops near the pending-batch macros (y = 158 um) to its lane flops
-near the allocator (y = 90 um). The tree stage balanced on wires estimated before
-routing, judged the lane flops early and put a balance buffer in front of one
-(``clkbuf_balance_1000``), and the routed leaf then came out late. The window entries
-place their index and lane flops further apart than in release 1.1, since the draw
-tag no longer ties them. The flow's own extraction of the base database
-(``6_final.spef``) gives the same 78.1 ps in the own skew script as sign-off's
-parasitics, so a trial can be judged on the flow's database.
+limit but over the 70 ps margin, and clock slew rose to 52.4 ps. One pin makes the
+difference. The latest register is ``u_reuse/gen_entry[9].stored_lane[1]`` at
+437.7 ps against a mean of 382.1 ps, and the next latest,
+``u_reuse/gen_entry[25].stored_lane[*]``, is at 412.8 ps. Without that one pin the
+registers' skew would be 412.8 - 362.7 = 50.1 ps, and 53.2 ps with the macros.
 
-A trial capped the leaf clusters at 25 um (``CTS_CLUSTER_DIAMETER``), so that no leaf
-would span an entry's scattered flops, and ran the flow again from the tree stage in
-a variant of its own. The tree stage then read 108.9 ps before its balancing and
-73.2 ps after, against 87.5 ps and 57.5 ps in run R20, already over the margin before
-routing. The trial was stopped there and the setting taken back. The skew margin
-stays open. The next step is at its cause: the balance buffers are chosen on wires
-estimated before routing, and a leaf that spans two groups of an entry's flops is
-where that estimate fails.
+Window entry 9's gated clock feeds four leaf buffers, and one leaf net spans 85 um of
+half-perimeter, from the entry's index flops near the pending-batch macros
+(y = 158 um) to its lane flops near the allocator (y = 90 um). At the tree stage the
+far end of that leaf had 55.3 ps of estimated slew, over the 55 ps bound of the
+balancing script's slew step, which therefore put a buffer of its own
+(``clkbuf_balance_1000``) in front of that one clock pin:
+
+.. code-block:: text
+
+   Skew balance: u_reuse/gen_entry[9].stored_lane[1]$_DFF_P_/CLK had 55.3 ps of clock slew, a buffer in front of it
+
+The buffer cured the slew at that pin and added its own delay to it alone, about
+25 ps. In run R19 the step placed no buffer. The window entries place their index
+and lane flops further apart than in release 1.1, since the draw tag no longer ties
+them, so the leaf is longer. The flow's own extraction of the base database
+(``6_final.spef``) gives the same 78.1 ps in the own skew script as sign-off's
+parasitics, so a fix can be judged on the flow's database.
+
+A trial capped the leaf clusters at 25 um (``CTS_CLUSTER_DIAMETER``) and ran the flow
+again from the tree stage in a variant of its own. The tree stage then read 108.9 ps
+before its balancing and 73.2 ps after, against 87.5 ps and 57.5 ps in run R20,
+already over the margin before routing. The trial was stopped there and the setting
+taken back.
 
 .. code-block:: text
 
@@ -168,6 +176,10 @@ where that estimate fails.
    trial: Skew balance: 108.9 ps at the slow corner before, from 361.0 to 470.0 ps (late arrival)
           Skew balance: 73.2 ps at the slow corner after, from 371.6 to 444.9 ps, 1 buffers out, 46 in front of
           gates and macros, 19 in front of leaves, 2 in front of register pins (new nets unextracted)
+
+The skew margin stays open. The fix belongs in the slew step: a leaf whose far end
+is slow should be split, so that every pin of it keeps the same number of buffers,
+rather than one pin taking a buffer alone.
 
 Not done in R20
 ---------------
