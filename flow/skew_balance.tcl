@@ -266,12 +266,15 @@ proc skew_insert_buffer {master iterms index} {
   return $name
 }
 
-# Put a buffer of the tree's master in front of each register clock pin whose slew at the loaded corners exceeds
-# bound_ps. Such a pin hangs on a trunk net of the tree, far from its driver (run R7: one register on a 16-load net
-# of its gate's tree, 68 ps at TT against the limit of 60 ps, and the earliest pin of its branch).
+# Relieve each register clock pin whose slew at the loaded corners exceeds bound_ps
+# Such a pin hangs far from its driver on a long net of the tree (run R7: one register on a 16-load net of its gate's
+# tree, 68 ps at TT against the limit of 60 ps). When a buffer drives the net, the pins nearer the slow pin than the
+# driver move to a copy of that buffer, driven from the same net, so that they keep the tree's depth: in run R20 a
+# buffer in front of the one slow pin made it the latest of the block by 25 ps. Otherwise the pin gets a buffer alone.
 proc skew_buffer_slow_pins {bound_ps master first_index} {
   set names {}
   set index $first_index
+  set split_nets {}
   sta::find_timing
   foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -283,9 +286,59 @@ proc skew_buffer_slow_pins {bound_ps master first_index} {
       continue
     }
     set iterm [$inst findITerm [get_name [$pin port]]]
-    lappend names [skew_insert_buffer $master [list $iterm] $index]
+    set net [$iterm getNet]
+    if {[lsearch -exact $split_nets [$net getName]] >= 0} {
+      continue
+    }
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![[$driver getMaster] isCore] || ![string match BUF* [[$driver getMaster] getName]]} {
+      lappend names [skew_insert_buffer $master [list $iterm] $index]
+      incr index
+      puts [format "Skew balance: %s had %.1f ps of clock slew, a buffer in front of it" [get_full_name $pin] $slew]
+      continue
+    }
+
+    # Move the far pins to a copy of the driver
+    lassign [$iterm getAvgXY] found slow_x slow_y
+    if {!$found} {
+      set box [$inst getBBox]
+      set slow_x [$box xMin]
+      set slow_y [$box yMin]
+    }
+    set driver_box [$driver getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    set far {}
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      if {!$found} {
+        set box [[$load getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+      if {abs($x - $slow_x) + abs($y - $slow_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+        lappend far $load
+      }
+    }
+    if {[llength $far] >= [$net getITermCount] - 1} {
+      lappend names [skew_insert_buffer $master [list $iterm] $index]
+      incr index
+      puts [format "Skew balance: %s had %.1f ps of clock slew, a buffer in front of it" [get_full_name $pin] $slew]
+      continue
+    }
+    set name [skew_insert_buffer [$driver getMaster] $far $index]
     incr index
-    puts [format "Skew balance: %s had %.1f ps of clock slew, a buffer in front of it" [get_full_name $pin] $slew]
+    set copy [[ord::get_db_block] findInst $name]
+    set source [[skew_input $driver] getNet]
+    [skew_input $copy] disconnect
+    [skew_input $copy] connect $source
+    lappend split_nets [$net getName]
+    lappend names $name
+    puts [format "Skew balance: %s had %.1f ps of clock slew, %d pins of its net moved to a copy of %s" \
+      [get_full_name $pin] $slew [llength $far] [$driver getName]]
   }
   return $names
 }
@@ -319,7 +372,7 @@ proc skew_balance {target_ps {slew_bound_ps 55}} {
   set step [expr {[skew_arrival [skew_sta_pin [skew_output $last]]] - [skew_arrival [skew_sta_pin [skew_input $last]]]}]
   puts [format "Skew balance: root chain of %d buffers (%s), %.1f ps each" [llength $chain] [$master getName] $step]
 
-  # Register clock pins with too much slew get a buffer of their own first, which also delays them
+  # Relieve register clock pins with too much slew first
   set index 1000
   set slow_pins [skew_buffer_slow_pins $slew_bound_ps $master $index]
   lappend touched {*}$slow_pins

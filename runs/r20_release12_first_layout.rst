@@ -179,7 +179,22 @@ taken back.
 
 The skew margin stays open. The fix belongs in the slew step: a leaf whose far end
 is slow should be split, so that every pin of it keeps the same number of buffers,
-rather than one pin taking a buffer alone.
+rather than one pin taking a buffer alone. The slew step now does so
+(``flow/skew_balance.tcl``). When a buffer drives the slow pin's net, the pins nearer
+the slow pin than the driver move to a copy of that buffer, driven from the driver's
+own input net. Run again from the tree stage on run R20's placement, the step moved
+5 pins of the leaf to a copy of its driver, and the tree stage's balance ended at
+57.5 ps as in run R20:
+
+.. code-block:: text
+
+   Skew balance: u_reuse/gen_entry[9].stored_lane[1]$_DFF_P_/CLK had 55.3 ps of clock slew, 5 pins of its net
+     moved to a copy of clkbuf_2_3__f_u_reuse\/gen_entry\[9\].entry_clock
+   Skew balance: 57.5 ps at the slow corner after, from 400.6 to 458.1 ps, 0 buffers out, 53 in front of gates
+     and macros, 12 in front of leaves, 1 in front of register pins (new nets unextracted)
+
+That run had not reached routing when this record was written, so the routed skew
+with the new step is not known yet.
 
 Not done in R20
 ---------------

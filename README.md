@@ -60,7 +60,8 @@ release 1.2's function and outline. Run R20 gives release 1.2's first layout.
 
 - Release 1.2 is not signed off. Its first layout's clock skew (75.0 ps at SS, run
   R20) is over the 70 ps margin, from one clock pin that the tree stage buffered
-  alone for slew. Its views are not committed and its release run has not been made.
+  alone for slew. The tree stage now splits such a leaf instead; its routed skew has
+  not been measured. Views are not committed and the release run has not been made.
 - The base database's static drop stays over the limit; the IR ECO is its fix
   (`signoff/pending`).
 - One mutant survives the bench (run F2).
