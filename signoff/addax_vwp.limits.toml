@@ -89,6 +89,15 @@ min = 4000
 figure = "bench_short_draw_waves"
 max = 7
 
+# latency from a wave's last index at the input to its first output beat (a
+# state beat or the header), at most 8 cycles without backpressure, including
+# the pending-batch SRAM; the worst over the waves of the short-draw stream of
+# bench_short_draw_waves, in which every partner is ready and no port applies
+# backpressure, measured by the testbench
+[[goal]]
+figure = "bench_short_draw_latency"
+max = 8
+
 # outline at 56% utilization of the synthesized cells with their scan twins
 # and the ten macros, 1.5:1, long edges west and east; release 1.1's outline
 # is 131.22 x 196.56 um (25,793 um2), and the bounds take the outline that 56%
