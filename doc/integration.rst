@@ -242,7 +242,5 @@ Open items
   between clock leaves pass one (run R19): the derates on the parted part of the two
   clock paths need them. A chain order that spares them is not in the flow; each is
   paid for at every instance of the block.
-- Short consecutive draws do not share a wave (the Addax-VWP specification, section
-  Open items).
 - The drop figures count the macro power twice, as above.
 

@@ -297,9 +297,14 @@ Addax-VWP specification, section Latency, states.
 Draws and their states
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Consecutive draws share a wave. A wave holds at most one draw of each slot, so a
-lane's slot names exactly one draw within its wave. Every draw's descriptor reaches
-the dispatcher exactly once, in the wave that holds the draw's first vertex:
+Consecutive draws share a wave when the next draw's first group is already in the
+block at the previous draw's end (the Addax-VWP specification, section Wave close
+rules). While the loop keeps up, this needs at most one cycle between the two groups
+on the link. So send the descriptors of a run of draws ahead of its groups. A draw
+whose descriptor halves come between it and the draw before starts a new wave. A
+wave holds at most one draw of each slot, so a lane's slot names exactly one draw
+within its wave. Every draw's descriptor reaches the dispatcher exactly once, in the
+wave that holds the draw's first vertex:
 
 * The header carries the latest draw that started in the wave.
 * Each earlier draw that started in the same wave is sent as a state beat before
@@ -510,9 +515,11 @@ Reset
 ``rst_n`` is asynchronous and active low, and it reaches the logic through a
 two-flop synchronizer. Keep ``clk`` running and hold ``rst_n`` low for at least
 three clock cycles. Index fetch, the dispatcher and primitive assembly share
-``rst_n`` and must reset with the block, because the links carry no framing. The
-internal reset takes hold two cycles after ``rst_n`` falls, and a transfer in those
-two cycles can still complete at the ports. The partners' reset discards it.
+``rst_n`` and must reset with the block, because the links carry no framing.
+Number the cycles so that cycle 0 ends with the first rising edge of ``clk`` at
+which ``rst_n`` is sampled low. Transfers at the edges that end cycles 0 and 1 can
+still complete, and the partners' reset discards them. From cycle 2 the ports
+behave as the table states.
 
 While the internal reset is active, the ports behave as follows.
 
@@ -533,7 +540,7 @@ While the internal reset is active, the ports behave as follows.
    * - ``irq_error``
      - Low.
    * - ``bist_done``, ``bist_fail``
-     - Low.
+     - Low, from cycle 3 after ``rst_n`` falls.
 
 Number the cycles after reset so that cycle 1 ends with the first rising edge of
 ``clk`` at which ``rst_n`` is sampled high. Because ``rst_n`` is asynchronous, that
@@ -573,8 +580,9 @@ unused and ``scan_out`` is tied low.
 
 In ``bist`` the test starts in the first cycle in which ``bist_en`` is 1 and the
 internal reset is not active, and it runs once. While ``bist_en`` is 1,
-``idx_ready``, ``wave_valid`` and ``tri_valid`` stay low and completion reports are
-dropped.
+``idx_ready``, ``wave_valid`` and ``tri_valid`` stay low, and completion reports
+from cycle 4 after reset on are dropped. A report in cycle 3 is taken as in
+``func`` and sets ``irq_error``.
 
 .. list-table::
    :header-rows: 1

@@ -194,9 +194,10 @@ the new wave in the same cycle. The loop therefore resolves every index twice:
 * Resolution A places the index in the open wave W.
 * Resolution B places it in W+1, as if a close had happened at an earlier triangle
   end in the group. Entries of W then count as the previous wave (select 1),
-  entries of W-1 do not hit, earlier indices of the group that went to W are hits
-  on the previous wave, and earlier indices that went to W+1 are neighbors in the
-  same wave.
+  entries of W-1 do not hit, earlier indices of the group that became new vertices
+  of W are hits on the previous wave, an earlier index that hit W-1 gives a new
+  vertex of W+1, and earlier indices that went to W+1 are neighbors in the same
+  wave.
 
 The loop keeps both prefix counts of new vertices, and the close decision selects
 between the two resolutions for each index. The six neighbor compares and the
@@ -431,10 +432,11 @@ March C- once on all ten macros in parallel at core clock, with solid 0 and 1 da
 The test covers addresses 0 to 255, and the 64-word macros take part only at
 addresses below 64. The controller reads an address in one cycle and compares and
 writes it in the next, so the five read elements take two cycles an address and the
-whole test takes 2,818 cycles, or 3.5 us, from ``bist_en`` rising to ``bist_done``. ``addax_mbist`` drives a 14-bit BIST bus to every wrapper, which
-then takes its macro from the BIST port. Each wrapper compares the word read in the
-previous cycle with the expected value, and ``addax_mbist`` registers the OR of the
-ten mismatch outputs. The BIST destroys the macro contents, so you must reset the
+whole test takes 2,818 cycles, or 3.5 us, from its first cycle (cycle 3 after
+reset), so ``bist_done`` rises in cycle 2,821. ``addax_mbist`` drives a 14-bit BIST
+bus to every wrapper, which then takes its macro from the BIST port. Each wrapper
+compares the word read in the previous cycle with the expected value, and
+``addax_mbist`` registers the OR of the ten mismatch outputs. The BIST destroys the macro contents, so you must reset the
 block before functional use. The ports are described in the Addax-VWP interface,
 section Test and BIST.
 
@@ -623,8 +625,9 @@ Return map and TRI_CAP
 
 Four 256x64 macros give 1,024 words of two records, or 2,048 triangles. ``TRI_CAP``
 at its largest, 128, takes 64 words, which fits the 7-bit word count of the wave
-table. The return map therefore holds at least 16 waves of any shape, and waves with
-fewer triangles let more waves into flight, up to the limit of the wave ids.
+table. Since the loop stops above 1,018 words in use, the return map holds at least
+15 waves of any shape, and waves with fewer triangles let more waves into flight, up
+to the limit of the wave ids.
 ``TRI_CAP`` starts at 2, because a cap of 1 could close two waves at two triangle
 ends of one group and would need a third wave buffer and two wave table writes in a
 cycle.
