@@ -255,7 +255,9 @@ module addax_pending (
 
   // Head of the buffer
   logic       head_started;
-  logic       first_in_stage;
+  logic [1:0] starts_in_stage;
+  logic       start_taken;
+  logic       start_room;
   logic       stage_room;
   logic       conflict;
   logic       read_start;
@@ -265,9 +267,12 @@ module addax_pending (
   assign head_last = record_ended[record_read] & (record_last[record_read] == read_pointer);
   assign head_count = head_last ? record_count[record_read] : 2'd3;
 
-  // Start a draw only when no other draw start is between its read and the loop,
-  // because one descriptor register serves the output.
-  assign read_wanted = (occupancy != 10'd0) & stage_room & (head_started | (head_loaded & ~first_in_stage));
+  // Start a draw while at most one other draw start is between its read and the
+  // loop, or two with one of them taken in this cycle, because two descriptor
+  // registers serve the read stage.
+  assign start_taken = group_valid & group_take & group_first;
+  assign start_room = ~starts_in_stage[1] | start_taken;
+  assign read_wanted = (occupancy != 10'd0) & stage_room & (head_started | (head_loaded & start_room));
 
   // Let the write win a bank pair, so the head read waits a cycle
   assign conflict = push & same_pair;
@@ -328,26 +333,54 @@ module addax_pending (
     end
   end
 
-  // Keep a draw's descriptor from its read until its first group is taken, and
-  // its base vertex until the next draw's descriptor arrives
-  logic descriptor_clock;
+  // Keep each draw's descriptor from its read until its first group is taken,
+  // in the order of the draw starts. The latest descriptor also gives the base
+  // vertex of the draw's later groups.
+  logic [1:0][255:0] descriptor_entry;
+  logic              descriptor_write;
+  logic              descriptor_read;
 
-  addax_clock_gate u_descriptor_gate (
-    .clk         (clk),
-    .enable      ((flight_valid & flight_first) | reset),
-    .test_enable (scan_en),
-    .gated_clk   (descriptor_clock)
-  );
+  for (genvar d = 0; d < 2; d++) begin : gen_descriptor
+    logic         descriptor_clock;
+    logic [255:0] stored_descriptor;
 
-  always_ff @(posedge descriptor_clock) begin
-    group_descriptor <= desc_read_data;
+    addax_clock_gate u_descriptor_gate (
+      .clk         (clk),
+      .enable      ((flight_valid & flight_first & (descriptor_write == d[0])) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (descriptor_clock)
+    );
+
+    always_ff @(posedge descriptor_clock) begin
+      stored_descriptor <= desc_read_data;
+    end
+
+    assign descriptor_entry[d] = stored_descriptor;
   end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      descriptor_write <= 1'b0;
+      descriptor_read <= 1'b0;
+      starts_in_stage <= '0;
+    end else begin
+      if (flight_valid & flight_first) begin
+        descriptor_write <= ~descriptor_write;
+      end
+      if (start_taken) begin
+        descriptor_read <= ~descriptor_read;
+      end
+      starts_in_stage <= starts_in_stage + {1'b0, read_start} - {1'b0, start_taken};
+    end
+  end
+
+  assign group_descriptor = descriptor_entry[descriptor_read];
 
   // Select the arriving group and its base vertex
   stage_entry arrival;
 
   assign arrival.indices = flight_pair ? {bank_data[3], bank_data[2]} : {bank_data[1], bank_data[0]};
-  assign arrival.base = flight_first ? desc_read_data[31:0] : group_descriptor[31:0];
+  assign arrival.base = flight_first ? desc_read_data[31:0] : descriptor_entry[~descriptor_write][31:0];
   assign arrival.count = flight_count;
   assign arrival.slot = flight_slot;
   assign arrival.first = flight_first;
@@ -408,15 +441,9 @@ module addax_pending (
     if (reset) begin
       skid_fill <= '0;
       group_valid <= 1'b0;
-      first_in_stage <= 1'b0;
     end else begin
       skid_fill <= skid_fill + {1'b0, skid_append} - {1'b0, skid_pop};
       group_valid <= ~output_free | from_skid | flight_valid;
-      if (read_start) begin
-        first_in_stage <= 1'b1;
-      end else if (take & group_first) begin
-        first_in_stage <= 1'b0;
-      end
     end
   end
 
