@@ -301,6 +301,36 @@ checks-fail-on-bad-input-sim:
 	fi; \
 	echo "reset simulation failed on the unreset irq_error, as it must"
 
+# Plant a stuck bit in each macro and run the BIST on the RTL and on the netlist
+# With no netlist the second part fails rather than being left out.
+.PHONY: bist-faults bist-faults-fail-on-bad-input
+
+bist-faults:
+	@status=0; \
+	python3 scripts/bist_fault_sim.py --work build/checks/bist_faults/rtl || status=1; \
+	if [ -n '$(RESET_NETLIST)' ]; then \
+	  python3 scripts/bist_fault_sim.py --work build/checks/bist_faults/netlist --netlist '$(RESET_NETLIST)' || status=1; \
+	else \
+	  echo "BIST FAULTS FAIL: cannot run, no netlist $(RESULTS)/6_final.v or $(RESULTS)/1_2_yosys.v"; status=1; \
+	fi; \
+	exit $$status
+
+# Show that the BIST fault simulation fails on a design with one mismatch line cut, in the RTL and in the netlist
+# It must fail with status 1 and name that macro alone as missed, so that a failure for another reason does not count.
+bist-faults-fail-on-bad-input:
+	@mkdir -p build/checks/bist_faults_spoiled
+	@for design in rtl netlist; do \
+	  if [ $$design = rtl ]; then netlist=; elif [ -n '$(RESET_NETLIST)' ]; then netlist='--netlist $(RESET_NETLIST)'; \
+	  else echo "no netlist $(RESULTS)/6_final.v or $(RESULTS)/1_2_yosys.v to spoil"; exit 1; fi; \
+	  python3 scripts/bist_fault_sim.py --work build/checks/bist_faults_spoiled/$$design --spoil cut-mismatch $$netlist \
+	    | tee build/checks/bist_faults_spoiled/$$design.log; \
+	  if [ $${PIPESTATUS[0]} -ne 1 ] || ! grep -q -E '^BIST FAULTS FAIL: spoiled (RTL|netlist) run, 9 of 10 planted faults raise bist_fail, missed u_return_map\.u_return_bank2\.u_macro$$' \
+	    build/checks/bist_faults_spoiled/$$design.log; then \
+	    echo "bist fault simulation did not fail on the cut mismatch line of u_return_bank2 in the $$design"; exit 1; \
+	  fi; \
+	  echo "bist fault simulation failed on the cut mismatch line of u_return_bank2 in the $$design, as it must"; \
+	done
+
 # Measure the clock skew at both corners
 .PHONY: skew skew-fails-on-bad-input
 SKEW_ODB ?= $(firstword $(shell ls -t $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb 2>/dev/null))

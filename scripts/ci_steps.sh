@@ -31,6 +31,8 @@ step checks-fail-on-bad-input make check-fails
 step vt-share make vt-share
 step scan-sim make scan-sim
 step reset-sim make reset-sim
+step bist-faults make bist-faults
+step bist-faults-fail-on-bad-input make bist-faults-fail-on-bad-input
 step sims-fail-on-bad-input make checks-fail-on-bad-input-sim
 step verdicts-fail-on-bad-input make release-verdicts-fail-on-bad-input
 

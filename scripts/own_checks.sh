@@ -117,8 +117,8 @@ if [ "$failed" -eq 0 ] && [ "$clock_only" -eq 1 ]; then
     check ir-eco-maps eco_maps "$before" "$run"
   fi
   # The rest do not depend on the period: the placement, the cells and the clock tree are those of the database,
-  # the scan and reset simulations are functional, and the timing models' arcs count from the clock pin.
-  lines+=("NOTE floorplan, vt-share, skew, scan-sim, reset-sim and views-check do not depend on the core clock period and are not run again")
+  # the scan, reset and BIST simulations are functional, and the timing models' arcs count from the clock pin.
+  lines+=("NOTE floorplan, vt-share, skew, scan-sim, reset-sim, bist-faults and views-check do not depend on the core clock period and are not run again")
 elif [ "$failed" -eq 0 ]; then
   # The tools are called directly, since the make targets of these checks would first rebuild the flow's stages
   CHECK_ODB="$results/6_final.odb" check floorplan openroad -no_splash -threads 4 -exit scripts/check_floorplan.tcl
@@ -126,6 +126,7 @@ elif [ "$failed" -eq 0 ]; then
   check skew make --no-print-directory skew SKEW_ODB="$results/6_final.odb" SKEW_PARASITICS="$run/parasitics"
   check scan-sim python3 scripts/scan_shift_sim.py --odb "$results/6_final.odb" --work "$work/scan"
   check reset-sim python3 scripts/reset_x_sim.py --work "$work/reset" --netlist "$results/6_final.v"
+  check bist-faults python3 scripts/bist_fault_sim.py --work "$work/bist_faults" --netlist "$results/6_final.v"
   check workload-power python3 scripts/workload_power.py --odb "$results/6_final.odb" \
     --spef "$results/6_final.spef" --work "$work/power" --threads 4
   check ir-maps python3 scripts/ir_maps.py "$run" --config "$config" --pictures "$work/ir"
