@@ -6,6 +6,15 @@ package addax_vwp_bench;
 
   typedef bit [31:0] index_q [$];
 
+  // Waits that the latency limit allows
+  typedef enum int {WAIT_NONE, WAIT_BACKPRESSURE, WAIT_DESCRIPTOR} wait_cause_e;
+
+  // Latency limit, from a wave's last index to its first beat
+  localparam int LATENCY_LIMIT = 8;
+
+  // Cycles that a stall can still hold the block after it ends, for up to 8 queued beats and the loop's restart
+  localparam int STALL_SETTLE = 16;
+
   typedef struct packed {
     logic         gap;
     logic [31:0]  cycles;
@@ -58,10 +67,6 @@ package addax_vwp_bench;
     bit           first_seen;
     int           header_cycle;
     int           sent_count;
-    int           beat_end [$];
-    int           link_free_cycle;
-    int           link_free_stalls;
-    int           link_stalls;
     int           wave_state_beats;
     int           state_wave_id;
     int           headers_taken;
@@ -70,7 +75,6 @@ package addax_vwp_bench;
     bit [255:0]   slot_state [64];
     bit           slot_state_valid [64];
     bit [255:0]   seen_state [64][32];
-    int           wave_end [int];
     int           wave_ready_percent;
     int           wave_hold_from;
     int           wave_hold_until;
@@ -130,17 +134,24 @@ package addax_vwp_bench;
     // Latency bookkeeping
     int           link_time_of [$];
     int           loop_time_of [$];
-    int           last_start_loop_time;
-    int           last_congested;
-    bit           strict_latency;
-    int           latency_checked;
-    int           latency_waived;
-    int           latency_worst;
-    int           strict_checked;
-    int           strict_held;
-    int           strict_worst;
+    wait_cause_e  loop_cause_of [$];
+    int           stall_from [$];
+    int           stall_to [$];
+    int           first_beat_of [int];
+    int           paced_first_of [int];
+    int           paced_end [int];
+    int           paced_link_end;
+    int           first_delay [int];
+    int           paced_delay [int];
     int           header_delay [int];
-    bit           previous_on_time;
+    bit           check_presence;
+    int           latency_checked;
+    int           latency_worst;
+    int           latency_backpressure;
+    int           latency_descriptor;
+    bit           latency_defer;
+    bit           latency_all;
+    string        latency_failure;
 
     // Stop the run with a reason
     function void fail(string reason);
@@ -168,13 +179,8 @@ package addax_vwp_bench;
       current_beat = null;
       first_seen = 0;
       sent_count = 0;
-      beat_end.delete();
-      link_free_cycle = cycle;
-      link_free_stalls = 0;
-      link_stalls = 0;
       wave_state_beats = 0;
       state_wave_id = -1;
-      wave_end.delete();
       reports.delete();
       inject_early_report = 0;
       for (int i = 0; i < 64; i++) begin
@@ -197,10 +203,18 @@ package addax_vwp_bench;
       clear_seen = 0;
       link_time_of.delete();
       loop_time_of.delete();
-      last_start_loop_time = -100;
+      loop_cause_of.delete();
+      stall_from.delete();
+      stall_to.delete();
+      first_beat_of.delete();
+      paced_first_of.delete();
+      paced_end.delete();
+      first_delay.delete();
+      paced_delay.delete();
+      header_delay.delete();
+      paced_link_end = cycle;
       last_wave_valid = 0;
       last_tri_valid = 0;
-      previous_on_time = 1;
     endfunction
 
     // Queue packets for index fetch
@@ -364,7 +378,7 @@ package addax_vwp_bench;
       endcase
     endfunction
 
-    // Compute when the loop could first take each group, from the link alone
+    // Find the cycle from which the input stage could pass each packet on
     function int link_time(int packet);
       while (link_time_of.size() <= packet) begin
         int p;
@@ -384,118 +398,170 @@ package addax_vwp_bench;
       return link_time_of[packet];
     endfunction
 
-    function void loop_times(int gid, int buffer_free);
-      while (loop_time_of.size() <= gid) begin
-        int g;
-        int t;
-        int descriptor;
-        g = loop_time_of.size();
-        t = link_time(model.group_packet[g]) + 3;
-        if (g > 0) begin
-          t = max2(t, loop_time_of[g - 1] + 1);
-        end
-        descriptor = model.descriptor_packet_of(model.group_draw[g]);
-        if (descriptor >= 0) begin
-          t = max2(t, link_time(descriptor) + 5);
-        end
-        t = max2(t, buffer_free);
-
-        // Space draw starts 3 cycles apart
-        if (model.draws[model.group_draw[g]].first_gid == g) begin
-          t = max2(t, last_start_loop_time + 3);
-          last_start_loop_time = t;
-        end
-        loop_time_of.push_back(t);
-      end
-    endfunction
-
-    function bit early_descriptors(wave_c wave);
-      foreach (wave.gids[i]) begin
-        int serial;
-        serial = model.group_draw[wave.gids[i]];
-        if (model.descriptor_packet_of(serial) > model.group_packet[model.draws[serial].first_gid]) begin
-          return 0;
-        end
-      end
-      return 1;
-    endfunction
-
-    // Return when the wave buffer of wave number or of the last sent wave before it was freed
-    function int end_before(int number);
+    // Return when the wave buffer of wave number, or of the last sent wave before it, is free at the link's own pace
+    function int paced_end_before(int number);
       for (int n = number; n >= 0 && n > number - 64; n--) begin
-        if (wave_end.exists(n)) begin
-          return wave_end[n];
+        if (paced_end.exists(n)) begin
+          return paced_end[n];
         end
       end
       return 0;
     endfunction
 
-    // Check the latency rule. A wave's header must appear at most 8 cycles after the group with
-    // its last index was accepted, or 3 cycles after the previous wave's last beat, the wave's own
-    // state beats and the cycles that wave_ready stalled them, if that is later, because the block
-    // cannot send while the link carries or stalls an earlier beat.
-    // The rule counts only waves that the block was free to pack at once. A wave is waived when
-    // any of its groups had to wait inside the block: behind earlier groups (a group takes the loop
-    // at most once a cycle), for its draw's descriptor (5 cycles after the high half), for a held
-    // descriptor of its slot, for the wave buffer of two waves back, or while the wave table or
-    // return map was nearly full. Such a wait leaves a backlog of groups inside the block that
-    // drains more slowly than one a cycle when bank-pair bubbles meet gaps in the input, and the
-    // bench cannot see it, so a wave later than the 6 cycles of one bubble waives the next one.
-    function void check_latency(wave_c wave);
-      bit held;
-      int queued;
-      int bound;
-      int arrival;
-      int buffer_free;
-      buffer_free = end_before(wave.number - 2) + 2;
-      loop_times(wave.last_gid, buffer_free);
-      arrival = model.group_cycle[wave.last_gid];
-      queued = link_free_cycle + 3 + wave_state_beats + link_stalls - link_free_stalls;
-      bound = max2(arrival + 8, queued);
-      if (verbose) begin
-        $display("[%0d] header wave %0d id %0d lanes %0d start %0d, last group %0d accepted %0d, loop turn %0d, bound %0d",
-                 cycle, wave.number, wave.id, wave.lane_count, wave.start_valid, wave.last_gid, arrival, loop_time_of[wave.last_gid], bound);
-      end
-      held = 0;
-      foreach (wave.gids[i]) begin
-        if (loop_time_of[wave.gids[i]] > model.group_cycle[wave.gids[i]] + 4) begin
-          held = 1;
+    // Bound each group's loop turn by the waits that the latency limit allows, and note the wait that set it
+    // Only waits for a descriptor and for the dispatcher or primitive assembly count, never the loop's own pace. A
+    // backlog is taken to drain at one group every two cycles, since bank-pair bubbles can take every other read.
+    function void loop_times(int gid);
+      while (loop_time_of.size() <= gid) begin
+        int          g;
+        int          arrival;
+        int          t;
+        int          descriptor;
+        wait_cause_e cause;
+        g = loop_time_of.size();
+        arrival = model.group_cycle[g];
+        t = link_time(model.group_packet[g]) + 3;
+        cause = (t > arrival + 3) ? WAIT_DESCRIPTOR : WAIT_NONE;
+
+        // Wait for the draw's descriptor, which a group right behind its high half still finds loaded
+        descriptor = model.descriptor_packet_of(model.group_draw[g]);
+        if (link_time(descriptor) + 4 > t) begin
+          t = link_time(descriptor) + 4;
+          cause = WAIT_DESCRIPTOR;
         end
+
+        // Wait behind the group before
+        if (g > 0) begin
+          int after;
+          after = loop_time_of[g - 1] + ((loop_time_of[g - 1] + 1 > arrival + 3) ? 2 : 1);
+          if (after > t) begin
+            t = after;
+            if (t > arrival + 3) begin
+              cause = loop_cause_of[g - 1];
+            end
+          end
+        end
+
+        // Wait out the stalls that met the group inside the block
+        for (int i = 0; i < stall_from.size() && stall_from[i] < t; i++) begin
+          if (stall_to[i] + STALL_SETTLE > t) begin
+            t = stall_to[i] + STALL_SETTLE;
+            cause = WAIT_BACKPRESSURE;
+          end
+        end
+        loop_time_of.push_back(t);
+        loop_cause_of.push_back(cause);
       end
-      if (!previous_on_time || held || last_congested >= arrival - 8) begin
-        latency_waived++;
+    endfunction
+
+    // Note a cycle in which the dispatcher or primitive assembly may have held the block
+    function void note_stall();
+      if (stall_to.size() > 0 && stall_to[stall_to.size() - 1] >= cycle - 1) begin
+        stall_to[stall_to.size() - 1] = cycle;
       end
       else begin
-        latency_checked++;
-        if (bound == arrival + 8) begin
-          latency_worst = max2(latency_worst, cycle - arrival);
-        end
-        if (cycle > bound) begin
-          fail($sformatf("wave %0d header %0d cycles after its last index (group %0d accepted in cycle %0d), allowed until cycle %0d (loop turn %0d, previous wave's last beat %0d, %0d state beats, %0d stalls, buffer free %0d)",
-                         wave.number, cycle - arrival, wave.last_gid, arrival, bound, loop_time_of[wave.last_gid],
-                         link_free_cycle, wave_state_beats, link_stalls - link_free_stalls, buffer_free));
-        end
+        stall_from.push_back(cycle);
+        stall_to.push_back(cycle);
       end
-      previous_on_time = (cycle - arrival <= 6) || (cycle <= queued);
-      header_delay[wave.number] = cycle - arrival;
-      if (strict_latency && early_descriptors(wave)) begin
-        int strict_bound;
-        strict_bound = arrival + 8;
+    endfunction
 
-        // Count from the loop turn where the draw start spacing held the wave's groups
-        if (held) begin
-          strict_bound = max2(strict_bound, max2(loop_time_of[wave.last_gid] + 6, queued));
-          strict_held++;
-        end
-        else begin
-          strict_worst = max2(strict_worst, cycle - arrival);
-        end
-        strict_checked++;
-        if (cycle > strict_bound) begin
-          fail($sformatf("wave %0d header %0d cycles after its last index with no backpressure (group %0d accepted in cycle %0d, loop turn %0d, allowed until cycle %0d)",
-                         wave.number, cycle - arrival, wave.last_gid, arrival, loop_time_of[wave.last_gid], strict_bound));
+    function bit stalled_between(int from, int to);
+      foreach (stall_from[i]) begin
+        if (stall_from[i] <= to && stall_to[i] >= from) begin
+          return 1;
         end
       end
+      return 0;
+    endfunction
+
+    // Note a wave's first state beat, and place the beat on the paced link
+    // The paced link carries one beat a cycle from the loop turns above, so a failure can say how early the link's own
+    // rate lets the wave leave. A state beat follows its draw start's loop turn by 1 cycle, and a header the close by 2.
+    function void note_state_beat(beat_c beat);
+      int number;
+      int slot_cycle;
+      number = beat.wave.number;
+      loop_times(beat.gid);
+      slot_cycle = max2(max2(loop_time_of[beat.gid], paced_end_before(number - 2) + 2) + 1, paced_link_end + 1);
+      paced_link_end = slot_cycle;
+      if (!first_beat_of.exists(number)) begin
+        first_beat_of[number] = cycle;
+        paced_first_of[number] = slot_cycle;
+      end
+    endfunction
+
+    // Hold a wave's first beat, a state beat or the header, to 8 cycles after its last index
+    // A beat is timed in the cycle in which wave_valid first presents it, where the Latency table places the header.
+    // The waves held to the limit see wave_ready high throughout, so the transfer falls in the same cycle.
+    function void check_latency(wave_c wave);
+      int          arrival;
+      int          first;
+      int          delay;
+      int          header;
+      int          paced;
+      wait_cause_e cause;
+      string       reason;
+      arrival = model.group_cycle[wave.last_gid];
+      first = first_beat_of.exists(wave.number) ? first_beat_of[wave.number] : cycle;
+      delay = first - arrival;
+      first_delay[wave.number] = delay;
+      header_delay[wave.number] = cycle - arrival;
+
+      // Place the header and lane beats on the paced link
+      loop_times(wave.last_gid);
+      header = max2(max2(loop_time_of[wave.last_gid], paced_end_before(wave.number - 2) + 2) + 2, paced_link_end + 1);
+      paced = paced_first_of.exists(wave.number) ? paced_first_of[wave.number] : header;
+      paced_delay[wave.number] = paced - arrival;
+      paced_link_end = header + 2;
+      paced_end[wave.number] = paced_link_end;
+
+      // Drop stalls that no later wave can meet
+      while (stall_to.size() > 0 && stall_to[0] + 2 * STALL_SETTLE < model.group_cycle[wave.gids[0]]) begin
+        void'(stall_from.pop_front());
+        void'(stall_to.pop_front());
+      end
+
+      // Leave out a wave whose groups waited for a descriptor not yet loaded, their own draw's or an earlier one's
+      cause = WAIT_NONE;
+      foreach (wave.gids[i]) begin
+        int g;
+        g = wave.gids[i];
+        if (loop_time_of[g] > model.group_cycle[g] + 3 && cause != WAIT_BACKPRESSURE) begin
+          cause = loop_cause_of[g];
+        end
+      end
+
+      // Leave out a wave that met backpressure: wave_ready low on a beat, or the loop short of wave ids or return-map words
+      if (stalled_between(model.group_cycle[wave.gids[0]] - STALL_SETTLE, first)) begin
+        cause = WAIT_BACKPRESSURE;
+      end
+
+      if (verbose) begin
+        $display("[%0d] header wave %0d id %0d lanes %0d, first beat in cycle %0d, last group %0d accepted %0d, loop turn bound %0d, paced first beat %0d, wait %s",
+                 cycle, wave.number, wave.id, wave.lane_count, first, wave.last_gid, arrival, loop_time_of[wave.last_gid], paced, cause.name());
+      end
+      case (cause)
+        WAIT_BACKPRESSURE: latency_backpressure++;
+        WAIT_DESCRIPTOR: latency_descriptor++;
+        default: begin
+          latency_checked++;
+          latency_worst = max2(latency_worst, delay);
+          if (delay > LATENCY_LIMIT) begin
+            reason = $sformatf("wave %0d (id %0d) first beat, a %s in cycle %0d, %0d cycles after its last index (group %0d accepted in cycle %0d), limit %0d, %0d at the link's own pace; %0d waves held to the limit so far",
+                               wave.number, wave.id, beat_kind(first_beat_of.exists(wave.number)), first, delay, wave.last_gid, arrival,
+                               LATENCY_LIMIT, paced - arrival, latency_checked);
+            if (!latency_defer && !latency_all) begin
+              fail(reason);
+            end
+            else begin
+              $display("[%0d] latency miss: %s", cycle, reason);
+              if (latency_failure == "") begin
+                latency_failure = reason;
+              end
+            end
+          end
+        end
+      endcase
     endfunction
 
     // Check that a wave left open at a draw end had its next group present when the loop decided: in
@@ -541,7 +607,7 @@ package addax_vwp_bench;
         if (model.open.lane_count > 0) begin
           bit close;
           close = !state && id == model.open.id && lanes == model.open.lane_count;
-          if (!close && strict_latency) begin
+          if (!close && check_presence) begin
             check_next_present();
             if (finished) return null;
           end
@@ -629,6 +695,7 @@ package addax_vwp_bench;
         return;
       end
       state_wave_id = int'(observed[5:0]);
+      note_state_beat(current_beat);
       take_start(observed);
     endfunction
 
@@ -726,10 +793,6 @@ package addax_vwp_bench;
       end
       if (wave_beat == 2) begin
         seen_complete[current_wave.id] = 1;
-        beat_end.push_back(cycle);
-        link_free_cycle = cycle;
-        link_free_stalls = link_stalls;
-        wave_end[current_wave.number] = cycle;
         sent_count++;
         if (!done_after_header) begin
           schedule_report(current_wave);
@@ -1013,7 +1076,7 @@ package addax_vwp_bench;
       end
       last_irq = (vif.irq_error === 1'b1);
       if (congested()) begin
-        last_congested = cycle;
+        note_stall();
       end
 
       // Present index fetch's next packet
@@ -1074,7 +1137,7 @@ package addax_vwp_bench;
       note_zero_lane();
       vif.wave_ready = next_wave_ready;
       if (vif.wave_valid === 1'b1 && !next_wave_ready) begin
-        link_stalls++;
+        note_stall();
       end
       wave_transfer_now = (vif.wave_valid === 1'b1) && next_wave_ready;
       if (wave_transfer_now) begin
@@ -1155,7 +1218,6 @@ package addax_vwp_bench;
       end
       model.finish();
       note_zero_lane();
-      previous_on_time = 1;
       if (model.outgoing.size() > 0) begin
         fail($sformatf("%s: %s of wave %0d (id %0d, %0d lanes) expected but never sent", phase, beat_kind(model.outgoing[0].state),
                        model.outgoing[0].wave.number, model.outgoing[0].wave.id, model.outgoing[0].wave.lane_count));
@@ -2097,7 +2159,7 @@ package addax_vwp_bench;
       longint counter;
       $display("[%0d] latency: pauses after wave-filling triangles", cycle);
       set_traffic(0, 100, 100, 2, 0);
-      strict_latency = 1;
+      check_presence = 1;
       counter = 0;
       push_descriptor(0, random_descriptor());
       indices = unique_indices(120, counter);
@@ -2153,7 +2215,7 @@ package addax_vwp_bench;
       if (zero_lane_count != zero_lane_before + 2) begin
         fail($sformatf("%0d zero-lane waves, expected 2", zero_lane_count - zero_lane_before));
       end
-      strict_latency = 0;
+      check_presence = 0;
 
       // Close a wave at the first index of a draw's last group and a zero-lane wave at its
       // end, then send a one-triangle draw whose close can fall in the very next loop cycle.
@@ -2195,8 +2257,12 @@ package addax_vwp_bench;
       drain("latency 48 draws");
       run_shared_latency();
       run_double_close_after_stall();
-      $display("[%0d] latency: strict checks %0d (%0d counted from a held loop turn), worst %0d cycles", cycle, strict_checked, strict_held, strict_worst);
     endtask
+
+    function void report_latency();
+      $display("[%0d] latency: %0d waves held to %0d cycles from the last index to the first beat, worst %0d; left out: %0d after backpressure, %0d behind a descriptor not yet loaded",
+               cycle, latency_checked, LATENCY_LIMIT, latency_worst, latency_backpressure, latency_descriptor);
+    endfunction
 
     // Take three indices that no draw has used
     function index_q new_triangle();
@@ -2239,16 +2305,45 @@ package addax_vwp_bench;
     endtask
 
     task run_short_draws();
-      int waves;
-      int states;
-      int beats;
+      int    waves;
+      int    states;
+      int    beats;
+      int    first_wave;
+      int    checked_before;
+      int    worst;
+      string delays;
+      string paced;
       $display("[%0d] short draws: 64 one-triangle draws, descriptors loaded first, one group a cycle", cycle);
       set_traffic(0, 100, 100, 2, 0);
       load_short_descriptors();
+      first_wave = model.wave_number;
+      checked_before = latency_checked;
+
+      // Finish the stream before a latency failure stops the run, so that the figure is printed
+      latency_defer = 1;
       offer_short_draws("short draws", waves, states, beats);
+      latency_defer = 0;
+      worst = 0;
+      delays = "";
+      paced = "";
+      for (int n = first_wave; n < model.wave_number; n++) begin
+        if (first_delay.exists(n)) begin
+          worst = (delays == "") ? first_delay[n] : max2(worst, first_delay[n]);
+          delays = {delays, $sformatf(" %0d", first_delay[n])};
+          paced = {paced, $sformatf(" %0d", paced_delay[n])};
+        end
+      end
       $display("FIGURE short_draw_waves %0d", waves);
+      $display("FIGURE short_draw_latency %0d", worst);
       $display("[%0d] short draws: %0d waves, %0d state beats, %0d beats in all", cycle, waves, states, beats);
+      $display("[%0d] short draws: first beats%s cycles after each wave's last index (%s at the link's own pace), %0d of %0d waves held to the limit",
+               cycle, delays, paced.substr(1, paced.len() - 1), latency_checked - checked_before, waves);
       check_short_draws("short draws", waves, states, beats, 7, 57);
+      if (latency_failure != "" && !latency_all) begin
+        report_latency();
+        fail(latency_failure);
+        return;
+      end
 
       // Stall the loop behind a waiting state beat or a full wave buffer, at every phase over the rounds
       $display("[%0d] short draws: wave_ready low for one to three cycles in every period of 7 to 17 cycles", cycle);
@@ -2469,7 +2564,7 @@ package addax_vwp_bench;
     task run_shared_latency();
       $display("[%0d] latency: TRI_CAP 3, a draw closes its wave at its end and the next draw closes two waves in one group", cycle);
       set_traffic(0, 100, 100, 2, 0);
-      strict_latency = 1;
+      check_presence = 1;
       push_register(0, 3);
       for (int ahead = 0; ahead < 6; ahead++) begin
         int     count;
@@ -2513,7 +2608,7 @@ package addax_vwp_bench;
         end
       end
       push_register(0, 128);
-      strict_latency = 0;
+      check_presence = 0;
     endtask
 
     // Share waves among draws that reuse slots
@@ -2681,6 +2776,7 @@ package addax_vwp_bench;
       this.seed = seed;
       this.period_ns = period_ns;
       verbose = $test$plusargs("verbose");
+      latency_all = $test$plusargs("latency_all");
       if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
       if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
       model = new();
@@ -2698,19 +2794,18 @@ package addax_vwp_bench;
       for_reset = 0;
       done_hold = 0;
       done_after_header = 0;
-      strict_latency = 0;
-      strict_held = 0;
+      check_presence = 0;
+      latency_defer = 0;
+      latency_failure = "";
       wave_hold_from = -1;
       wave_hold_until = -1;
       wave_hold_period = 0;
       wave_hold_length = 0;
       short_draw_index = 64'h10_0000;
       latency_checked = 0;
-      latency_waived = 0;
       latency_worst = 0;
-      strict_checked = 0;
-      strict_worst = 0;
-      last_congested = -100;
+      latency_backpressure = 0;
+      latency_descriptor = 0;
       triangles_checked = 0;
       vertex_skipped = 0;
       zero_lane_count = 0;
@@ -2745,7 +2840,14 @@ package addax_vwp_bench;
         "short_draws": run_short_draws();
         default: fail($sformatf("unknown test %s", test));
       endcase
-      $display("[%0d] latency rule: %0d waves checked, worst %0d cycles from last index while the wave link was free, %0d waived", cycle, latency_checked, latency_worst, latency_waived);
+      if (finished) begin
+        return;
+      end
+      report_latency();
+      if (latency_failure != "") begin
+        fail(latency_failure);
+        return;
+      end
       if (vertex_skipped > 0) begin
         $display("[%0d] %0d vertices not rebuilt because their wave was still in flight", cycle, vertex_skipped);
       end

@@ -185,6 +185,7 @@ package addax_vwp_model;
     bit         state;
     wave_c      wave;
     int         draw;
+    int         gid;
     bit [5:0]   slot;
     bit [4:0]   lane;
     bit [255:0] descriptor;
@@ -570,12 +571,13 @@ package addax_vwp_model;
     endfunction
 
     // Queue the start that the open wave's header held as a state beat
-    function void push_state_beat();
+    function void push_state_beat(int gid);
       beat_c beat;
       beat = new();
       beat.state = 1;
       beat.wave = open;
       beat.draw = open.start_draw;
+      beat.gid = gid;
       beat.slot = open.start_slot;
       beat.lane = open.start_lane;
       beat.descriptor = open.descriptor;
@@ -611,7 +613,7 @@ package addax_vwp_model;
           open.lane_draw[open.lane_count] = draw;
           if (draw_position == 0) begin
             if (open.start_valid) begin
-              push_state_beat();
+              push_state_beat(group.gid);
             end
             open.start_valid = 1;
             open.start_slot = draw_slot;
@@ -687,6 +689,7 @@ package addax_vwp_model;
         beat.state = 0;
         beat.wave = open;
         beat.draw = open.start_draw;
+        beat.gid = gid;
         outgoing.push_back(beat);
       end
       else begin
