@@ -91,6 +91,7 @@ module addax_vwp #(
   logic         desc_port_busy;
   logic [7:0]   tri_cap;
   logic         done_error;
+  logic         wave_backlog;
 
   addax_input u_input (
     .clk             (core_clk),
@@ -114,6 +115,7 @@ module addax_vwp #(
     .desc_write_slot (desc_write_slot),
     .desc_write_data (desc_write_data),
     .desc_port_busy  (desc_port_busy),
+    .wave_backlog    (wave_backlog),
     .tri_cap         (tri_cap),
     .done_error      (done_error),
     .irq_error       (irq_error)
@@ -432,6 +434,11 @@ module addax_vwp #(
     .wave_data          (wave_data),
     .wave_ready         (wave_ready)
   );
+
+  // Count a waiting state beat, or two closed waves, as a wave link backlog
+  // While wave_ready is low the backlog is the dispatcher's, and the pending-batch
+  // buffer takes the groups as before.
+  assign wave_backlog = wave_ready & (state_full | (buffer_ready[0] & buffer_ready[1]));
 
   // Return map and in-order retirement
   logic        return_read;
