@@ -126,7 +126,10 @@ A transfer on a valid/ready link happens at a rising edge of ``clk`` at which bo
 valid and ready are high. The sender may raise or lower ``idx_valid`` in any cycle,
 and only transfers count. Once the block raises ``wave_valid`` or ``tri_valid``, it
 keeps that valid high and its data unchanged until the beat is taken. ``idx_ready``
-comes from a register and never depends on ``idx_valid``.
+comes from a register and never depends on ``idx_valid``. It falls while the block's
+skid buffer is full, and while the wave link has a backlog with ``wave_ready`` high
+(the Addax-VWP specification, section Pipeline), so that index groups wait at the
+link instead of inside the block.
 
 
 Index/configuration link

@@ -85,7 +85,9 @@ writes the control registers.
 
 The head of the pending-batch buffer is read when its draw has already started or
 when its draw's slot is loaded. At a draw's first group the descriptor store is read
-as well, and the draw's base vertex is kept for its later groups. The group then
+as well. Two descriptor registers keep the descriptors of the draws between the
+read and the loop in draw order, so a draw start can follow another every cycle,
+and the latest gives the base vertex of its draw's later groups. The group then
 enters the loop that the reuse unit and the allocator form together. The loop
 resolves each index against the window, gives each new vertex a lane, inserts the
 new vertices into the window, and decides where waves close. Consecutive draws
@@ -149,8 +151,10 @@ cycle 6 and the second in cycle 9, beyond the limit of 8 cycles. The bypass cost
 path from the west input pins into the pending-batch macros within one cycle, which
 the port budgets below allow for.
 
-``idx_ready`` is a register that holds "skid buffer not full", and it is low in
-reset. The loop stalls from registered state only, so no stall signal enters the
+``idx_ready`` is a register. It is high when the skid buffer is not full and the
+wave link has no backlog, and it is low in reset. A backlog is a waiting state beat,
+or two closed waves, while ``wave_ready`` is high. While ``wave_ready`` is low the
+backlog is the dispatcher's, and the pending-batch buffer takes the groups. The loop stalls from registered state only, so no stall signal enters the
 one-cycle loop. It stalls when more than 60 wave ids are held (see Waves in flight),
 when more than 1,018 return-map words are in use, counting those still in staging,
 when no wave buffer is free for the open wave, for a draw start that would make a
@@ -224,11 +228,9 @@ A next group is present when it is in the read stage or its skid register, or wh
 it is the head of the pending-batch buffer and can be read, that is, the head is
 written and its draw has started or its slot is loaded. The close without a next
 group keeps the latency limit, since a wave whose next draw waits for its
-descriptor would otherwise stay open. Counting the head matters because the
-pending-batch buffer lets one draw start at a time pass between the head read and
-the loop. Without it, a stream of one-group draws finds nothing in the read stage
-at each draw end, and every wave closes after one draw. A bank-pair bubble after a
-loop stall has the same effect.
+descriptor would otherwise stay open. Counting the head matters after a loop stall
+or a bank-pair bubble, which can leave the read stage empty at a draw end while the
+next group waits at the head.
 
 Consecutive draws share a wave, but a wave holds at most one draw of each slot, so
 that each lane's slot names one draw within its wave. The open wave's slot register
@@ -587,15 +589,18 @@ The sustained rate is four indices a cycle. With every index unique, this fills 
 32-lane wave every 8 cycles, of which the wave link needs 3. The same stream forms
 4/3 triangles a cycle, and the triangle link carries 2.
 
-Short draws are limited by draw starts. The pending-batch buffer passes one draw
-start at a time between the head read and the loop, so draw starts enter the loop
-at most once every three cycles. That is the index link's own rate for draws that
-bring their descriptors, two configuration packets and one group a draw. Take 64
+Short draws are limited by the wave link. Draw starts enter the loop one a cycle,
+and every draw but the latest that starts in a wave leaves as a state beat, so a
+wave takes one beat for each draw that starts in it and two lane beats. Take 64
 draws of one triangle of three new indices, offered one group a cycle with their 64
 descriptors loaded first. Ten such draws fill a wave to 30 lanes, which closes it,
-so the 64 draws give 7 waves, 57 state beats and 78 wave beats in all, at one draw
-every three cycles. With one draw start in each wave the same stream would take 64
-waves and 192 beats. The bench measures this case in ``test=short_draws``.
+so the 64 draws give 7 waves, 57 state beats and 78 wave beats in all, and the wave
+link needs 78 cycles for 64 cycles of input. With one draw start in each wave the
+same stream would take 64 waves and 192 beats. Draws that bring their descriptors
+come at most one every three cycles, the index link's own rate for two
+configuration packets and one group a draw. The bench measures this case in
+``test=short_draws``. The block holds such a stream at the index link to the wave
+link's pace (see Latency).
 
 Pending-batch buffer and the 384-group rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -666,11 +671,10 @@ its first output beat to 8 cycles without backpressure. The pipeline gives:
    * - Second wave of a double close
      - 8
 
-State beats do not change these figures. A state beat is made in the loop cycle in
-which a second draw starts in the open wave, and it can be on ``wave_data`` in the
-next cycle. Draw starts enter the loop at most once every three cycles, and while a
-state beat waits the loop takes no draw start that would make another, so at most
-one state beat is ever waiting.
+A state beat is made in the loop cycle in which a second draw starts in the open
+wave, and it can be on ``wave_data`` in the next cycle. While a state beat waits,
+the loop takes no draw start that would make another, so at most one state beat is
+ever waiting.
 Take a wave whose last index is accepted in cycle 0 and reaches the loop in
 cycle 3. Its latest draw started in cycle 3 or earlier, so its last state beat can
 go out in cycle 4, ahead of the header in cycle 5. A wave opened by a close inside a
@@ -678,32 +682,34 @@ group holds no draw start of that group, since a draw starts at a group's first
 index, so the second wave of a double close has no state beat of its own, and its
 header still comes in cycle 8.
 
-A state beat waits only behind the beats of an earlier wave. The first draw start
-of a wave comes at least one cycle after the close of the wave before, and the
-second at least three cycles later, so its state beat is ready four cycles after
-that close, when the earlier wave's three beats (cycles 2 to 4 after its close) are
-out. After a double close the second wave's lane beats come 6 and 7 cycles after
-the close, and the next wave's first draw start comes at least two cycles after the
-close (the loop stalls for one), so its state beat can wait two cycles. This is the
-largest backlog: one beat, for at most two cycles. The wave that the beat belongs to
-has its last index in the loop no earlier than the beat is made, in cycle 5 after
-the double close or later, and its header follows the beat, so it comes at most
-7 cycles after that last index is accepted. For example, with ``TRI_CAP`` at 3, a draw
-that closes wave W-1 with its last index in cycle 0, followed by a draw that starts
-in W and closes W and W+1 in one group whose last index is accepted in cycle 3,
-gives W-1's header in cycle 5 and the headers of W and W+1 in cycles 8 and 11.
+A state beat waits only behind the beats of earlier waves, and meanwhile a draw
+start that would make another waits in the loop input. For example, with
+``TRI_CAP`` at 3, a draw that closes wave W-1 with its last index in cycle 0,
+followed by a draw that starts in W and closes W and W+1 in one group whose last
+index is accepted in cycle 3, gives W-1's header in cycle 5 and the headers of W and
+W+1 in cycles 8 and 11.
 The bench's latency assertion checks the limit in every run.
 
 These figures hold when nothing waits ahead of the wave: ``wave_ready`` stays high,
-the wave's groups meet no backlog in the skid or pending-batch buffer (which a late
+the wave link has sent the beats of earlier waves, the wave's groups meet no backlog in the skid or pending-batch buffer (which a late
 descriptor leaves until the input pauses), and the loop does not stall for wave ids,
-return-map words or a wave buffer. The wave link carries at most one wave every
-three cycles, so waves that close faster than that queue. A queued wave's header
-follows the previous wave's last lane beat in the next cycle. Draw starts queue in
-the same way. One-group draws that arrive one a cycle enter the loop at one every
-three cycles, so each waits behind the draws ahead of it. Its wave's header then
-follows the group's loop cycle by the 2 to 5 cycles of the table, counted from that
-cycle rather than from cycle 3 after the group was accepted.
+return-map words or a wave buffer. The wave link carries one beat a cycle, and a
+queued wave's first beat follows the previous wave's last lane beat in the next
+cycle.
+
+When waves need more beats than their groups take cycles at the input, beats
+queue on the wave link. ``idx_ready`` then falls while a state beat or a second
+closed wave waits, so that the groups wait at the index link rather than in the
+block, and the limit counts from their acceptance. The short-draw stream of the Rate
+section gives 4 cycles at most in this way (``bench_short_draw_latency``, run F3),
+where without the hold the last wave's first beat came 14 cycles after its last
+index, behind the 72 beats of the waves before it.
+
+The hold takes effect one cycle after the backlog appears, and the groups accepted
+before it still reach the loop. With ``TRI_CAP`` at 2 and four new indices a cycle,
+six groups are accepted before the first close and fill four waves, so the fourth
+wave's header comes 10 cycles after its last index (``test=completion`` and
+``test=reuse``). This misses the limit and is an open item.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -816,6 +822,10 @@ The RTL of release 1.2, in which consecutive draws share a wave, moved the outli
 Its cells take 6,938.5 um² (46,471 cells, 8,810 flops, run P2), against 6,586.9 um²
 (44,621 cells, 8,208 flops) for the RTL frozen at run R2, so the core grows from
 24,730 um² to (6,938.5 + 7,261.8) / 0.56 = 25,358 um², or 90 steps by 2,416 sites.
+The latency change that followed (see RTL freeze) adds 259 flops, for 7,091.1 um² of
+cells (47,390 cells, 9,069 flops, run R21), and leaves the outline as it is, so the
+cells and macros fill 56.6% of the core. At 56% they would call for 91 steps by
+2,415 sites and a die of 26,717 um², above the specification's limit of 26,600 um².
 
 .. list-table::
    :header-rows: 1
@@ -1199,11 +1209,19 @@ Release 1.2 unfroze the RTL for one functional change, with case C-4 of the seco
 plan review as its reason: short consecutive draws did not share a wave, so a stream
 of one-triangle draws sent one wave per draw at one draw every three wave beats. The
 change was reviewed before it was built (the Addax-VWP design review, section Review
-of the release 1.2 change). The RTL is frozen again at commit 3553fd6, the last
-commit of that change, and the outline with it (run P2).
+of the release 1.2 change). The outline was frozen with it (run P2).
+
+A second change followed, with the latency from a wave's last index to its first
+beat as its reason: draw starts passed the read stage at one every three cycles, so
+a stream of one-triangle draws queued inside the block, first behind the draw starts
+and then behind the wave link. Draw starts now follow each other every cycle, and
+``idx_ready`` holds such a stream to the wave link's pace (commits 4289fe1 and
+651033b, run F3). The RTL is frozen again at commit 651033b. The outline stays that
+of run P2 (see Area and outline).
 
 
 Open items
 ----------
 
-None in the function. Case C-4 passes in ``test=short_draws`` (run F2).
+* With ``TRI_CAP`` at 2 and four new indices a cycle, a wave's header can come 10
+  cycles after its last index, over the limit of 8 (see Latency, run F3).
