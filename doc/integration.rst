@@ -115,6 +115,11 @@ keep a wave's vertex outputs until it has received the next wave's triangles,
 because a triangle can name the previous wave's lanes. Completion reports may name
 only waves whose header was taken in an earlier cycle.
 
+Index fetch must expect ``idx_ready`` to fall for a cycle or more while the wave link
+has a backlog and ``wave_ready`` is high. The block then holds index groups at the
+link instead of queueing them behind the wave link, and the stream runs at the wave
+link's pace.
+
 
 Power
 -----
