@@ -149,9 +149,8 @@ package addax_vwp_bench;
     int           latency_worst;
     int           latency_backpressure;
     int           latency_descriptor;
-    bit           latency_defer;
-    bit           latency_all;
-    string        latency_failure;
+    int           latency_misses;
+    string        latency_first_miss;
 
     // Stop the run with a reason
     function void fail(string reason);
@@ -550,15 +549,11 @@ package addax_vwp_bench;
             reason = $sformatf("wave %0d (id %0d) first beat, a %s in cycle %0d, %0d cycles after its last index (group %0d accepted in cycle %0d), limit %0d, %0d at the link's own pace; %0d waves held to the limit so far",
                                wave.number, wave.id, beat_kind(first_beat_of.exists(wave.number)), first, delay, wave.last_gid, arrival,
                                LATENCY_LIMIT, paced - arrival, latency_checked);
-            if (!latency_defer && !latency_all) begin
-              fail(reason);
+            $display("[%0d] latency miss: %s", cycle, reason);
+            if (latency_misses == 0) begin
+              latency_first_miss = reason;
             end
-            else begin
-              $display("[%0d] latency miss: %s", cycle, reason);
-              if (latency_failure == "") begin
-                latency_failure = reason;
-              end
-            end
+            latency_misses++;
           end
         end
       endcase
@@ -574,7 +569,7 @@ package addax_vwp_bench;
       group_c next;
       last = model.pending_gid;
       arrival = model.group_cycle[last];
-      turn = max2(arrival + 4, model.earliest_turn[last] + 1);
+      turn = arrival + 4;
       next = model.next_group();
       if (next == null) begin
         fail("wave left open at a draw end with no next group");
@@ -1612,7 +1607,7 @@ package addax_vwp_bench;
           wave_hold_period = 0;
         end
         offer_short_draws($sformatf("backpressure short draws, wave_ready %0d%%", 20 + 20 * round), waves, states, beats);
-        check_short_draws("backpressure short draws", waves, states, beats, 7, 57);
+        check_short_draws("backpressure short draws", waves, states, beats, 7, 7);
       end
       wave_hold_until = -1;
       set_traffic(0, 100, 100, 4, 0);
@@ -2297,10 +2292,11 @@ package addax_vwp_bench;
       beats = beats_taken - beats_before;
     endtask
 
-    task check_short_draws(string phase, int waves, int states, int beats, int expected_waves, int expected_states);
-      if (waves != expected_waves || states != expected_states || beats != expected_states + 3 * expected_waves) begin
-        fail($sformatf("%s: %0d waves, %0d state beats and %0d beats, expected %0d, %0d and %0d", phase, waves, states, beats,
-                       expected_waves, expected_states, expected_states + 3 * expected_waves));
+    // Check the beats of 64 one-triangle draws, one state beat for every draw but the latest of each wave
+    task check_short_draws(string phase, int waves, int states, int beats, int least_waves, int most_waves);
+      if (waves < least_waves || waves > most_waves || states != 64 - waves || beats != states + 3 * waves) begin
+        fail($sformatf("%s: %0d waves, %0d state beats and %0d beats, expected %0d to %0d waves, one state beat for each other draw and three beats a wave",
+                       phase, waves, states, beats, least_waves, most_waves));
       end
     endtask
 
@@ -2318,11 +2314,7 @@ package addax_vwp_bench;
       load_short_descriptors();
       first_wave = model.wave_number;
       checked_before = latency_checked;
-
-      // Finish the stream before a latency failure stops the run, so that the figure is printed
-      latency_defer = 1;
       offer_short_draws("short draws", waves, states, beats);
-      latency_defer = 0;
       worst = 0;
       delays = "";
       paced = "";
@@ -2338,12 +2330,7 @@ package addax_vwp_bench;
       $display("[%0d] short draws: %0d waves, %0d state beats, %0d beats in all", cycle, waves, states, beats);
       $display("[%0d] short draws: first beats%s cycles after each wave's last index (%s at the link's own pace), %0d of %0d waves held to the limit",
                cycle, delays, paced.substr(1, paced.len() - 1), latency_checked - checked_before, waves);
-      check_short_draws("short draws", waves, states, beats, 7, 57);
-      if (latency_failure != "" && !latency_all) begin
-        report_latency();
-        fail(latency_failure);
-        return;
-      end
+      check_short_draws("short draws", waves, states, beats, 7, 7);
 
       // Stall the loop behind a waiting state beat or a full wave buffer, at every phase over the rounds
       $display("[%0d] short draws: wave_ready low for one to three cycles in every period of 7 to 17 cycles", cycle);
@@ -2355,7 +2342,7 @@ package addax_vwp_bench;
           wave_hold_period = period;
           wave_hold_length = length;
           offer_short_draws($sformatf("short draws, wave_ready low %0d of every %0d cycles", length, period), waves, states, beats);
-          check_short_draws("short draws with wave_ready stalls", waves, states, beats, 7, 57);
+          check_short_draws("short draws with wave_ready stalls", waves, states, beats, 7, 7);
         end
       end
 
@@ -2380,7 +2367,7 @@ package addax_vwp_bench;
           end
           drain($sformatf("short draws in a random slot order, round %0d", round), 24);
           check_short_draws("short draws in a random slot order", headers_taken - headers_before, state_beats_taken - states_before,
-                            beats_taken - beats_before, 7, 57);
+                            beats_taken - beats_before, 7, 7);
         end
       end
 
@@ -2433,6 +2420,9 @@ package addax_vwp_bench;
       end
 
       // Let each wave hold two draws, so that a wave buffer rather than the state beat stops the loop
+      // The wave count is not fixed here. A waiting state beat or a second closed wave holds idx_ready low, and a draw
+      // whose next group waits at the link then closes its wave alone. The model still holds open every wave whose
+      // next group came in time.
       $display("[%0d] short draws: TRI_CAP 2, wave_ready low for one to three cycles in every period of 5 to 9 cycles", cycle);
       push_register(0, 2);
       for (int length = 1; length <= 3; length++) begin
@@ -2443,7 +2433,8 @@ package addax_vwp_bench;
           wave_hold_period = period;
           wave_hold_length = length;
           offer_short_draws($sformatf("short draws, TRI_CAP 2, wave_ready low %0d of every %0d cycles", length, period), waves, states, beats);
-          check_short_draws("short draws, TRI_CAP 2, with wave_ready stalls", waves, states, beats, 32, 32);
+          $display("[%0d] short draws, TRI_CAP 2: %0d waves", cycle, waves);
+          check_short_draws("short draws, TRI_CAP 2, with wave_ready stalls", waves, states, beats, 32, 64);
         end
       end
       wave_hold_period = 0;
@@ -2634,9 +2625,13 @@ package addax_vwp_bench;
       end
 
       // Close a wave inside draw F's last group at TRI_CAP 4, then start a draw of the slot of draw E before F
+      // The descriptor of E's slot goes between F's groups, once E has left the buffer, so that the next draw of the
+      // slot follows F's last group directly and is present at F's end. A pause after the draws ahead lets their
+      // wave leave the link first, because a waiting state beat would hold idx_ready low at F's end.
       $display("[%0d] draws: TRI_CAP 4, a close inside a draw's last group, then a draw of a slot used earlier in the closed wave", cycle);
       push_register(0, 4);
       for (int n = 0; n < 2; n++) begin
+        index_q indices;
         closes_before = model.closes;
         for (int k = 0; k < 4 * n; k++) begin
           push_descriptor(6'(50 + k), random_descriptor());
@@ -2648,9 +2643,21 @@ package addax_vwp_bench;
         for (int k = 0; k < 4 * n; k++) begin
           push_draw(6'(50 + k), new_triangle(), 0, -2);
         end
+        if (n > 0) begin
+          push_gap(4);
+        end
         push_draw(6'd7, new_triangle(), 0, -2);
-        push_draw(6'd8, unique_indices(12, short_draw_index), 0, -2);
-        push_descriptor(6'd7, random_descriptor());
+        indices = unique_indices(12, short_draw_index);
+        for (int g = 0; g < 3; g++) begin
+          bit [127:0] payload;
+          for (int i = 0; i < 4; i++) begin
+            payload[32*i +: 32] = indices[4*g + i];
+          end
+          push_word(group_word(payload, 8, g == 2, 4));
+          if (g == 0) begin
+            push_descriptor(6'd7, random_descriptor());
+          end
+        end
         push_draw(6'd7, new_triangle(), 0, -2);
         drain($sformatf("draws close inside the last group, %0d draws ahead", 4 * n));
         $display("[%0d] draws: %0d waves, expected %0d", cycle, model.closes - closes_before, 2 + n);
@@ -2776,7 +2783,6 @@ package addax_vwp_bench;
       this.seed = seed;
       this.period_ns = period_ns;
       verbose = $test$plusargs("verbose");
-      latency_all = $test$plusargs("latency_all");
       if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
       if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
       model = new();
@@ -2795,8 +2801,8 @@ package addax_vwp_bench;
       done_hold = 0;
       done_after_header = 0;
       check_presence = 0;
-      latency_defer = 0;
-      latency_failure = "";
+      latency_misses = 0;
+      latency_first_miss = "";
       wave_hold_from = -1;
       wave_hold_until = -1;
       wave_hold_period = 0;
@@ -2844,15 +2850,17 @@ package addax_vwp_bench;
         return;
       end
       report_latency();
-      if (latency_failure != "") begin
-        fail(latency_failure);
-        return;
-      end
       if (vertex_skipped > 0) begin
         $display("[%0d] %0d vertices not rebuilt because their wave was still in flight", cycle, vertex_skipped);
       end
       $display("[%0d] %0d triangles checked end to end", cycle, triangles_checked);
       $display("[%0d] draw ends: %0d closed for a slot already in the wave, %0d kept open for a next group present", cycle, model.closes_for_slot, model.kept_open);
+
+      // Fail on latency misses only now, so that every other check has run
+      if (latency_misses > 0) begin
+        fail($sformatf("%0d latency misses, the first: %s", latency_misses, latency_first_miss));
+        return;
+      end
       $display("BENCH PASS");
       finished = 1;
       $finish;

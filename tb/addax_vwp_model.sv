@@ -9,15 +9,13 @@ package addax_vwp_model;
   localparam int SLOTS = 64;
 
   // Bound a next group that is present for certain
-  // A group's loop turn comes at least 3 cycles after its acceptance, a cycle after the group before it and 3 cycles
-  // after the draw start before it. A next group accepted 5 cycles ahead of that earliest turn of the draw's last group,
-  // with its descriptor 8 cycles ahead, is written and readable by then whatever the skid buffer, bank-pair and
-  // descriptor port waits were, unless a held descriptor stops the input stage. A descriptor held for a group at least
-  // 6 groups ahead of the draw's last group was released early enough, since the head is read once a cycle at most.
-  localparam int PRESENT_GROUP_MARGIN = 5;
-  localparam int PRESENT_DESCRIPTOR_MARGIN = 8;
-  localparam int PRESENT_HOLD_DISTANCE = 8;
-  localparam int PRESENT_RELEASE_GROUPS = 6;
+  // The last group's loop turn comes 3 cycles after its acceptance at the earliest, and the next group counts once it
+  // is written and its slot loaded by the end of the cycle before that turn. The input stage passes one packet a cycle
+  // in link order, and only a descriptor's high half can wait there: for a draw-start read, the last group's own among
+  // them, or for a slot release. So the next group is present for certain only when it comes within 2 cycles of the
+  // last group with no high half between them, and its own high half comes before the last group or within those
+  // 2 cycles.
+  localparam int PRESENT_CYCLES = 2;
 
   // Pack an index group
   function automatic bit [159:0] group_word(bit [127:0] indices, bit [5:0] slot, bit last, int count);
@@ -236,10 +234,9 @@ package addax_vwp_model;
     int         group_packet [$];
     int         group_cycle [$];
     int         group_draw [$];
-    int         earliest_turn [$];
-    int         last_start_turn;
     int         hold_gid [$];
     int         packet_cycle [$];
+    bit         high_half [$];
     string      last_error;
     triangle_c  api_triangles [$];
 
@@ -299,10 +296,9 @@ package addax_vwp_model;
       group_packet.delete();
       group_cycle.delete();
       group_draw.delete();
-      earliest_turn.delete();
-      last_start_turn = -100;
       hold_gid.delete();
       packet_cycle.delete();
+      high_half.delete();
       api_triangles.delete();
       queue.delete();
       for (int i = 0; i < WINDOW_DEPTH; i++) begin
@@ -331,10 +327,6 @@ package addax_vwp_model;
       state_beats = 0;
     endfunction
 
-    function int max_int(int a, int b);
-      return (a > b) ? a : b;
-    endfunction
-
     function void flag_error(int cycle, string reason);
       errors++;
       error_cycle = cycle;
@@ -352,6 +344,7 @@ package addax_vwp_model;
       packets++;
       packet_cycle.push_back(cycle);
       hold_gid.push_back(-1);
+      high_half.push_back(word[137] && word[139:138] == 2'd1);
       if (!word[137]) begin
         accept_group(word, cycle, packet);
         return;
@@ -431,17 +424,12 @@ package addax_vwp_model;
       group_c group;
       draw_c  current;
       int     count;
-      int     turn;
       bit     last;
       count = int'(word[136:135]) + 1;
       last = word[134];
       if (count < 4 && !last) begin
         flag_error(cycle, "short group without end of draw");
         return;
-      end
-      turn = cycle + 3;
-      if (earliest_turn.size() > 0) begin
-        turn = max_int(turn, earliest_turn[earliest_turn.size() - 1] + 1);
       end
       if (!in_draw) begin
         bit [5:0] slot;
@@ -450,10 +438,7 @@ package addax_vwp_model;
         started[slot]++;
         draws.push_back(current);
         in_draw = 1;
-        turn = max_int(turn, last_start_turn + 3);
-        last_start_turn = turn;
       end
-      earliest_turn.push_back(turn);
       current = draws[draws.size() - 1];
       group = new();
       group.gid = groups;
@@ -712,34 +697,31 @@ package addax_vwp_model;
 
     // Tell whether the next group is written and readable by the loop turn of the draw's last group, whatever the block's waits
     function bit surely_present(group_c next);
-      int turn;
+      int last;
       int packet;
       int descriptor;
-      turn = earliest_turn[pending_gid];
+      int limit;
+      last = group_packet[pending_gid];
       packet = group_packet[next.gid];
-      if (group_cycle[next.gid] > turn - PRESENT_GROUP_MARGIN) begin
+      limit = packet_cycle[last] + PRESENT_CYCLES;
+      if (packet_cycle[packet] > limit) begin
         return 0;
       end
-      descriptor = descriptor_packet_of(next.draw);
-      if (descriptor < 0 || late_release(descriptor) || packet_cycle[descriptor] > turn - PRESENT_DESCRIPTOR_MARGIN) begin
-        return 0;
-      end
-      for (int p = max_int(0, packet - PRESENT_HOLD_DISTANCE); p < packet; p++) begin
-        if (late_release(p)) begin
+      for (int p = last + 1; p < packet; p++) begin
+        if (high_half[p]) begin
           return 0;
         end
+      end
+      descriptor = descriptor_packet_of(next.draw);
+      if (descriptor < 0 || (descriptor > last && packet_cycle[descriptor] > limit)) begin
+        return 0;
       end
       return 1;
     endfunction
 
-    // Tell whether a packet may still be held by the time the draw's last group is read
-    function bit late_release(int packet);
-      return hold_gid[packet] >= 0 && hold_gid[packet] > pending_gid - PRESENT_RELEASE_GROUPS;
-    endfunction
-
     // Settle an open draw end from the next group where the link alone decides it
     // A next draw whose slot has an index in the open wave closes it, present or not. Otherwise the wave closes only
-    // when no next group is present, which the model knows only when the group came early enough.
+    // when no next group is present, which the model knows only when the group came soon enough.
     function void settle();
       group_c next;
       if (!decision_pending) begin
