@@ -708,8 +708,9 @@ index, behind the 72 beats of the waves before it.
 The hold takes effect one cycle after the backlog appears, and the groups accepted
 before it still reach the loop. With ``TRI_CAP`` at 2 and four new indices a cycle,
 six groups are accepted before the first close and fill four waves, so the fourth
-wave's header comes 10 cycles after its last index (``test=completion`` and
-``test=reuse``). This misses the limit and is an open item.
+wave's header comes 10 cycles after its last index. Later in such a stream the hold
+keeps each header 9 to 11 cycles after its wave's last index (``test=completion``
+and ``test=reuse``). This misses the limit and is an open item.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1223,5 +1224,7 @@ of run P2 (see Area and outline).
 Open items
 ----------
 
-* With ``TRI_CAP`` at 2 and four new indices a cycle, a wave's header can come 10
-  cycles after its last index, over the limit of 8 (see Latency, run F3).
+* With ``TRI_CAP`` at 2 and four new indices a cycle, a wave's header comes 9 to 11
+  cycles after its last index, over the limit of 8 (see Latency, run F3). The bench
+  runs ``test=reuse`` and ``test=completion`` fail on it, so sign-off measures
+  neither coverage nor mutants.
