@@ -28,7 +28,7 @@ module addax_input (
   output logic [5:0]   desc_write_slot,
   output logic [255:0] desc_write_data,
   input  logic         desc_port_busy,
-  input  logic         wave_backlog,
+  input  logic         index_hold,
 
   output logic [7:0]   tri_cap,
   input  logic         done_error,
@@ -267,9 +267,9 @@ module addax_input (
   end
 
   // Register the ready flag from the skid occupancy after this cycle
-  // A backlog on the wave link also lowers it, so that index groups wait at the
-  // link rather than inside the block, where they would count toward the latency
-  // from the last index to the wave's first beat.
+  // A hold for the wave link also lowers it, so that index groups wait at the link
+  // rather than inside the block, where they would count toward the latency from
+  // the last index to the wave's first beat.
   logic ready_registered;
 
   always_ff @(posedge clk) begin
@@ -278,7 +278,7 @@ module addax_input (
       ready_registered <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      ready_registered <= ~bist_active & (skid_count_next != 2'd2) & ~wave_backlog;
+      ready_registered <= ~bist_active & (skid_count_next != 2'd2) & ~index_hold;
     end
   end
 

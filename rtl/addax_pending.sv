@@ -12,6 +12,7 @@ module addax_pending (
   input  logic         push_first,
   output logic         pending_space,
   output logic         record_space,
+  output logic         groups_ahead,
 
   input  logic [5:0]   query_slot,
   output logic         query_ended,
@@ -436,6 +437,9 @@ module addax_pending (
 
   assign stage_used = {1'b0, group_valid} + {1'b0, flight_valid} + skid_fill;
   assign stage_room = stage_used != 2'd3;
+
+  // Flag groups on their way to the loop: a readable head, or two in the read stage
+  assign groups_ahead = ((occupancy != 10'd0) & (head_started | head_loaded)) | (stage_used > 2'd1);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -82,6 +82,7 @@ module addax_vwp #(
   logic         push_first;
   logic         pending_space;
   logic         record_space;
+  logic         groups_ahead;
   logic [5:0]   query_slot;
   logic         query_ended;
   logic         query_loaded;
@@ -91,7 +92,7 @@ module addax_vwp #(
   logic         desc_port_busy;
   logic [7:0]   tri_cap;
   logic         done_error;
-  logic         wave_backlog;
+  logic         index_hold;
 
   addax_input u_input (
     .clk             (core_clk),
@@ -115,7 +116,7 @@ module addax_vwp #(
     .desc_write_slot (desc_write_slot),
     .desc_write_data (desc_write_data),
     .desc_port_busy  (desc_port_busy),
-    .wave_backlog    (wave_backlog),
+    .index_hold      (index_hold),
     .tri_cap         (tri_cap),
     .done_error      (done_error),
     .irq_error       (irq_error)
@@ -155,6 +156,7 @@ module addax_vwp #(
     .push_first         (push_first),
     .pending_space      (pending_space),
     .record_space       (record_space),
+    .groups_ahead       (groups_ahead),
     .query_slot         (query_slot),
     .query_ended        (query_ended),
     .head_slot          (head_slot),
@@ -435,10 +437,17 @@ module addax_vwp #(
     .wave_ready         (wave_ready)
   );
 
-  // Count a waiting state beat, or two closed waves, as a wave link backlog
-  // While wave_ready is low the backlog is the dispatcher's, and the pending-batch
-  // buffer takes the groups as before.
+  // Hold index groups at the link while the wave link falls behind
+  // A waiting state beat, or two closed waves, is a backlog. At a TRI_CAP of 3 or
+  // less, four new indices a cycle fill waves faster than the link sends them, so
+  // groups also wait while others are on their way to the loop. While the
+  // dispatcher holds the waves back, the pending-batch buffer takes the groups.
+  logic wave_backlog;
+  logic short_cap;
+
   assign wave_backlog = wave_ready & (state_full | (buffer_ready[0] & buffer_ready[1]));
+  assign short_cap = wave_ready & ids_available & return_space & (tri_cap <= 8'd3) & groups_ahead;
+  assign index_hold = wave_backlog | short_cap;
 
   // Return map and in-order retirement
   logic        return_read;
