@@ -127,9 +127,10 @@ valid and ready are high. The sender may raise or lower ``idx_valid`` in any cyc
 and only transfers count. Once the block raises ``wave_valid`` or ``tri_valid``, it
 keeps that valid high and its data unchanged until the beat is taken. ``idx_ready``
 comes from a register and never depends on ``idx_valid``. It falls while the block's
-skid buffer is full, and while the wave link has a backlog with ``wave_ready`` high
-(the Addax-VWP specification, section Pipeline), so that index groups wait at the
-link instead of inside the block.
+skid buffer is full, and while the wave link has a backlog or, at a ``TRI_CAP`` of 3
+or less, groups are on their way to the loop, with ``wave_ready`` high (the Addax-VWP
+specification, section Pipeline), so that index groups wait at the link instead of
+inside the block.
 
 
 Index/configuration link

@@ -151,10 +151,13 @@ cycle 6 and the second in cycle 9, beyond the limit of 8 cycles. The bypass cost
 path from the west input pins into the pending-batch macros within one cycle, which
 the port budgets below allow for.
 
-``idx_ready`` is a register. It is high when the skid buffer is not full and the
-wave link has no backlog, and it is low in reset. A backlog is a waiting state beat,
-or two closed waves, while ``wave_ready`` is high. While ``wave_ready`` is low the
-backlog is the dispatcher's, and the pending-batch buffer takes the groups. The loop stalls from registered state only, so no stall signal enters the
+``idx_ready`` is a register, low in reset. It is high when the skid buffer is not
+full and no hold for the wave link applies (see Latency). There are two holds. One
+applies while a state beat or a second closed wave waits, and the other, at a
+``TRI_CAP`` of 3 or less, while a group is on its way to the loop. Neither applies
+while ``wave_ready`` is low, and the second not while the loop waits for wave ids
+or return-map words. The dispatcher then holds the waves back, and the
+pending-batch buffer takes the groups. The loop stalls from registered state only, so no stall signal enters the
 one-cycle loop. It stalls when more than 60 wave ids are held (see Waves in flight),
 when more than 1,018 return-map words are in use, counting those still in staging,
 when no wave buffer is free for the open wave, for a draw start that would make a
@@ -705,12 +708,15 @@ section gives 4 cycles at most in this way (``bench_short_draw_latency``, run F3
 where without the hold the last wave's first beat came 14 cycles after its last
 index, behind the 72 beats of the waves before it.
 
-The hold takes effect one cycle after the backlog appears, and the groups accepted
-before it still reach the loop. With ``TRI_CAP`` at 2 and four new indices a cycle,
-six groups are accepted before the first close and fill four waves, so the fourth
-wave's header comes 10 cycles after its last index. Later in such a stream the hold
-keeps each header 9 to 11 cycles after its wave's last index (``test=completion``
-and ``test=reuse``). This misses the limit and is an open item.
+The backlog hold takes effect one cycle after the backlog appears, and the groups
+accepted before it still reach the loop. At a ``TRI_CAP`` of 3 or less, four new
+indices a cycle fill waves faster than the wave link sends them, and with
+``TRI_CAP`` at 2 the six groups accepted before the first close fill four waves.
+``idx_ready`` therefore also falls at such a ``TRI_CAP`` while the pending-batch
+buffer holds a readable group or the read stage holds two, which keeps about two
+groups between the index link and the loop. The ``TRI_CAP`` 2 streams of
+``test=reuse`` and ``test=completion`` then give 7 cycles at most (run F3), where
+the backlog hold alone gave 9 to 11.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1216,15 +1222,12 @@ A second change followed, with the latency from a wave's last index to its first
 beat as its reason: draw starts passed the read stage at one every three cycles, so
 a stream of one-triangle draws queued inside the block, first behind the draw starts
 and then behind the wave link. Draw starts now follow each other every cycle, and
-``idx_ready`` holds such a stream to the wave link's pace (commits 4289fe1 and
-651033b, run F3). The RTL is frozen again at commit 651033b. The outline stays that
+``idx_ready`` holds a stream to the wave link's pace (commits 4289fe1, 651033b and
+19100c3, run F3). The RTL is frozen again at commit 19100c3. The outline stays that
 of run P2 (see Area and outline).
 
 
 Open items
 ----------
 
-* With ``TRI_CAP`` at 2 and four new indices a cycle, a wave's header comes 9 to 11
-  cycles after its last index, over the limit of 8 (see Latency, run F3). The bench
-  runs ``test=reuse`` and ``test=completion`` fail on it, so sign-off measures
-  neither coverage nor mutants.
+None in the function.
