@@ -829,10 +829,10 @@ The RTL of release 1.2, in which consecutive draws share a wave, moved the outli
 Its cells take 6,938.5 um² (46,471 cells, 8,810 flops, run P2), against 6,586.9 um²
 (44,621 cells, 8,208 flops) for the RTL frozen at run R2, so the core grows from
 24,730 um² to (6,938.5 + 7,261.8) / 0.56 = 25,358 um², or 90 steps by 2,416 sites.
-The latency change that followed (see RTL freeze) adds 259 flops, for 7,088.6 um² of
-cells (47,465 cells, 9,069 flops, run R21), and leaves the outline as it is, so the
-cells and macros fill 56.6% of the core. At 56% they would call for 91 steps by
-2,414 sites and a die of 26,707 um², above the specification's limit of 26,600 um².
+The latency change that followed (see RTL freeze) adds 259 flops, for 7,050.0 um² of
+cells (47,191 cells, 9,069 flops, run R21), and leaves the outline as it is, so the
+cells and macros fill 56.4% of the core. At 56% they would call for 91 steps by
+2,408 sites and a die of 26,642 um², above the specification's limit of 26,600 um².
 
 .. list-table::
    :header-rows: 1
