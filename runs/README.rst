@@ -291,3 +291,13 @@ run R19's figures of the base database, of the ECO database and of the ECO datab
      - 0
      - 7,477 / 26,441
      - Run R20: first layout of release 1.2
+   * - F3
+     - 19100c3
+     - function checks of the latency change (strict latency check, a draw start every cycle, two holds on the index link)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Run F3: function checks of the latency change
