@@ -119,6 +119,11 @@ depends on the clock.
    * - ``make reset-sim``
      - A four-state simulation in which no control output may be unknown after
        reset, on the RTL and the newest netlist.
+   * - ``make bist-faults``
+     - March C- on the RTL and the newest netlist, once without a fault and once
+       with a stuck bit planted in each of the ten macros (``+bist_fault`` of the
+       macro simulation models). ``bist_fail`` must stay 0 without a fault and rise
+       under each.
    * - ``make workload-power``
      - Standard-cell power of the virus and sustained runs on the final netlist,
        with extracted parasitics.
