@@ -2197,6 +2197,31 @@ package addax_vwp_bench;
       push_draw(21, indices, random_descriptor(), -1);
       drain("latency double close");
 
+      // Close two waves in the last group of every draw
+      // TRI_CAP falls on the first index of each draw's last group, and the next draw's descriptor halves keep its first
+      // group from being present at the draw end. Both wave buffers then wait for the link while the next draw's groups
+      // arrive, and idx_ready must hold those groups at the link.
+      $display("[%0d] latency: back-to-back draws that each close two waves in their last group", cycle);
+      for (int round = 0; round < 2; round++) begin
+        int cap;
+        int size;
+        int count;
+        int closes_before;
+        cap = (round == 0) ? 7 : 5;
+        size = (round == 0) ? 24 : 48;
+        count = (round == 0) ? 8 : 4;
+        push_register(0, 32'(cap));
+        closes_before = model.closes;
+        for (int n = 0; n < count; n++) begin
+          push_draw(6'(40 + n), unique_indices(size, short_draw_index), random_descriptor(), -1);
+        end
+        drain($sformatf("latency TRI_CAP %0d, double closes at every draw end", cap));
+        if (model.closes - closes_before != 16) begin
+          fail($sformatf("%0d waves for %0d draws of %0d indices at TRI_CAP %0d, expected 16", model.closes - closes_before, count, size, cap));
+        end
+      end
+      push_register(0, 128);
+
       $display("[%0d] latency: zero-lane wave", cycle);
       zero_lane_before = zero_lane_count;
       indices = {};
