@@ -2,19 +2,35 @@ Run F3: function checks of the latency change
 =============================================
 
 Run F3 is ``signoff run signoff/addax_vwp.toml --only lock,design,bench,coverage,mutants``
-on the RTL frozen at commit 19100c3 and the bench of commit 49f0f56, with the limits
+on the RTL frozen at commit 19100c3 and the bench of commit 3e29c4c, with the limits
 that add the goal ``bench_short_draw_latency`` of at most 8 cycles. It follows a
 bench change that holds every wave to 8 cycles from its last index to its first
 beat, and two RTL changes made to meet it.
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 5 s
-   PASS  bench        16 of 16 items passed, 40 s
-   PASS  coverage     3 of 3 items passed, 40 s
-   PASS  mutants      2 of 2 items passed, 143 s
-           note: survivor 13 (all): rtl/addax_vwp.sv:448: 'buffer_ready[0] & buffer_ready[1]' stuck at 0 in 'state_full | (buffer_ready[0] & buffer_ready[1])', in the logic of wave_backlog
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
    figures: bench_indices_per_kcycle=4000 bench_short_draw_waves=7 bench_short_draw_latency=4
+
+Coverage is 100% of lines (899 of 899) and of branches (376 of 376). The mutants
+check caught 30 of 30 over all modules, with 2 more proved equivalent, and 20 of 20
+in control logic.
+
+With the bench of commit 49f0f56 one mutant had survived: the term of two closed
+waves in the backlog hold, stuck at 0. Streams of new indices at ``TRI_CAP`` 4 and 5
+did not need it, since without state beats the wave link then needs at most one beat
+a cycle on average. ``test=latency`` now sends draws whose cap close falls at the
+first index of their last group, each followed by a draw that brings its
+descriptor, so that every draw closes two waves in its last group and both wave
+buffers wait with no state beat (``TRI_CAP`` 7 with eight-triangle draws, and
+``TRI_CAP`` 5 with sixteen). With that term cut on a copy of the RTL, the run fails:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 1038: wave id 41 left open at the end of the draw in group 347 (cycle 1026) although the next group was not loaded
 
 The run was made in a clone without the lock's folder beside it, so ``lock`` read
 N/A there. The layout run R21 runs every check, ``lock`` and ``gatesim`` included.
@@ -121,7 +137,7 @@ Waves held by the check, worst latency, and waves left out:
      - 337
      - 64
    * - ``test=latency``
-     - 242
+     - 274
      - 8
      - 21
      - 22
@@ -182,8 +198,6 @@ The final netlist's run belongs to run R21.
 Not run or open
 ---------------
 
-* One mutant survives: the term of two closed waves in the backlog hold, stuck at 0.
-  No bench run shows a wave that needs it.
 * Gate simulation is not part of this run.
 * ``TRI_CAP`` 3 to 5 streams of new indices at four a cycle are not in the bench,
   apart from the short draws of ``test=latency`` and ``test=draws``.
