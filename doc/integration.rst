@@ -72,8 +72,9 @@ clock mux.
 
 Every port budget counts from the mean clock arrival at the block's registers. In
 the ECO database the block's own tree takes ``clk`` from the pin to its register and
-macro clock pins in 372.5 ps on average at SS and 213.7 ps at FF (own skew
-script on extracted wires, run R19), and the timing models count from the pin, so
+macro clock pins in 358.7 ps on average at SS and 204.5 ps at FF (own skew script
+on the base database's extracted wires, run R21, since the IR ECO moves no cell), and
+the timing models count from the pin, so
 they include it; the chip's tree balances to the pin with the models' arcs. The
 constraint views write each budget as a number against the clock at the pin. The
 budgets assume that a BUFx2 drives each input and that each output sees 10 fF, so a
@@ -141,8 +142,8 @@ straps over that macro; they lie inside the block and need nothing from the chip
 The block's own static drop at 1.25 times the power-virus power must stay within 3%
 per rail, measured with the bumps above it as the supply. That share covers the
 block's grid from the bumps down. In the ECO database the drop at virus power is
-1.43% on VDD and 1.61% on VSS at 800 MHz and 1.52% and 1.71% at 850 MHz (sign-off,
-run R19), so 1.79% and 2.01%, and 1.90% and 2.14%, at 1.25 times virus power; the figures count the specification's macro
+1.50% on VDD and 1.84% on VSS at 800 MHz and 1.59% and 1.95% at 850 MHz (sign-off,
+run R21), so 1.88% and 2.30%, and 1.99% and 2.44%, at 1.25 times virus power; the figures count the specification's macro
 power on top of each macro's Liberty power, about 23 mW of macro current twice. The
 drop in the package and the bump array outside the block comes on top and is the
 chip's.
@@ -243,8 +244,8 @@ Open items
 - Each port buffer stands at its pin, and none of the ten nets nearest the slew limit
   at SS is a port net (run R19); the budgets still assume a BUFx2 at each input, and a
   weaker driver at the chip uses up margin.
-- The block holds 1,474 hold cells (149.4 um²), and 1,008 of the 1,366 scan steps
-  between clock leaves pass one (run R19): the derates on the parted part of the two
+- The block holds 1,976 hold cells (200.1 um², run R21), and in run R19 1,008 of the
+  1,366 scan steps between clock leaves passed one: the derates on the parted part of the two
   clock paths need them. A chain order that spares them is not in the flow; each is
   paid for at every instance of the block.
 - The drop figures count the macro power twice, as above.
