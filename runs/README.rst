@@ -5,7 +5,7 @@ Each row is one recorded run. Slack is at the slow corner in ps, hold at the fas
 corner after repair where the run has a clock tree. The record of each run gives the
 tool's lines, the diagnosis and what followed. The file ``signoff.csv`` beside this
 one is written by ``signoff run --record``, which later sign-off runs are compared with. It holds
-run R19's figures of the base database, of the ECO database and of the ECO database at
+run R21's figures of the base database, of the ECO database and of the ECO database at
 850 MHz.
 
 .. list-table::
@@ -301,3 +301,13 @@ run R19's figures of the base database, of the ECO database and of the ECO datab
      - n/a
      - n/a
      - Run F3: function checks of the latency change
+   * - R21
+     - 19100c3
+     - layout of the latency change from synthesis in a clean clone; sign-off runs on commit e814de8 with its views, --record and --release
+     - +99.3 at 800 MHz, +25.3 at 850 MHz
+     - 0
+     - +3.7 (FF, ``shift``)
+     - 0
+     - 0
+     - 7,600 / 26,441
+     - Run R21: layout of the latency change
