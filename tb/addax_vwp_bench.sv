@@ -60,6 +60,18 @@ package addax_vwp_bench;
     longint       accepted_indices;
     bit           measure;
 
+    // Rate under the holds: a window's counts, and the first and last transfers while tracking
+    bit           rate_window;
+    int           rate_cycles;
+    int           rate_indices;
+    int           rate_beats;
+    bit           rate_track;
+    int           rate_groups;
+    int           rate_first_group;
+    int           rate_last_group;
+    int           rate_first_beat;
+    int           rate_last_beat;
+
     // Dispatcher
     int           wave_beat;
     wave_c        current_wave;
@@ -1117,6 +1129,14 @@ package addax_vwp_bench;
         if (measure && !present_word[137]) begin
           accepted_indices += longint'(present_word[136:135]) + 1;
         end
+        if (rate_window && !present_word[137]) begin
+          rate_indices += int'(present_word[136:135]) + 1;
+        end
+        if (rate_track && !present_word[137]) begin
+          rate_groups++;
+          rate_first_group = (rate_first_group < 0) ? cycle : rate_first_group;
+          rate_last_group = cycle;
+        end
         model.advance();
         presenting = 0;
         last_progress = cycle;
@@ -1139,6 +1159,14 @@ package addax_vwp_bench;
         wave_transfer();
         if (finished) return;
         last_progress = cycle;
+      end
+      if (rate_window) begin
+        rate_cycles++;
+        rate_beats += int'(wave_transfer_now);
+      end
+      if (rate_track && wave_transfer_now) begin
+        rate_first_beat = (rate_first_beat < 0) ? cycle : rate_first_beat;
+        rate_last_beat = cycle;
       end
       last_wave_valid = (vif.wave_valid === 1'b1);
       last_wave_ready = next_wave_ready;
@@ -1336,6 +1364,55 @@ package addax_vwp_bench;
       drain("sustained");
       $display("FIGURE indices_per_kcycle %0d", int'(accepted_indices * 1000 / longint'(offered_group_cycles)));
       $display("[%0d] sustained: %0d indices over %0d offered cycles", cycle, accepted_indices, offered_group_cycles);
+      run_hold_rates();
+    endtask
+
+    // Start counting the first and last group and wave beat
+    function void start_rate_track();
+      rate_track = 1;
+      rate_groups = 0;
+      rate_first_group = -1;
+      rate_last_group = -1;
+      rate_first_beat = -1;
+      rate_last_beat = -1;
+    endfunction
+
+    // Offer one draw of 9,000 new indices, one group a cycle, and count the indices taken and the wave beats
+    // over 600 cycles after the first 200
+    task hold_rate(int tri_cap);
+      push_register(0, 32'(tri_cap));
+      push_descriptor(0, random_descriptor());
+      wait_sent();
+      cycles(16);
+      start_rate_track();
+      push_draw(0, unique_indices(9000, short_draw_index), 0, -2);
+      while (rate_first_group < 0) begin
+        cycles(1);
+      end
+      cycles(199);
+      rate_cycles = 0;
+      rate_indices = 0;
+      rate_beats = 0;
+      rate_window = 1;
+      cycles(600);
+      rate_window = 0;
+      rate_track = 0;
+      drain($sformatf("rate under the holds, TRI_CAP %0d", tri_cap));
+      $display("FIGURE hold_rate_tri_cap_%0d_indices_per_hcycle %0d", tri_cap, rate_indices * 100 / rate_cycles);
+      $display("FIGURE hold_rate_tri_cap_%0d_wave_busy_percent %0d", tri_cap, rate_beats * 100 / rate_cycles);
+      $display("[%0d] rate under the holds, TRI_CAP %0d: %0d indices and %0d wave beats in %0d cycles", cycle, tri_cap,
+               rate_indices, rate_beats, rate_cycles);
+    endtask
+
+    // The rate of a stream of new vertices under the index link holds, at a TRI_CAP of 2, 3 and 4
+    task run_hold_rates();
+      $display("[%0d] sustained: one draw of new vertices at TRI_CAP 2, 3 and 4, no backpressure", cycle);
+      set_traffic(0, 100, 100, 2, 0);
+      for (int tri_cap = 2; tri_cap <= 4; tri_cap++) begin
+        hold_rate(tri_cap);
+      end
+      push_register(0, 128);
+      wait_sent();
     endtask
 
     task run_virus();
@@ -2334,6 +2411,7 @@ package addax_vwp_bench;
       int    worst;
       string delays;
       string paced;
+      int    beats_before_two;
       $display("[%0d] short draws: 64 one-triangle draws, descriptors loaded first, one group a cycle", cycle);
       set_traffic(0, 100, 100, 2, 0);
       load_short_descriptors();
@@ -2356,6 +2434,19 @@ package addax_vwp_bench;
       $display("[%0d] short draws: first beats%s cycles after each wave's last index (%s at the link's own pace), %0d of %0d waves held to the limit",
                cycle, delays, paced.substr(1, paced.len() - 1), latency_checked - checked_before, waves);
       check_short_draws("short draws", waves, states, beats, 7, 7);
+
+      // Forty draws of two groups each, descriptors loaded first, one group a cycle
+      load_short_descriptors();
+      beats_before_two = beats_taken;
+      start_rate_track();
+      for (int n = 0; n < 40; n++) begin
+        push_draw(6'(n), unique_indices(6, short_draw_index), 0, -2);
+      end
+      drain("short draws of two groups");
+      rate_track = 0;
+      $display("FIGURE two_group_draw_cycles %0d", rate_last_group - rate_first_group + 1);
+      $display("[%0d] short draws of two groups: %0d groups taken in %0d cycles, %0d wave beats in %0d cycles", cycle, rate_groups,
+               rate_last_group - rate_first_group + 1, beats_taken - beats_before_two, rate_last_beat - rate_first_beat + 1);
 
       // Stall the loop behind a waiting state beat or a full wave buffer, at every phase over the rounds
       $display("[%0d] short draws: wave_ready low for one to three cycles in every period of 7 to 17 cycles", cycle);
