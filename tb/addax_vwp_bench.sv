@@ -71,6 +71,8 @@ package addax_vwp_bench;
     int           rate_last_group;
     int           rate_first_beat;
     int           rate_last_beat;
+    int           rate_group_cycle [$];
+    int           rate_header_cycle [$];
 
     // Dispatcher
     int           wave_beat;
@@ -766,6 +768,9 @@ package addax_vwp_bench;
       end
       if (wave_beat == 0) begin
         headers_taken++;
+        if (rate_track) begin
+          rate_header_cycle.push_back(cycle);
+        end
         id_state[current_wave.id] = 1;
         id_sent_cycle[current_wave.id] = cycle;
         id_number[current_wave.id] = current_wave.number;
@@ -1136,6 +1141,7 @@ package addax_vwp_bench;
           rate_groups++;
           rate_first_group = (rate_first_group < 0) ? cycle : rate_first_group;
           rate_last_group = cycle;
+          rate_group_cycle.push_back(cycle);
         end
         model.advance();
         presenting = 0;
@@ -1375,6 +1381,8 @@ package addax_vwp_bench;
       rate_last_group = -1;
       rate_first_beat = -1;
       rate_last_beat = -1;
+      rate_group_cycle.delete();
+      rate_header_cycle.delete();
     endfunction
 
     // Offer one draw of 9,000 new indices, one group a cycle, and count the indices taken and the wave beats
@@ -2296,6 +2304,28 @@ package addax_vwp_bench;
         if (model.closes - closes_before != 16) begin
           fail($sformatf("%0d waves for %0d draws of %0d indices at TRI_CAP %0d, expected 16", model.closes - closes_before, count, size, cap));
         end
+      end
+      push_register(0, 128);
+
+      // The specification's TRI_CAP 3 example: a draw of nine new indices, then one of twelve, back to back
+      $display("[%0d] latency: TRI_CAP 3, a draw of nine new indices and a draw of twelve", cycle);
+      push_register(0, 3);
+      push_descriptor(60, random_descriptor());
+      push_descriptor(61, random_descriptor());
+      wait_sent();
+      cycles(16);
+      start_rate_track();
+      push_draw(60, unique_indices(9, short_draw_index), 0, -2);
+      push_draw(61, unique_indices(12, short_draw_index), 0, -2);
+      drain("latency TRI_CAP 3 example");
+      rate_track = 0;
+      begin
+        string line;
+        line = "";
+        foreach (rate_group_cycle[i]) line = {line, $sformatf(" %0d", rate_group_cycle[i] - rate_group_cycle[2])};
+        line = {line, "; headers in cycles"};
+        foreach (rate_header_cycle[i]) line = {line, $sformatf(" %0d", rate_header_cycle[i] - rate_group_cycle[2])};
+        $display("[%0d] latency: TRI_CAP 3 example: groups accepted in cycles%s", cycle, line);
       end
       push_register(0, 128);
 
