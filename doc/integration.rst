@@ -119,7 +119,7 @@ only waves whose header was taken in an earlier cycle.
 Index fetch must expect ``idx_ready`` to fall for a cycle or more while the wave link
 has a backlog and ``wave_ready`` is high. The block then holds index groups at the
 link instead of queueing them behind the wave link, and the stream runs at the wave
-link's pace.
+link's pace or below it (the Addax-VWP specification, section Rate).
 
 
 Power

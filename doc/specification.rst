@@ -605,6 +605,13 @@ configuration packets and one group a draw. The bench measures this case in
 ``test=short_draws``. The block holds such a stream at the index link to the wave
 link's pace (see Latency).
 
+The holds also cost input cycles where the wave link has room. A waiting state beat
+lowers ``idx_ready`` for a cycle, so draws of two groups take 11 cycles for every 10
+groups. At a ``TRI_CAP`` of 3 or less the second hold leaves the wave link idle for
+much of the time: a draw of new vertices is taken at 1.5 indices a cycle at
+``TRI_CAP`` 2 and 1.6 at ``TRI_CAP`` 3, where the wave link would carry 2 and 3
+(run F4).
+
 Pending-batch buffer and the 384-group rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -687,10 +694,11 @@ header still comes in cycle 8.
 
 A state beat waits only behind the beats of earlier waves, and meanwhile a draw
 start that would make another waits in the loop input. For example, with
-``TRI_CAP`` at 3, a draw that closes wave W-1 with its last index in cycle 0,
-followed by a draw that starts in W and closes W and W+1 in one group whose last
-index is accepted in cycle 3, gives W-1's header in cycle 5 and the headers of W and
-W+1 in cycles 8 and 11.
+``TRI_CAP`` at 3, a draw of nine new indices that closes wave W-1 with its last
+index in cycle 0, sent back to back with a draw of twelve new indices that starts in
+W and closes W and W+1 in its last group, gives W-1's header in cycle 5. The second
+hold takes that draw's groups in cycles 1, 5 and 6, and the headers of W and W+1
+come in cycles 11 and 14, 5 and 8 cycles after its last index (run F4).
 The bench's latency assertion checks the limit in every run.
 
 These figures hold when nothing waits ahead of the wave: ``wave_ready`` stays high,
@@ -704,9 +712,7 @@ When waves need more beats than their groups take cycles at the input, beats
 queue on the wave link. ``idx_ready`` then falls while a state beat or a second
 closed wave waits, so that the groups wait at the index link rather than in the
 block, and the limit counts from their acceptance. The short-draw stream of the Rate
-section gives 4 cycles at most in this way (``bench_short_draw_latency``, run F3),
-where without the hold the last wave's first beat came 14 cycles after its last
-index, behind the 72 beats of the waves before it.
+section gives 4 cycles at most in this way (``bench_short_draw_latency``, run F4).
 
 The backlog hold takes effect one cycle after the backlog appears, and the groups
 accepted before it still reach the loop. At a ``TRI_CAP`` of 3 or less, four new
@@ -715,8 +721,7 @@ indices a cycle fill waves faster than the wave link sends them, and with
 ``idx_ready`` therefore also falls at such a ``TRI_CAP`` while the pending-batch
 buffer holds a readable group or the read stage holds two, which keeps about two
 groups between the index link and the loop. The ``TRI_CAP`` 2 streams of
-``test=reuse`` and ``test=completion`` then give 7 cycles at most (run F3), where
-the backlog hold alone gave 9 to 11.
+``test=reuse`` and ``test=completion`` then give 7 cycles at most (run F4).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1222,7 +1227,7 @@ A second change followed, with the latency from a wave's last index to its first
 beat as its reason: draw starts passed the read stage at one every three cycles, so
 a stream of one-triangle draws queued inside the block, first behind the draw starts
 and then behind the wave link. Draw starts now follow each other every cycle, and
-``idx_ready`` holds a stream to the wave link's pace (commits 4289fe1, 651033b and
+``idx_ready`` holds a stream to the wave link's pace or below it (commits 4289fe1, 651033b and
 19100c3, run F3). The RTL is frozen again at commit 19100c3. The outline stays that
 of run P2 (see Area and outline).
 

@@ -311,3 +311,13 @@ run R21's figures of the base database, of the ECO database and of the ECO datab
      - 0
      - 7,600 / 26,441
      - Run R21: layout of the latency change
+   * - F4
+     - 36e972b
+     - function checks with the rate under the index link holds (RTL of 19100c3)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Run F4: function checks with the rate under the index link holds

@@ -14,7 +14,7 @@ SRAM macros and about 50,000 placed cells, and the chip instantiates it four tim
 **Status.** Release 1.2 changes the function so that consecutive draws share a wave,
 lets a draw start follow another every cycle, and holds index groups at the link
 while the wave link falls behind, so that every wave leaves within 8 cycles of its
-last index. Its function checks pass (run F3). Its layout (run R21) is the layout handed over: the ECO database ends in SIGNOFF PASS
+last index. Its function checks pass (run F4). Its layout (run R21) is the layout handed over: the ECO database ends in SIGNOFF PASS
 at 800 MHz and at 850 MHz, each also with `--release`, and the base database is open
 only on its static drop, which the IR ECO mends.
 
@@ -31,7 +31,7 @@ signoff`.
 ## Targets
 
 Layout figures are those of release 1.2's ECO database (run R21), from its sign-off
-`report.json` and the own checks. Rows that name run F3 give the function checks.
+`report.json` and the own checks. Rows that name run F4 give the function checks.
 
 | Target | Specification | 800 MHz | 850 MHz | Run |
 |---|---|---|---|---|
@@ -39,9 +39,10 @@ Layout figures are those of release 1.2's ECO database (run R21), from its sign-
 | Hold | met at FF, 8 ps uncertainty, 5 ps margin | +3.7 ps `shift`, +6.2 ps `func` | the same | R21 |
 | Clock skew | 80 ps, 70 ps margin | 52.2 ps SS, 34.8 ps FF | the same | R21 |
 | Clock slew | 60 ps at TT | 44.9 ps | the same | R21 |
-| Sustained rate | 4 indices a cycle | 4,000 per 1,000 cycles | the same | F3 |
-| Short draws (64 one-triangle draws) | at most 7 waves | 7 waves, 78 beats (release 1.1.1: 64 waves, 192 beats) | the same | F3 |
-| Last index to first wave beat | 8 cycles | at most 8 in every bench run; short draws 4 (124 before the latency change), `TRI_CAP` 2 streams 7 | the same | F3 |
+| Sustained rate | 4 indices a cycle | 4,000 per 1,000 cycles | the same | F4 |
+| Rate under the index link holds | none at a `TRI_CAP` of 3 or less | 1.5, 1.6 and 4 indices a cycle at `TRI_CAP` 2, 3 and 4; draws of two groups: 80 groups in 87 cycles | the same | F4 |
+| Short draws (64 one-triangle draws) | at most 7 waves | 7 waves, 78 beats (release 1.1.1: 64 waves, 192 beats) | the same | F4 |
+| Last index to first wave beat | 8 cycles | at most 8 in every bench run; short draws 4, `TRI_CAP` 2 streams 7 | the same | F4 |
 | Outline | 1.5:1, 56%, 25,530 to 26,600 um² | 133.06 x 198.72 um, 26,441 um², kept from run P2; the synthesized cells and macros fill 56.4% of its core | the same | R21 |
 | Placed cells | about 50,000 | 51,076 | the same | R21 |
 | Hold cells | few | 1,976 (200.1 um²) | the same | R21 |
@@ -50,8 +51,8 @@ Layout figures are those of release 1.2's ECO database (run R21), from its sign-
 | Virus power | more than sustained | 73.07 mW (cells 19.97 against 8.88 mW) | 77.56 mW | R21 |
 | Static IR drop | 2.4% at virus power | 1.50% VDD, 1.84% VSS (base 3.50%, 2.78%) | 1.59%, 1.95% (base 3.71%, 2.95%) | R21 |
 | Scan, reset, BIST | 16 chains, no unknown output, all ten macros | pass; a stuck bit planted in each macro raises `bist_fail` on the RTL and the final netlist | the same | R21 |
-| Coverage | 90% of lines and branches | 100% and 100% | the same | F3 |
-| Mutants | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | the same | F3 |
+| Coverage | 90% of lines and branches | 100% and 100% | the same | F4 |
+| Mutants | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | the same | F4 |
 
 ## Open items
 
