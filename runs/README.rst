@@ -6,7 +6,7 @@ corner after repair where the run has a clock tree. The record of each run gives
 tool's lines, the diagnosis and what followed. The file ``signoff.csv`` beside this
 one is written by ``signoff run --record``, which later sign-off runs are compared with. It holds
 run R21's figures of the base database, of the ECO database and of the ECO database at
-850 MHz.
+850 MHz, with the bench figures of run F4.
 
 .. list-table::
    :header-rows: 1

@@ -156,6 +156,12 @@ them (left out: after backpressure, behind a descriptor not yet loaded):
 The ``TRI_CAP`` 2 stream of ``test=sustained`` gives 7 cycles at most, as the
 ``TRI_CAP`` 2 streams of ``test=reuse`` and ``test=completion`` do.
 
+The figures that the bench adds were written into ``runs/signoff.csv`` with
+``signoff run signoff/NAME.toml --only bench --record`` for ``addax_vwp``,
+``addax_vwp_eco`` and ``addax_vwp_850`` on commit 81ee531; without them the
+``record`` check failed on 7 figures not in the file. The layout figures there stay
+those of run R21.
+
 Not run or open
 ---------------
 

@@ -1,7 +1,14 @@
 name,figure,value
+addax_vwp,bench_hold_rate_tri_cap_2_indices_per_hcycle,150
+addax_vwp,bench_hold_rate_tri_cap_2_wave_busy_percent,75
+addax_vwp,bench_hold_rate_tri_cap_3_indices_per_hcycle,160
+addax_vwp,bench_hold_rate_tri_cap_3_wave_busy_percent,53
+addax_vwp,bench_hold_rate_tri_cap_4_indices_per_hcycle,400
+addax_vwp,bench_hold_rate_tri_cap_4_wave_busy_percent,100
 addax_vwp,bench_indices_per_kcycle,4000
 addax_vwp,bench_short_draw_latency,4
 addax_vwp,bench_short_draw_waves,7
+addax_vwp,bench_two_group_draw_cycles,87
 addax_vwp,cell_area_um2,7600.31
 addax_vwp,core_area_um2,25362.2
 addax_vwp,die_area_um2,26440.9
@@ -15,9 +22,16 @@ addax_vwp,setup_slack_ns,0.099365
 addax_vwp,synth_cells,47133
 addax_vwp,timed_endpoints,59280
 addax_vwp,wire_length_um,395695
+addax_vwp_850,bench_hold_rate_tri_cap_2_indices_per_hcycle,150
+addax_vwp_850,bench_hold_rate_tri_cap_2_wave_busy_percent,75
+addax_vwp_850,bench_hold_rate_tri_cap_3_indices_per_hcycle,160
+addax_vwp_850,bench_hold_rate_tri_cap_3_wave_busy_percent,53
+addax_vwp_850,bench_hold_rate_tri_cap_4_indices_per_hcycle,400
+addax_vwp_850,bench_hold_rate_tri_cap_4_wave_busy_percent,100
 addax_vwp_850,bench_indices_per_kcycle,4000
 addax_vwp_850,bench_short_draw_latency,4
 addax_vwp_850,bench_short_draw_waves,7
+addax_vwp_850,bench_two_group_draw_cycles,87
 addax_vwp_850,cell_area_um2,7600.31
 addax_vwp_850,core_area_um2,25362.2
 addax_vwp_850,die_area_um2,26440.9
@@ -31,9 +45,16 @@ addax_vwp_850,setup_slack_ns,0.025336
 addax_vwp_850,synth_cells,47133
 addax_vwp_850,timed_endpoints,59280
 addax_vwp_850,wire_length_um,395695
+addax_vwp_eco,bench_hold_rate_tri_cap_2_indices_per_hcycle,150
+addax_vwp_eco,bench_hold_rate_tri_cap_2_wave_busy_percent,75
+addax_vwp_eco,bench_hold_rate_tri_cap_3_indices_per_hcycle,160
+addax_vwp_eco,bench_hold_rate_tri_cap_3_wave_busy_percent,53
+addax_vwp_eco,bench_hold_rate_tri_cap_4_indices_per_hcycle,400
+addax_vwp_eco,bench_hold_rate_tri_cap_4_wave_busy_percent,100
 addax_vwp_eco,bench_indices_per_kcycle,4000
 addax_vwp_eco,bench_short_draw_latency,4
 addax_vwp_eco,bench_short_draw_waves,7
+addax_vwp_eco,bench_two_group_draw_cycles,87
 addax_vwp_eco,cell_area_um2,7600.31
 addax_vwp_eco,core_area_um2,25362.2
 addax_vwp_eco,die_area_um2,26440.9
