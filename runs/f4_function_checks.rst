@@ -165,8 +165,10 @@ those of run R21.
 Not run or open
 ---------------
 
-* Gate simulation is not part of this run; the longer ``test=sustained`` has not yet
-  run on a netlist. Layout run R21 ran the bench of commit e814de8.
+* Gate simulation is not part of this run. It was run apart, as ``signoff run
+  signoff/addax_vwp_eco.toml --only gatesim`` on commit fc012e8 over the build of
+  run R21, whose netlists come from the same RTL: ``PASS gatesim 24 of 24 items
+  passed, 253 s`` (the twelve runs on the synthesized and on the final netlist).
 * The three measurements print figures and are not compared with the
   specification's; a change in the block's rate shows in the figures of the next
   run, not as a failure.
