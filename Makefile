@@ -109,6 +109,22 @@ vt-swap-fails-on-bad-input:
 	fi; \
 	echo "vt swap stopped on the spoiled swap of $$1, as it must"
 
+# Show that the guard stops the Vt swap when regular Vt swaps lower the worst setup slack
+# The spoiled list turns every SLVT swap of the stage into a regular Vt cell, which gives back the slack that the
+# swaps bought on the slowest functional paths.
+.PHONY: vt-guard-fails-on-bad-input
+vt-guard-fails-on-bad-input:
+	@test -s $(VT_SWAP_WORK)/swaps.txt || { echo "vt-guard: no swap to spoil in $(VT_SWAP_WORK)/swaps.txt; run make vt-swap"; exit 1; }
+	@rm -rf build/vt_guard_spoiled && mkdir -p build/vt_guard_spoiled
+	@awk '{slow = $$3; sub(/_SL$$/, "_R", slow); print $$1, $$3, slow}' $(VT_SWAP_WORK)/swaps.txt > build/vt_guard_spoiled/slow.txt
+	@$(VT_SWAP_ENV) VT_SLOW_SWAPS=build/vt_guard_spoiled/slow.txt VT_ROLE=guard VT_CORNER=SS VT_MODE=func \
+	  openroad -no_splash -threads 4 -exit flow/vt_swap.tcl 2>&1 | grep -v '^\[WARNING' | tee build/vt_guard_spoiled/spoiled.log; \
+	if [ $${PIPESTATUS[0]} -ne 1 ] || ! grep -q "^VT SWAP FAIL: the regular Vt swaps lower the worst setup slack in func at SS" \
+	  build/vt_guard_spoiled/spoiled.log; then \
+	  echo "vt guard did not stop on regular Vt twins of the SLVT swaps"; exit 1; \
+	fi; \
+	echo "vt guard stopped on regular Vt twins of the SLVT swaps, as it must"
+
 # Sign-off
 # make signoff is the release run. It builds the flow's layout (variant base), extracts its parasitics in a sign-off
 # run of the parasitics check alone, swaps the cells of its slowest paths to SLVT (variant vt, the base database),

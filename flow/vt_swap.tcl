@@ -9,9 +9,22 @@
 #                   VT_SLVT_PCT of the cells. The cells in VT_EXCLUDE are never swapped. Adds to VT_SWAPS.
 #   VT_ROLE=hold    At FF, under one mode's constraints, with the swaps of VT_SWAPS, find the hold paths below
 #                   VT_HOLD_FLOOR_PS and add each swapped cell on them to VT_EXCLUDE.
-#   VT_ROLE=apply   In the flow's session, swap the cells of VT_SWAPS in the database that it loads.
+#   VT_ROLE=slow    At FF, under one mode's constraints, with the swaps of VT_SWAPS and VT_SLOW_SWAPS, swap one
+#                   low Vt cell on each hold path below VT_HOLD_FLOOR_PS to its regular Vt twin, the data cell
+#                   nearest the endpoint whose worst setup slack at FF is at least VT_SLOW_SETUP_PS. Adds to
+#                   VT_SLOW_SWAPS.
+#   VT_ROLE=guard   At SS, under one mode's constraints, time the worst setup slack with VT_SWAPS and again with
+#                   VT_SLOW_SWAPS added, and stop if the regular Vt swaps lowered it.
+#   VT_ROLE=apply   In the flow's session, swap the cells of VT_SWAPS and VT_SLOW_SWAPS in the database that it
+#                   loads.
 #
-# VT_SWAPS holds one line per cell: instance, old master, new master.
+# VT_SWAPS and VT_SLOW_SWAPS hold one line per cell: instance, old master, new master.
+#
+# Under the shift constraints scan_en is left free, as in the tree stage's shift hold repair (flow/shift_hold.tcl):
+# OpenROAD's STA passes no rising clock edge through a clock gate whose test enable is held at 1, so with scan_en
+# held 7,797 of the 9,079 registers of run R21 had no rising clock at FF, their hold went untimed here, and the port
+# budgets counted from another register's clock arrival than sign-off's. With scan_en free the gates pass the
+# clock, and scan and data inputs are both timed, which only adds paths.
 
 fconfigure stdout -buffering line
 
@@ -43,6 +56,24 @@ proc vt_twin {master_name} {
     return ""
   }
   return ${function}_ASAP7_75t_SL
+}
+
+# The regular Vt twin of a low Vt cell, or "" for any other cell
+proc vt_slow_twin {master_name} {
+  if {![regexp {^(.+)_ASAP7_75t_L$} $master_name -> function]} {
+    return ""
+  }
+  return ${function}_ASAP7_75t_R
+}
+
+# Whether a master is one that the flow may not use
+proc vt_dont_use {master_name} {
+  foreach pattern [vt_setting VT_DONT_USE] {
+    if {[string match $pattern $master_name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Apply the swaps of a file to the loaded database
@@ -98,12 +129,14 @@ if {$role eq "apply"} {
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design 6_0_routed.odb 6_0_routed.sdc
   set swapped [vt_apply [vt_setting VT_SWAPS]]
-  puts [format "Vt swap: %d cells swapped to SLVT, SLVT %.1f%% of the cells" $swapped [vt_slvt_share]]
+  set slowed [vt_apply [vt_setting VT_SLOW_SWAPS]]
+  puts [format "Vt swap: %d cells swapped to SLVT, %d to regular Vt, SLVT %.1f%% of the cells" $swapped $slowed \
+    [vt_slvt_share]]
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit 0
 }
-if {$role ni {select hold}} {
-  vt_stop "no such role $role, only select, hold and apply"
+if {$role ni {select hold slow guard}} {
+  vt_stop "no such role $role, only select, hold, slow, guard and apply"
 }
 
 # Read one corner, the routed database, its extracted parasitics and one mode's constraints
@@ -132,20 +165,38 @@ read_db $odb
 set swaps_file [vt_setting VT_SWAPS]
 set exclude_file [vt_setting VT_EXCLUDE]
 set applied [vt_apply $swaps_file]
+# The guard times the regular Vt swaps only after a first timing without them
+if {$role in {hold slow}} {
+  incr applied [vt_apply [vt_setting VT_SLOW_SWAPS]]
+}
 # Read the wires before the constraints
 # The port budgets take their reference pin from the clock arrivals that the constraints measure as they are read.
 read_spef $spef
 set ::clock_tree_built 1
-source constraints/$mode.sdc
+set constraints_file constraints/$mode.sdc
+if {$mode eq "shift"} {
+  set held {set_case_analysis 1 [get_ports scan_en]}
+  set channel [open $constraints_file]
+  set constraints [read $channel]
+  close $channel
+  if {[string first $held $constraints] < 0} {
+    vt_stop "the shift constraints have no line '$held'"
+  }
+  set constraints_file [file join [file dirname $swaps_file] shift_scan_en_free.sdc]
+  set channel [open $constraints_file w]
+  puts $channel [string map [list $held "# scan_en left free for this session's timing"] $constraints]
+  close $channel
+}
+source $constraints_file
 set_propagated_clock [all_clocks]
 sta::find_timing
 set period [get_property [get_clocks [expr {$mode eq "shift" ? "scan_clk" : "clk"}]] period]
 puts [format "Vt swap %s: mode %s at %s, period %.0f ps, %d swaps of %s applied" $role $mode $corner $period $applied \
   [file tail $swaps_file]]
 
-# The cells of a path's data part: every cell after the last register or macro ahead of the endpoint, so that the
-# launch clock is left out
-proc vt_data_cells {path_end} {
+# The output pins of a path's data part: every cell after the last register or macro ahead of the endpoint, so that
+# the launch clock is left out
+proc vt_data_outputs {path_end} {
   # The path gives its pins from the endpoint back to the start
   set pins [lreverse [[$path_end path] pins]]
   set first 0
@@ -159,11 +210,20 @@ proc vt_data_cells {path_end} {
     }
     incr index
   }
-  set cells {}
+  set outputs {}
   foreach pin [lrange $pins $first end] {
     if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
       continue
     }
+    lappend outputs $pin
+  }
+  return $outputs
+}
+
+# The database instances of those cells
+proc vt_data_cells {path_end} {
+  set cells {}
+  foreach pin [vt_data_outputs $path_end] {
     lappend cells [sta::sta_to_db_inst [$pin instance]]
   }
   return $cells
@@ -216,6 +276,83 @@ if {$role eq "hold"} {
   exit 0
 }
 
+if {$role eq "slow"} {
+  set floor [vt_setting VT_HOLD_FLOOR_PS]
+  set setup_floor [vt_setting VT_SLOW_SETUP_PS]
+  set slow_file [vt_setting VT_SLOW_SWAPS]
+  foreach line [vt_read_lines $slow_file] {
+    dict set swapped [lindex $line 0] 1
+  }
+  set db [ord::get_db]
+  set worst_before [vt_worst min]
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor]
+  # Choose on every path before any swap, since a swap renews the timing and path objects do not outlive it
+  set chosen {}
+  set unmended 0
+  foreach path_end $paths {
+    set pick ""
+    foreach pin [lreverse [vt_data_outputs $path_end]] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set name [$inst getName]
+      if {[dict exists $swapped $name] || [dict exists $chosen $name]} {
+        continue
+      }
+      set old [[$inst getMaster] getName]
+      set new [vt_slow_twin $old]
+      if {$new eq "" || [vt_dont_use $new] || [$db findMaster $new] eq "NULL"} {
+        continue
+      }
+      set pick [list $name $pin $old $new]
+      break
+    }
+    if {$pick eq ""} {
+      incr unmended
+    } else {
+      dict set chosen [lindex $pick 0] [lrange $pick 1 3]
+    }
+  }
+  # A cell is kept only where every path through its output has the setup slack to spare, at FF as a first screen;
+  # the guard role then times setup at SS
+  set channel [open $slow_file a]
+  set count 0
+  dict for {name choice} $chosen {
+    lassign $choice pin old new
+    set inst [[ord::get_db_block] findInst $name]
+    set setup_ps ""
+    foreach path_end [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1] {
+      set setup_ps [get_property $path_end slack]
+    }
+    if {$setup_ps ne "" && $setup_ps < $setup_floor} {
+      puts [format "Vt swap slow: %s kept, %.1f ps of setup at FF through it" $name $setup_ps]
+      incr unmended
+      continue
+    }
+    $inst swapMaster [$db findMaster $new]
+    puts $channel "$name $old $new"
+    puts "Vt swap slow: $name $old to $new"
+    incr count
+  }
+  close $channel
+  sta::find_timing
+  puts [format "Vt swap slow: worst hold %.1f ps before in %s at %s; %d endpoints below %s ps; %d cells swapped to regular Vt, %d endpoints left; worst hold %.1f ps after" \
+    $worst_before $mode $corner [llength $paths] $floor $count $unmended [vt_worst min]]
+  exit 0
+}
+
+if {$role eq "guard"} {
+  set before [vt_worst max]
+  set slowed [vt_apply [vt_setting VT_SLOW_SWAPS]]
+  sta::find_timing
+  set after [vt_worst max]
+  puts [format "Vt swap guard: worst setup %.1f ps in %s at %s before %d regular Vt swaps, %.1f ps after" \
+    $before $mode $corner $slowed $after]
+  if {$after < $before} {
+    vt_stop [format "the regular Vt swaps lower the worst setup slack in %s at %s from %.1f to %.1f ps" $mode $corner \
+      $before $after]
+  }
+  exit 0
+}
+
 # Select: swap the cells of the slowest paths, in rounds
 set target [vt_setting VT_TARGET_PS]
 set limit [vt_setting VT_SLVT_PCT]
@@ -225,7 +362,6 @@ foreach line [vt_read_lines $exclude_file] {
   dict set excluded $line 1
 }
 set db [ord::get_db]
-set dont_use [vt_setting VT_DONT_USE]
 puts [format "Vt swap select: worst setup %.1f ps before, target %s ps, %d cells excluded, SLVT %.1f%%" \
   [vt_worst max] $target [dict size $excluded] [vt_slvt_share]]
 set channel [open $swaps_file a]
@@ -250,13 +386,7 @@ for {set round 1} {$round <= 200} {incr round} {
       if {$twin eq ""} {
         continue
       }
-      set skip 0
-      foreach pattern $dont_use {
-        if {[string match $pattern $twin]} {
-          set skip 1
-        }
-      }
-      if {$skip || [$db findMaster $twin] eq "NULL"} {
+      if {[vt_dont_use $twin] || [$db findMaster $twin] eq "NULL"} {
         continue
       }
       dict incr scores $name [expr {int(ceil($shortfall * 10))}]
