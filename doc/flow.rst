@@ -48,7 +48,12 @@ Stages
        ``base`` it swaps the low and regular Vt cells of the paths below 22 ps of
        setup slack at SS at 1.176 ns to their SLVT twins, which have the same pins
        and outline. It leaves out any swapped cell on a hold path below 8 ps at FF
-       in any mode, and writes variant ``vt``.
+       in any mode, swaps one low Vt cell on each hold path still below 8 ps to its
+       regular Vt twin where setup allows, stops if that lowers the worst setup
+       slack at SS, and writes variant ``vt``.
+       ``make vt-swap-fails-on-bad-input`` and ``make vt-guard-fails-on-bad-input``
+       show that the stage stops on a swap list that does not match the database and
+       on regular Vt swaps that cost setup.
    * - ``make eco``
      - The IR ECO on the base database (``IR_ECO_BASE``, default ``vt``). It adds
        supply straps and vias where the virus drop maps show drop, port buffers

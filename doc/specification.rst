@@ -1205,10 +1205,15 @@ the cells of the paths below 22 ps of slack to their twins, twenty at a time, fi
 the cells through which the largest shortfall passes. It then times hold at FF in
 every mode with the swaps in place, leaves out each swapped cell that lies on a hold
 path below 8 ps, and chooses again, until no cell is left out anew. It stops before
-SLVT reaches 30% of the cells. It moves no cell and routes no net, so the extracted
-parasitics stay those of the layout, and the IR ECO starts from its database. The
-target of 22 ps leaves 7 ps above the 15 ps margin for the twins' pin capacitance, and
-the floor of 8 ps leaves 3 ps above the 5 ps margin.
+SLVT reaches 30% of the cells. On each hold path still below 8 ps at FF it then swaps
+one low Vt cell to its regular Vt twin, the data cell nearest the endpoint through
+which every path keeps at least 300 ps of setup slack at FF, and it stops if these
+swaps lower the worst setup slack at SS in any mode. It moves no cell and routes no
+net, so the extracted parasitics stay those of the layout, and the IR ECO starts from
+its database. The target of 22 ps leaves 7 ps above the 15 ps margin for the twins'
+pin capacitance, and the floor of 8 ps leaves 3 ps above the 5 ps margin. Under the
+``shift`` constraints the stage leaves ``scan_en`` free, as the shift hold repair
+does, so that the registers behind clock gates are clocked.
 
 RTL freeze
 ----------
