@@ -5,7 +5,7 @@ Each row is one recorded run. Slack is at the slow corner in ps, hold at the fas
 corner after repair where the run has a clock tree. The record of each run gives the
 tool's lines, the diagnosis and what followed. The file ``signoff.csv`` beside this
 one is written by ``signoff run --record``, which later sign-off runs are compared with. It holds
-run R21's figures of the base database, of the ECO database and of the ECO database at
+run R22's figures of the base database, of the ECO database and of the ECO database at
 850 MHz, with the bench figures of run F4.
 
 .. list-table::
@@ -321,3 +321,13 @@ run R21's figures of the base database, of the ECO database and of the ECO datab
      - n/a
      - n/a
      - Run F4: function checks with the rate under the index link holds
+   * - R22
+     - 4255bf0
+     - Vt swap with regular Vt swaps for hold, and the sign-off runs, over run R21's routed layout
+     - +99.3 at 800 MHz, +25.3 at 850 MHz
+     - 0
+     - +8.2 (FF, every mode)
+     - 0
+     - 0
+     - 7,600 / 26,441
+     - Run R22: hold margin in shift

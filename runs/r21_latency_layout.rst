@@ -129,7 +129,8 @@ Not met or not run
 ------------------
 
 * Hold at FF in ``shift`` is +3.7 ps, under the 5 ps margin (sign-off's bar is met).
-  The Vt swap's own hold listing read 10.1 ps there, without the sign-off extraction.
+  The Vt swap's own hold listing read 10.1 ps there, on the same extraction: its
+  session held ``scan_en`` and so clocked few registers in ``shift`` (run R22).
 * The sign-off runs were not made by the chain itself but by hand over its build
   folder, on commit e814de8, whose flow inputs equal those of commit 19100c3. The
   first 800 MHz ECO run, lost to the memory limit, is not counted.

@@ -14,7 +14,7 @@ addax_vwp,core_area_um2,25362.2
 addax_vwp,die_area_um2,26440.9
 addax_vwp,excepted_endpoints,6
 addax_vwp,exceptions,13
-addax_vwp,hold_slack_ns,0.003648
+addax_vwp,hold_slack_ns,0.008171
 addax_vwp,max_delays_ns,1.25
 addax_vwp,period_ns,1.25
 addax_vwp,power_mw,73.0672
@@ -37,7 +37,7 @@ addax_vwp_850,core_area_um2,25362.2
 addax_vwp_850,die_area_um2,26440.9
 addax_vwp_850,excepted_endpoints,6
 addax_vwp_850,exceptions,13
-addax_vwp_850,hold_slack_ns,0.003658
+addax_vwp_850,hold_slack_ns,0.00823
 addax_vwp_850,max_delays_ns,1.176
 addax_vwp_850,period_ns,1.176
 addax_vwp_850,power_mw,77.5644
@@ -60,7 +60,7 @@ addax_vwp_eco,core_area_um2,25362.2
 addax_vwp_eco,die_area_um2,26440.9
 addax_vwp_eco,excepted_endpoints,6
 addax_vwp_eco,exceptions,13
-addax_vwp_eco,hold_slack_ns,0.003658
+addax_vwp_eco,hold_slack_ns,0.00823
 addax_vwp_eco,max_delays_ns,1.25
 addax_vwp_eco,period_ns,1.25
 addax_vwp_eco,power_mw,73.0691
