@@ -83,7 +83,8 @@ were run R21's, and the rebuilt Liberty models differ at ``scan_in[13]`` and
 committed (4255bf0), and the ECO and 850 MHz runs were made again by the same make
 command on that commit. The base database's run, its own checks and the 850 MHz
 drop run of the base database are those of the first make command, on commit 402d5e0,
-whose flow and sign-off inputs equal those of 4255bf0.
+whose flow and sign-off inputs equal those of 4255bf0 apart from the committed views,
+which the base database's run does not compare (its ``rebuilt`` check is N/A).
 
 The verdicts, as ``scripts/release_verdicts.sh`` printed them at the end of the make
 command, and the sign-off lines:
