@@ -167,6 +167,22 @@ Not met or not run
 
 * The base database's static drop stays over the limit; the IR ECO is its fix, as in
   every release.
-* No second build was made to show that the views repeat.
-* Synthesis to routing were not rerun: the stages are run R21's, whose inputs are
-  unchanged.
+* Synthesis to routing were not rerun for the sign-off runs: the stages are run R21's,
+  whose inputs are unchanged.
+
+A second build
+--------------
+
+``make views`` ran from a clean clone of commit 9c1ce3a with an empty build folder,
+the flow pinned at 8 threads, from 00:50 to 03:36. The flow's stages repeated
+run R21's byte for byte: ``1_2_yosys.v``, ``2_floorplan.odb``, ``3_place.odb``,
+``4_cts.odb``, ``5_1_grt.odb``, ``5_route.odb``, ``6_final.odb``, ``6_final.v`` and
+``6_final.def`` of variant ``base`` have the same MD5 sums in both builds, and the
+detailed router gave the same violation counts in each pass (15,951, 2,213, 1,523,
+22, 7, 7, 0). The Vt swap chose
+the same cells (``swaps.txt``, ``slow.txt`` and ``exclude.txt`` equal), the ``vt``
+and ``eco`` databases (``6_final.odb``, ``.v``, ``.def``) have the same MD5 sums as
+run R22's, and the hand-off views written from them, ``addax_vwp.lef``,
+``addax_vwp_pins.csv`` and the SS, TT and FF Liberty models, equal the committed
+views of commit 4255bf0 byte for byte (``cmp``). No sign-off run was made on this
+second build.

@@ -67,9 +67,9 @@ outline row gives run R21's `make outline`. Rows that name run F4 give the funct
 - The base database's static drop stays over the limit; the IR ECO is its fix
   (`signoff/pending`).
 - The release run commits no views; `make views-commit` does.
-- Run R22 reran the stages from the Vt swap over run R21's build. No build of release
-  1.2.1 from a clean checkout was made, and no second build shows that the views
-  repeat.
+- Run R22's sign-off runs were made over run R21's build from the Vt swap on. A build
+  of commit 9c1ce3a from a clean checkout to the views repeated every database and
+  the committed views byte for byte, but no sign-off run was made on it (run R22).
 
 ## Tools
 
