@@ -1904,6 +1904,36 @@ package addax_vwp_bench;
       expect_irq(1, "partial triangle with the next draw present");
       clear_errors();
 
+      // Close waves in a group that ends no triangle: with no word written, after one full word, after a TRI_CAP close
+      $display("[%0d] errors: draws of one and of two indices alone in a wave", cycle);
+      for (int count = 1; count <= 2; count++) begin
+        push_draw(6'(39 + count), unique_indices(count, short_draw_index), random_descriptor(), -1);
+        drain($sformatf("errors draw of %0d indices alone", count));
+        expect_irq(1, $sformatf("draw of %0d indices alone", count));
+        clear_errors();
+      end
+
+      $display("[%0d] errors: a partial draw closes a wave that holds two triangles in one word", cycle);
+      for (int count = 1; count <= 2; count++) begin
+        push_descriptor(42, random_descriptor());
+        push_descriptor(43, random_descriptor());
+        wait_sent();
+        cycles(10);
+        push_draw(42, unique_indices(6, short_draw_index), 0, -2);
+        push_draw(43, unique_indices(count, short_draw_index), 0, -2);
+        drain($sformatf("errors two triangles and a draw of %0d indices", count));
+        expect_irq(1, $sformatf("two triangles and a draw of %0d indices", count));
+        clear_errors();
+      end
+
+      $display("[%0d] errors: TRI_CAP closes a wave at a group's last index and the draw's partial triangle follows", cycle);
+      push_register(0, 4);
+      push_draw(44, unique_indices(13, short_draw_index), random_descriptor(), -1);
+      drain("errors partial triangle after a TRI_CAP close");
+      expect_irq(1, "partial triangle after a TRI_CAP close");
+      clear_errors();
+      push_register(0, 128);
+
       $display("[%0d] errors: descriptor halves out of order", cycle);
       descriptor = random_descriptor();
       push_word(config_word(1, 5, descriptor[255:128]));

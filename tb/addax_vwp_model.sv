@@ -157,8 +157,9 @@ package addax_vwp_model;
       return beat;
     endfunction
 
+    // A wave that a partial triangle left without triangles still takes one word, with both records invalid
     function int words();
-      return (record.size() + 1) / 2;
+      return (record.size() == 0) ? 1 : (record.size() + 1) / 2;
     endfunction
 
     // Build triangle beat w and the mask of bits that are checked
