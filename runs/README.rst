@@ -331,3 +331,13 @@ run R22's figures of the base database, of the ECO database and of the ECO datab
      - 0
      - 7,600 / 26,441
      - Run R22: hold margin in shift
+   * - F5
+     - f985b7a
+     - function checks with waves closed in groups that end no triangle (RTL of 19100c3)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Run F5: function checks with waves closed in groups that end no triangle

@@ -14,7 +14,7 @@ SRAM macros and about 50,000 placed cells, and the chip instantiates it four tim
 **Status.** Release 1.2 changes the function so that consecutive draws share a wave,
 lets a draw start follow another every cycle, and holds index groups at the link
 while the wave link falls behind, so that every wave leaves within 8 cycles of its
-last index. Its function checks pass (run F4). Release 1.2.1 keeps its layout (run
+last index. Its function checks pass (run F5). Release 1.2.1 keeps its layout (run
 R21) and swaps two port buffers to regular Vt, so that hold at FF keeps the 5 ps
 margin in every mode (run R22). The layout of run R22 is the layout handed over: the
 ECO database ends in SIGNOFF PASS at 800 MHz and at 850 MHz, each also with
@@ -36,7 +36,7 @@ signoff`.
 
 Layout figures are those of release 1.2.1's ECO database (run R22), from its sign-off
 `report.json` and the own checks. Run R22 kept run R21's synthesis and layout, so the
-outline row gives run R21's `make outline`. Rows that name run F4 give the function checks.
+outline row gives run R21's `make outline`. Rows that name run F5 give the function checks.
 
 | Target | Specification | 800 MHz | 850 MHz | Run |
 |---|---|---|---|---|
@@ -44,10 +44,10 @@ outline row gives run R21's `make outline`. Rows that name run F4 give the funct
 | Hold | met at FF, 8 ps uncertainty, 5 ps margin | +8.2 ps in every mode | the same | R22 |
 | Clock skew | 80 ps, 70 ps margin | 52.2 ps SS, 34.8 ps FF | the same | R22 |
 | Clock slew | 60 ps at TT | 44.9 ps | the same | R22 |
-| Sustained rate | 4 indices a cycle | 4,000 per 1,000 cycles | the same | F4 |
-| Rate under the index link holds | none at a `TRI_CAP` of 3 or less | 1.5, 1.6 and 4 indices a cycle at `TRI_CAP` 2, 3 and 4; draws of two groups: 80 groups in 87 cycles | the same | F4 |
-| Short draws (64 one-triangle draws) | at most 7 waves | 7 waves, 78 beats (release 1.1.1: 64 waves, 192 beats) | the same | F4 |
-| Last index to first wave beat | 8 cycles | at most 8 in every bench run; short draws 4, `TRI_CAP` 2 streams 7 | the same | F4 |
+| Sustained rate | 4 indices a cycle | 4,000 per 1,000 cycles | the same | F5 |
+| Rate under the index link holds | none at a `TRI_CAP` of 3 or less | 1.5, 1.6 and 4 indices a cycle at `TRI_CAP` 2, 3 and 4; draws of two groups: 80 groups in 87 cycles | the same | F5 |
+| Short draws (64 one-triangle draws) | at most 7 waves | 7 waves, 78 beats (release 1.1.1: 64 waves, 192 beats) | the same | F5 |
+| Last index to first wave beat | 8 cycles | at most 8 in every bench run; short draws 4, `TRI_CAP` 2 streams 7 | the same | F5 |
 | Outline | 1.5:1, 56%, 25,530 to 26,600 um² | 133.06 x 198.72 um, 26,441 um², kept from run P2; the synthesized cells and macros fill 56.4% of its core | the same | R21 |
 | Placed cells | about 50,000 | 51,076 | the same | R22 |
 | Hold cells | few | 1,976 (200.1 um²) | the same | R22 |
@@ -56,8 +56,8 @@ outline row gives run R21's `make outline`. Rows that name run F4 give the funct
 | Virus power | more than sustained | 73.07 mW (cells 19.97 against 10.86 mW in `test=sustained`) | 77.56 mW | R22 |
 | Static IR drop | 2.4% at virus power | 1.50% VDD, 1.84% VSS (base 3.50%, 2.78%) | 1.59%, 1.95% (base 3.71%, 2.95%) | R22 |
 | Scan, reset, BIST | 16 chains, no unknown output, all ten macros | pass; a stuck bit planted in each macro raises `bist_fail` on the RTL and the final netlist | the same | R22 |
-| Coverage | 90% of lines and branches | 100% and 100% | the same | F4 |
-| Mutants | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | the same | F4 |
+| Coverage | 90% of lines and branches | 100% and 100% | the same | F5 |
+| Mutants | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | the same | F5 |
 
 ## Open items
 
