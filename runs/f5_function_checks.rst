@@ -98,7 +98,14 @@ worst 7; the other eleven runs give the counts of run F4.
 Not run or open
 ---------------
 
-* Gate simulation is not part of this run, and the new phases have not yet been
-  run on the synthesized or the final netlist.
+* Gate simulation is not part of this run. It was run apart on commit f985b7a, over
+  a build of that commit from a clean clone (``make eco``, 8 threads, 162 minutes),
+  as ``signoff run signoff/addax_vwp_eco.toml --only gatesim`` and ``signoff run
+  signoff/addax_vwp.toml --only gatesim``: ``PASS gatesim 24 of 24 items passed``
+  for the ECO database (170 s) and for the base database (196 s), the twelve runs on
+  the synthesized and on the final netlist each. ``test=errors`` went through the new
+  phases on all four netlists (``[1214] errors partial triangle after a TRI_CAP close
+  done: 19 waves, 5 state beats, 73 triangles checked``). No other sign-off check was
+  run on that build, and its databases were not compared with those of run R22.
 * The fault was run with the bench as the sign-off bench builds it, not through the
   ``mutants`` check, whose own faults are its choice.
